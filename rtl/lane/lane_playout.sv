@@ -1,0 +1,342 @@
+// Downlink playout
+
+module lane_playout #(
+  parameter int NUM_AXC = 16
+) (
+  input  logic                  clk_tx,
+  input  logic                  tx_rst_n,
+  input  logic [NUM_AXC*6-1:0]  cfg_width,
+  input  logic [NUM_AXC*9-1:0]  cfg_start,
+  input  logic [NUM_AXC*15-1:0] cfg_jb_base,
+  input  logic [NUM_AXC*68-1:0] slot_valid,
+  input  logic                  hf_toggle,
+  input  logic [6:0]            hf_slot,
+  output logic [8:0]            mem_addr,
+  output logic                  mem_read,
+  input  logic [31:0]           mem_data0,
+  input  logic [31:0]           mem_data1,
+  output logic [6:0]            slot_gray,
+  output logic [15:0]           phy_tx_data,
+  output logic                  phy_tx_k
+);
+
+  localparam int SLOTS = 68;
+  // word count at the synchronized tick, the clk_core cycles from the hyperframe start
+  localparam logic [4:0] ALIGN_WORD = 5'd5;
+  // cycles from the strobe to the control word at the output register
+  localparam logic [4:0] OUTPUT_DELAY = 5'd3;
+  localparam logic [4:0] LOAD_WORD = 5'd4;
+  localparam logic [6:0] CODE_BIAS = 7'd30;
+
+  // configuration tables, padded to 16 entries
+  // Configuration is written only while the lane is disabled and clk_tx logic is in reset.
+  logic [5:0]  width_table [16];
+  logic [8:0]  start_table [16];
+  logic [14:0] base_table [16];
+
+  for (genvar c = 0; c < 16; c++) begin : g_table
+    if (c < NUM_AXC) begin : g_used
+      assign width_table[c] = cfg_width[c*6 +: 6];
+      assign start_table[c] = cfg_start[c*9 +: 9];
+      assign base_table[c] = cfg_jb_base[c*15 +: 15];
+    end else begin : g_unused
+      assign width_table[c] = 6'd0;
+      assign start_table[c] = 9'd0;
+      assign base_table[c] = 15'd0;
+    end
+  end
+
+  // hyperframe tick from clk_core
+  logic tick_sync;
+  logic tick_seen;
+  logic tick;
+
+  fhg_sync u_tick_sync (
+    .clk   (clk_tx),
+    .rst_n (tx_rst_n),
+    .d     (hf_toggle),
+    .q     (tick_sync)
+  );
+
+  assign tick = tick_sync != tick_seen;
+
+  // word, basic frame and slot counters
+  logic [4:0] word_count;
+  logic [7:0] frame_count;
+  logic [6:0] play_slot;
+  logic [6:0] read_slot;
+  logic       aligned;
+  logic [6:0] slot_gap;
+  logic       slot_near;
+  logic       realign;
+
+  // hf_slot is held for a hyperframe and read only after the toggle has settled
+  assign slot_gap = (play_slot >= hf_slot) ? play_slot - hf_slot : play_slot + 7'(SLOTS) - hf_slot;
+  assign slot_near = (slot_gap <= 7'd1) || (slot_gap == 7'(SLOTS - 1));
+  assign realign = tick && (!aligned || !slot_near);
+
+  always_ff @(posedge clk_tx or negedge tx_rst_n) begin
+    if (!tx_rst_n) begin
+      tick_seen <= 1'b0;
+      word_count <= 5'd0;
+      frame_count <= 8'd0;
+      play_slot <= 7'd0;
+      read_slot <= 7'd1;
+      aligned <= 1'b0;
+      slot_gray <= 7'b0010001;
+    end else begin
+      tick_seen <= tick_sync;
+      if (realign) begin
+        word_count <= ALIGN_WORD;
+        frame_count <= 8'd0;
+        play_slot <= hf_slot;
+        aligned <= 1'b1;
+      end else begin
+        word_count <= word_count + 5'd1;
+        if (word_count == 5'd31) begin
+          frame_count <= frame_count + 8'd1;
+          play_slot <= (play_slot == 7'(SLOTS - 1)) ? 7'd0 : play_slot + 7'd1;
+        end
+      end
+      // reads for the next frame start at word 29
+      if (word_count == 5'd29) begin
+        if (play_slot >= 7'(SLOTS - 2)) begin
+          read_slot <= play_slot - 7'(SLOTS - 2);
+        end else begin
+          read_slot <= play_slot + 7'd2;
+        end
+      end
+      slot_gray <= (play_slot + CODE_BIAS) ^ ((play_slot + CODE_BIAS) >> 1);
+    end
+  end
+
+  // read schedule: container i starts at word 2i-3 and is placed at word 2i+5
+  logic       odd_word;
+  logic [3:0] select_axc;
+
+  assign odd_word = word_count[0];
+  assign select_axc = 4'((word_count + 5'd3) >> 1);
+
+  // stage A: container lookup
+  logic [3:0]  a_axc;
+  logic [5:0]  a_width;
+  logic [8:0]  a_start;
+  logic [14:0] a_base;
+
+  // stage B: slot offset and validity
+  logic [5:0]  b_width;
+  logic [8:0]  b_start;
+  logic [14:0] b_base;
+  logic [11:0] b_offset;
+  logic        b_valid;
+
+  // stage C: memory address
+  logic [5:0]  c_shift;
+  logic [5:0]  c_width;
+  logic [8:0]  c_start;
+  logic        c_valid;
+
+  // stage D: first word read back
+  logic [63:0] d_low;
+  logic [63:0] d_high;
+  logic [5:0]  d_shift;
+  logic [5:0]  d_width;
+  logic [8:0]  d_start;
+  logic        d_valid;
+
+  // stage E: field extracted
+  logic [59:0] e_field;
+  logic [8:0]  e_start;
+
+  // stage F: field shifted within 32 bits
+  logic [89:0] f_part;
+  logic [3:0]  f_word;
+
+  logic [127:0] valid_row;
+  logic [14:0]  field_bit;
+  logic [127:0] read_pair;
+  logic [59:0]  read_aligned;
+  logic [59:0]  width_mask;
+
+  assign valid_row = 128'(slot_valid[a_axc*SLOTS +: SLOTS]);
+  assign field_bit = b_base + 15'(b_offset);
+  assign read_pair = {d_high, d_low};
+  assign read_aligned = 60'(read_pair >> d_shift);
+
+  always_comb begin
+    for (int j = 0; j < 60; j++) begin
+      width_mask[j] = 6'(j) < d_width;
+    end
+  end
+
+  always_ff @(posedge clk_tx or negedge tx_rst_n) begin
+    if (!tx_rst_n) begin
+      a_axc <= 4'd0;
+      a_width <= 6'd0;
+      a_start <= 9'd0;
+      a_base <= 15'd0;
+      b_width <= 6'd0;
+      b_start <= 9'd0;
+      b_base <= 15'd0;
+      b_offset <= 12'd0;
+      b_valid <= 1'b0;
+      mem_addr <= 9'd0;
+      mem_read <= 1'b0;
+      c_shift <= 6'd0;
+      c_width <= 6'd0;
+      c_start <= 9'd0;
+      c_valid <= 1'b0;
+      d_shift <= 6'd0;
+      d_width <= 6'd0;
+      d_start <= 9'd0;
+      d_valid <= 1'b0;
+      e_field <= 60'd0;
+      e_start <= 9'd0;
+      f_part <= 90'd0;
+      f_word <= 4'd0;
+    end else begin
+      if (odd_word) begin
+        a_axc <= select_axc;
+        a_width <= width_table[select_axc];
+        a_start <= start_table[select_axc];
+        a_base <= base_table[select_axc];
+        mem_addr <= field_bit[14:6];
+        mem_read <= b_width != 6'd0;
+        c_shift <= field_bit[5:0];
+        c_width <= b_width;
+        c_start <= b_start;
+        c_valid <= b_valid;
+        d_shift <= c_shift;
+        d_width <= c_width;
+        d_start <= c_start;
+        d_valid <= c_valid;
+        e_field <= read_aligned & width_mask & {60{d_valid}};
+        e_start <= d_start;
+      end else begin
+        b_width <= a_width;
+        b_start <= a_start;
+        b_base <= a_base;
+        b_offset <= 12'(read_slot) * 12'(a_width);
+        // flags of the slot being read change only when it is at least two frames away
+        b_valid <= valid_row[read_slot];
+        mem_addr <= mem_addr + 9'd1;
+        f_part <= 90'(e_field) << e_start[4:0];
+        f_word <= e_start[8:5];
+      end
+    end
+  end
+
+  // memory read data goes straight into flops
+  always_ff @(posedge clk_tx) begin
+    if (odd_word) begin
+      d_low <= {mem_data1, mem_data0};
+    end else begin
+      d_high <= {mem_data1, mem_data0};
+    end
+  end
+
+  // stage G: place the field at its 32-bit word of the IQ block
+  logic [479:0] placed;
+
+  always_comb begin
+    for (int w = 0; w < 15; w++) begin
+      placed[w*32 +: 32] = 32'd0;
+      if (f_word == 4'(w)) begin
+        placed[w*32 +: 32] = f_part[31:0];
+      end
+      if (w >= 1 && f_word == 4'(w - 1)) begin
+        placed[w*32 +: 32] = f_part[63:32];
+      end
+      if (w >= 2 && f_word == 4'(w - 2)) begin
+        placed[w*32 +: 32] = {6'd0, f_part[89:64]};
+      end
+    end
+  end
+
+  logic [479:0] iq_next;
+  logic [479:0] iq_out;
+  logic [4:0]   out_word;
+  logic         first_word;
+
+  assign out_word = word_count - OUTPUT_DELAY;
+
+  always_ff @(posedge clk_tx or negedge tx_rst_n) begin
+    if (!tx_rst_n) begin
+      iq_next <= '0;
+      iq_out <= '0;
+      phy_tx_data <= 16'd0;
+      phy_tx_k <= 1'b0;
+      first_word <= 1'b0;
+    end else begin
+      if (word_count == LOAD_WORD) begin
+        iq_next <= '0;
+      end else if (odd_word) begin
+        iq_next <= iq_next | placed;
+      end
+
+      first_word <= out_word == 5'd0;
+      if (out_word == 5'd0) begin
+        phy_tx_data <= (frame_count == 8'd0) ? 16'h50BC : {8'h00, frame_count};
+        phy_tx_k <= frame_count == 8'd0;
+      end else if (out_word == 5'd1) begin
+        phy_tx_data <= 16'd0;
+        phy_tx_k <= 1'b0;
+      end else begin
+        phy_tx_data <= iq_out[15:0];
+        phy_tx_k <= 1'b0;
+      end
+
+      if (word_count == LOAD_WORD) begin
+        iq_out <= iq_next;
+      end else if (out_word != 5'd0) begin
+        iq_out <= iq_out >> 16;
+      end
+    end
+  end
+
+  // check history
+  logic [2:0] realign_history;
+  logic [6:0] gray_last;
+  logic [6:0] gray_step;
+  logic       gray_live;
+  logic       strobe_pending;
+  logic [2:0] strobe_age;
+
+  assign gray_step = slot_gray ^ gray_last;
+
+  always_ff @(posedge clk_tx or negedge tx_rst_n) begin
+    if (!tx_rst_n) begin
+      realign_history <= 3'd0;
+      gray_last <= 7'b0010001;
+      gray_live <= 1'b0;
+      strobe_pending <= 1'b0;
+      strobe_age <= 3'd0;
+    end else begin
+      realign_history <= {realign_history[1:0], realign};
+      gray_last <= slot_gray;
+      gray_live <= 1'b1;
+      if (realign) begin
+        strobe_pending <= 1'b0;
+      end else if (word_count == 5'd0) begin
+        strobe_pending <= 1'b1;
+        strobe_age <= 3'd1;
+      end else if (first_word) begin
+        strobe_pending <= 1'b0;
+      end else if (strobe_age != 3'd7) begin
+        strobe_age <= strobe_age + 3'd1;
+      end
+    end
+  end
+
+  always_comb begin
+    if (gray_live && gray_step != 7'd0 && realign_history == 3'd0) begin
+      a_gray_one_bit: assert final ((gray_step & (gray_step - 7'd1)) == 7'd0)
+        else $error("transmit slot code changed in more than one bit");
+    end
+    if (strobe_pending && realign_history == 3'd0) begin
+      a_strobe_latency: assert final (strobe_age <= 3'd6)
+        else $error("first word later than 6 cycles after the frame strobe");
+    end
+  end
+
+endmodule
