@@ -1,0 +1,78 @@
+# Lane partition settings
+
+set TOP fhg_lane
+set FLOORPLAN_KIND partition
+set SRAM fhg_sram_2p_512x32
+set SRAM_MASTER RM_IHPSG13_2P_512x32_c2_bm_bist
+lappend ADDITIONAL_LEFS $kit/sg13g2_sram/lef/$SRAM_MASTER.lef
+lappend ADDITIONAL_LIBS $kit/sg13g2_sram/lib/${SRAM_MASTER}_$SRAM_CORNER.lib
+
+# Floorplan
+# The core follows the synthesized cell area, the three SRAMs included, at 52% utilization and 3:2.
+# It is never narrower than the jitter-buffer row: two SRAMs and a 60 um channel between them.
+set CORE_UTILIZATION 52
+set CORE_ASPECT_WIDTH 1.5
+set CORE_MARGIN 5.0
+set PLACE_SITE CoreSite
+set MACRO_PLACE_HALO {40 40}
+set MACRO_CHANNEL 60.0
+set SOUTH_STRIP 60.0
+set CENTRAL_BAND 150.0
+
+# Macro rows, found by the clock of each SRAM's write port (A)
+# Jitter buffers are written on clk_core and go in the lower row, pins up, ordered west to east by name.
+# The receive buffer is written on clk_rx and goes in the upper row, pins down, at the west edge.
+set MACRO_ROWS {
+  clk_core {row lower orient MX}
+  clk_rx   {row upper orient R0}
+}
+
+# Pins
+set IO_HOR_LAYER Metal3
+set IO_VER_LAYER Metal4
+set IO_EXCLUDE {left:* right:*}
+set PINS_SOUTH_WEST {clk_rx phy_rx_data* phy_rx_k phy_los}
+set PINS_SOUTH_EAST {clk_tx phy_tx_data* phy_tx_k}
+set PIN_NORTH_MIDDLE clk_core
+
+# Routing layers
+set MIN_ROUTING_LAYER Metal1
+set MAX_ROUTING_LAYER Metal5
+
+# Power grid
+# Metal1 rails and TopMetal1 straps for the cells; Metal5 straps cross the SRAMs' Metal4 supply pins.
+# The partition's supply pins are the TopMetal1 straps, which the top joins from TopMetal2.
+set PDN_PIN_LAYERS {TopMetal1}
+set PDN_TM1_WIDTH 2.2
+set PDN_TM1_PITCH 75.6
+set PDN_TM1_OFFSET 13.6
+set PDN_M5_WIDTH 2.0
+set PDN_M5_PITCH 25.0
+set PDN_M5_OFFSET 10.0
+
+# Scan chains: clock port, chain indexes
+set SCAN_DOMAINS {
+  clk_core {0 1 2 3 4 5 6 7 8 9 10 11}
+  clk_rx   {12 13 14 15}
+  clk_tx   {16 17 18}
+}
+set SCAN_MAX_LENGTH 600
+# First stages of the bit and reset synchronizers, which must not end a chain
+set SCAN_SYNC_FIRST_STAGE {*.stage1$*}
+
+# Placement
+set PLACE_DENSITY 0.60
+
+# Clock tree plan (clock tree stage)
+# clk_core and clk_cfg are built to about 4.9 ns of insertion at every flop, never above 5.1 ns,
+# because the fabric and timing-unit budgets assume the fabric's 5.1 ns tree. The delay sits at the
+# root ahead of any branch: a chain of sg13g2_buf_4 placed beside the clk_core pin, between the pin
+# and the clock mux, sized after the tree is built so that the mean flop arrival reaches 4.9 ns.
+# clk_rx and clk_tx get no added delay (at most 2.7 ns, skew within 0.5 ns).
+set CTS_TARGET_INSERTION 4.9
+set CTS_MAX_INSERTION 5.1
+set CTS_ROOT_DELAY_CELL sg13g2_buf_4
+
+# Floorplan check limits
+set CHECK_UTILIZATION {48 72}
+set CHECK_CLOCK_PIN_TOLERANCE 20.0

@@ -1,0 +1,23 @@
+# Detailed placement
+source [file join [file dirname [info script]] setup.tcl]
+
+open_stage scan_stitch
+set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
+
+# Repair slew, capacitance and fanout, the scan nets included
+estimate_parasitics -placement
+repair_design
+
+# Legalize
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+save_stage place_detail
+write_def [file join $build placed.def]
+
+# Report timing at the slow corner, functional mode
+estimate_parasitics -placement
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3

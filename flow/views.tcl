@@ -1,0 +1,29 @@
+# Partition views for the top: abstract and timing model of one corner
+source [file join [file dirname [info script]] setup.tcl]
+
+set views [file join $build views]
+file mkdir $views
+read_views
+read_db [file join $build place_detail.odb]
+
+# Read the constraints without port drivers, which the model would count into every arc
+set source [open [file join $root constraints $level.func.sdc]]
+set text [read $source]
+close $source
+set sdc [file join $views $level.func.model.sdc]
+set target [open $sdc w]
+puts -nonewline $target [regsub -all -line {^set_driving_cell .*$} $text {}]
+close $target
+read_sdc $sdc
+source [file join $platform setRC.tcl]
+estimate_parasitics -placement
+
+# Write the timing model of this corner
+write_timing_model -library_name ${level}_$corner -cell_name $level [file join $views ${level}_$corner.lib]
+puts "flow: wrote ${level}_$corner.lib"
+
+# Write the abstract once, with the slow corner
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers [file join $views $level.lef]
+  puts "flow: wrote $level.lef"
+}
