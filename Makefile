@@ -10,7 +10,9 @@ stamp = mkdir -p $(dir $(1)) && sha256sum $(2) | sha256sum > $(1).new && \
 
 .PHONY: all synth floorplan pdn scan place tool_versions \
   synth-lane floorplan-lane pdn-lane scan-lane place-lane views-lane \
-  synth-top floorplan-top pdn-top scan-top place-top check-lane check-top FORCE
+  cts-lane route-global-lane route-lane gds-lane \
+  synth-top floorplan-top pdn-top scan-top place-top cts-top route-global-top route-top gds-top \
+  check-lane check-top FORCE
 FORCE:
 
 all: place
@@ -23,6 +25,12 @@ place: place-lane place-top
 
 FLOW_COMMON := flow/setup.tcl tools/tools.mk
 
+# stream LEVEL,DEF,GDS,LEFS,CELL GDS
+GDS_TOOL ?= klayout
+LAYER_MAP := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
+stream = $(GDS_TOOL) -b -r flow/gds.py -rd def=$(2) -rd out=$(3) -rd top=$(1) -rd lefs='$(4)' -rd gds='$(5)' \
+  -rd map=$(LAYER_MAP) > build/$(1)/gds.log 2>&1 || { tail -20 build/$(1)/gds.log; exit 1; }
+
 LANE := fhg_lane
 TOP := fhg_top
 
@@ -33,6 +41,7 @@ LANE_LIBS := $(STDCELL_SLOW) $(KIT)/sg13g2_sram/lib/$(SRAM_2P)_slow_1p08V_125C.l
 LANE_LEFS := $(TECH_LEFS) $(KIT)/sg13g2_sram/lef/$(SRAM_2P).lef
 LANE_SDC := constraints/$(LANE).func.sdc constraints/$(LANE).shift.sdc
 LANE_CFG := flow/$(LANE).cfg.tcl
+LANE_GDS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT)/sg13g2_sram/gds/$(SRAM_2P).gds
 
 synth-lane: $(LANE_BUILD)/1_synth.v
 floorplan-lane: $(LANE_BUILD)/floorplan.odb
@@ -40,7 +49,12 @@ pdn-lane: $(LANE_BUILD)/pdn.odb
 scan-lane: $(LANE_BUILD)/scan_stitch.odb
 place-lane: $(LANE_BUILD)/place_detail.odb $(LANE_BUILD)/placed.def $(LANE_BUILD)/placed.png \
   $(LANE_BUILD)/timing_func.rpt $(LANE_BUILD)/timing_shift.rpt
-views-lane: $(LANE_BUILD)/views/$(LANE).lef $(LANE_BUILD)/views/$(LANE)_slow.lib
+cts-lane: $(LANE_BUILD)/cts.odb
+route-global-lane: $(LANE_BUILD)/route_global.odb
+route-lane: $(LANE_BUILD)/final.odb $(LANE_BUILD)/timing_routed_slow.rpt
+gds-lane: $(LANE_BUILD)/final.gds $(LANE_BUILD)/routed.png
+views-lane: $(LANE_BUILD)/views/$(LANE).lef $(LANE_BUILD)/views/$(LANE)_slow.lib \
+  $(LANE_BUILD)/views/$(LANE)_typ.lib $(LANE_BUILD)/views/$(LANE)_fast.lib
 check-lane: $(LANE_BUILD)/place_detail.odb
 	@$(call run_stage,$(LANE),flow/check_floorplan.tcl,check) || { grep -E "^check" $(LANE_BUILD)/check.log; exit 1; }
 	@grep -E "^check" $(LANE_BUILD)/check.log
@@ -69,6 +83,32 @@ endef
 $(eval $(call report_rules,$(LANE)))
 $(eval $(call report_rules,$(TOP)))
 
+# final_rules LEVEL,OTHER INPUTS,LEFS,GDS: detailed route, GDS and the routed timing of each corner
+define final_rules
+build/$(1)/final.sha: build/$(1)/route_global.odb FORCE
+	@$$(call stamp,$$@,build/$(1)/route_global.odb flow/route_detail.tcl $(2) $$(FLOW_COMMON))
+build/$(1)/final.odb build/$(1)/final.def build/$(1)/final.v &: build/$(1)/final.sha
+	@echo "route_detail $(1)"; start=$$$$(date +%s); \
+	$$(call run_stage,$(1),flow/route_detail.tcl,route_detail) ; \
+	touch build/$(1)/final.odb build/$(1)/final.def build/$(1)/final.v; \
+	echo "route_detail $(1): $$$$(( $$$$(date +%s) - start )) s"
+build/$(1)/gds.sha: build/$(1)/final.def $(4) FORCE
+	@$$(call stamp,$$@,build/$(1)/final.def flow/gds.py $(3) $(4) $$(LAYER_MAP))
+build/$(1)/final.gds: build/$(1)/gds.sha
+	@echo "gds $(1)"; $$(call stream,$(1),build/$(1)/final.def,$$@,$(3),$(4)); touch $$@
+build/$(1)/routed_picture.sha: build/$(1)/final.def FORCE
+	@$$(call stamp,$$@,build/$(1)/final.def flow/picture.tcl $$(FLOW_COMMON))
+build/$(1)/routed.png: build/$(1)/routed_picture.sha
+	@$$(call picture,$(1),build/$(1)/final.def,$$@); touch $$@
+build/$(1)/routed.sha: build/$(1)/final.odb FORCE
+	@$$(call stamp,$$@,build/$(1)/final.odb flow/report_routed.tcl $(2) $$(FLOW_COMMON))
+build/$(1)/timing_routed_slow.rpt build/$(1)/timing_routed_typ.rpt build/$(1)/timing_routed_fast.rpt &: build/$(1)/routed.sha
+	@for corner in slow typ fast; do \
+	  FLOW_CORNER=$$$$corner $$(call run_stage,$(1),flow/report_routed.tcl,routed_$$$$corner) || exit 1; \
+	  grep -E "^(flow|tns)" build/$(1)/routed_$$$$corner.log; \
+	done; touch build/$(1)/timing_routed_slow.rpt build/$(1)/timing_routed_typ.rpt build/$(1)/timing_routed_fast.rpt
+endef
+
 # stage_rule LEVEL,STAGE,PREVIOUS,OTHER INPUTS
 define stage_rule
 build/$(1)/$(2).sha: build/$(1)/$(3) FORCE
@@ -85,16 +125,21 @@ $(eval $(call stage_rule,$(LANE),pdn,scan_swap.odb,$(LANE_CFG)))
 $(eval $(call stage_rule,$(LANE),place,pdn.odb,$(LANE_CFG) $(LANE_SDC)))
 $(eval $(call stage_rule,$(LANE),scan_stitch,place.odb,$(LANE_CFG)))
 $(eval $(call stage_rule,$(LANE),place_detail,scan_stitch.odb,$(LANE_CFG) $(LANE_SDC)))
+$(eval $(call stage_rule,$(LANE),cts,place_detail.odb,$(LANE_CFG) $(LANE_SDC)))
+$(eval $(call stage_rule,$(LANE),route_global,cts.odb,$(LANE_CFG) $(LANE_SDC)))
+$(eval $(call final_rules,$(LANE),$(LANE_CFG) $(LANE_SDC),$(LANE_LEFS),$(LANE_GDS)))
 
-# Views for the top, each corner in a session of its own
-$(LANE_BUILD)/views.sha: $(LANE_BUILD)/place_detail.odb FORCE
-	@$(call stamp,$@,$(LANE_BUILD)/place_detail.odb flow/views.tcl $(LANE_CFG) $(LANE_SDC) $(FLOW_COMMON))
-$(LANE_BUILD)/views/$(LANE).lef $(LANE_BUILD)/views/$(LANE)_slow.lib: $(LANE_BUILD)/views.sha
+# Views for the top from the routed lane, each corner in a session of its own
+LANE_VIEWS := $(addprefix $(LANE_BUILD)/views/,$(LANE).lef $(LANE)_slow.lib $(LANE)_typ.lib $(LANE)_fast.lib)
+$(LANE_BUILD)/views.sha: $(LANE_BUILD)/final.odb $(LANE_BUILD)/timing_routed_slow.rpt FORCE
+	@$(call stamp,$@,$(LANE_BUILD)/final.odb $(LANE_BUILD)/final_slow.spef $(LANE_BUILD)/final_typ.spef \
+	  $(LANE_BUILD)/final_fast.spef flow/views.tcl $(LANE_CFG) $(LANE_SDC) $(FLOW_COMMON))
+$(LANE_VIEWS) &: $(LANE_BUILD)/views.sha
 	@echo "views $(LANE)"; mkdir -p $(LANE_BUILD)/views
 	@for corner in slow fast typ; do \
 	  FLOW_CORNER=$$corner $(call run_stage,$(LANE),flow/views.tcl,views_$$corner) || exit 1; \
 	done
-	@touch $(LANE_BUILD)/views/$(LANE).lef $(LANE_BUILD)/views/$(LANE)_slow.lib
+	@touch $(LANE_VIEWS)
 
 $(LANE_BUILD)/placed.def: $(LANE_BUILD)/place_detail.odb
 	@true
@@ -106,6 +151,7 @@ TOP_LIBS := $(STDCELL_SLOW) $(KIT)/sg13g2_sram/lib/$(SRAM_1P)_slow_1p08V_125C.li
 TOP_LEFS := $(TECH_LEFS) $(KIT)/sg13g2_sram/lef/$(SRAM_1P).lef $(LANE_BUILD)/views/$(LANE).lef
 TOP_SDC := constraints/$(TOP).func.sdc constraints/$(TOP).shift.sdc
 TOP_CFG := flow/$(TOP).cfg.tcl
+TOP_GDS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT)/sg13g2_sram/gds/$(SRAM_1P).gds $(LANE_BUILD)/final.gds
 TOP_VIEWS := $(LANE_BUILD)/views/$(LANE).lef $(LANE_BUILD)/views/$(LANE)_slow.lib
 
 synth-top: $(TOP_BUILD)/1_synth.v
@@ -114,6 +160,10 @@ pdn-top: $(TOP_BUILD)/pdn.odb
 scan-top: $(TOP_BUILD)/scan_stitch.odb
 place-top: $(TOP_BUILD)/place_detail.odb $(TOP_BUILD)/placed.def $(TOP_BUILD)/placed.png \
   $(TOP_BUILD)/timing_func.rpt $(TOP_BUILD)/timing_shift.rpt
+cts-top: $(TOP_BUILD)/cts.odb
+route-global-top: $(TOP_BUILD)/route_global.odb
+route-top: $(TOP_BUILD)/final.odb $(TOP_BUILD)/timing_routed_slow.rpt
+gds-top: $(TOP_BUILD)/final.gds $(TOP_BUILD)/routed.png
 check-top: $(TOP_BUILD)/place_detail.odb
 	@$(call run_stage,$(TOP),flow/check_floorplan.tcl,check) || { grep -E "^check" $(TOP_BUILD)/check.log; exit 1; }
 	@grep -E "^check" $(TOP_BUILD)/check.log
@@ -131,6 +181,70 @@ $(eval $(call stage_rule,$(TOP),pdn,scan_swap.odb,$(TOP_CFG)))
 $(eval $(call stage_rule,$(TOP),place,pdn.odb,$(TOP_CFG) $(TOP_SDC)))
 $(eval $(call stage_rule,$(TOP),scan_stitch,place.odb,$(TOP_CFG)))
 $(eval $(call stage_rule,$(TOP),place_detail,scan_stitch.odb,$(TOP_CFG) $(TOP_SDC)))
+$(eval $(call stage_rule,$(TOP),cts,place_detail.odb,$(TOP_CFG) $(TOP_SDC)))
+$(eval $(call stage_rule,$(TOP),route_global,cts.odb,$(TOP_CFG) $(TOP_SDC)))
+$(eval $(call final_rules,$(TOP),$(TOP_CFG) $(TOP_SDC),$(TOP_LEFS),$(TOP_GDS)))
 
 $(TOP_BUILD)/placed.def: $(TOP_BUILD)/place_detail.odb
 	@true
+
+# Continuous integration
+# Each ci- step runs alone as well. ci runs the function checks beside the others, goes on past a
+# failure, and ends with the count of steps that passed and failed.
+SIGNOFF ?= signoff
+CI_BUILD := build/ci
+CI_CORES ?= 8
+CI_EARLY_CORES ?= 4
+CI_FUNCTION_CHECKS := lock,design,bench,mutants
+CI_STEPS := ci-flow ci-floorplan ci-early ci-equiv
+
+.PHONY: ci ci-function ci-flow ci-equiv ci-early ci-floorplan equiv-lane
+
+include tools/equiv.mk
+
+# signoff_step NAME,CONFIG,ARGUMENTS: one sign-off run, failing on any verdict but PASS, OPEN or PARTIAL
+signoff_step = { mkdir -p $(CI_BUILD); echo "$(1): $(SIGNOFF) run $(2) $(3)"; \
+  $(SIGNOFF) run $(2) $(3) 2>&1 | tee $(CI_BUILD)/$(1).log; \
+  tail -1 $(CI_BUILD)/$(1).log | grep -qE "^SIGNOFF (PASS|OPEN|PARTIAL)"; }
+
+ci:
+	@mkdir -p $(CI_BUILD)/logs; start=$$(date +%s); passed=0; failed=0; \
+	echo "ci: ci-function started beside the other steps, log in $(CI_BUILD)/logs/ci-function.log"; \
+	( begin=$$(date +%s); $(MAKE) --no-print-directory ci-function > $(CI_BUILD)/logs/ci-function.log 2>&1; \
+	  echo "$$? $$(( $$(date +%s) - begin ))" > $(CI_BUILD)/logs/ci-function.status ) & \
+	function_job=$$!; \
+	for step in $(CI_STEPS); do \
+	  echo "ci: $$step started"; begin=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step; then result=passed; passed=$$((passed + 1)); \
+	  else result=FAILED; failed=$$((failed + 1)); fi; \
+	  echo "ci: $$step $$result in $$(( $$(date +%s) - begin )) s"; \
+	done; \
+	echo "ci: waiting for ci-function"; wait $$function_job; \
+	cat $(CI_BUILD)/logs/ci-function.log; \
+	read status seconds < $(CI_BUILD)/logs/ci-function.status; \
+	if [ "$$status" = 0 ]; then result=passed; passed=$$((passed + 1)); else result=FAILED; failed=$$((failed + 1)); fi; \
+	echo "ci: ci-function $$result in $$seconds s"; \
+	echo "ci: $$(( $$(date +%s) - start )) s in all"; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# RTL, bench and mutants of both levels; the second level runs even if the first fails
+ci-function:
+	@status=0; \
+	for level in $(LANE) $(TOP); do \
+	  $(call signoff_step,$$level.function,signoff/$$level.toml,--only $(CI_FUNCTION_CHECKS) -j $(CI_CORES) --out $(CI_BUILD)/$$level.function) || status=1; \
+	done; exit $$status
+
+ci-flow: place-lane
+
+ci-floorplan: check-lane
+
+ci-equiv: equiv-lane
+
+# Constraints of the placed lane, then of the synthesized top on the lane's views
+ci-early: $(LANE_BUILD)/placed.def
+	@status=0; \
+	$(call signoff_step,$(LANE).early,signoff/$(LANE).toml,--early $(LANE_BUILD)/placed.def -j $(CI_EARLY_CORES) --out $(CI_BUILD)/$(LANE).early) || status=1; \
+	$(MAKE) --no-print-directory synth-top && \
+	$(call signoff_step,$(TOP).early,signoff/$(TOP).toml,--early $(TOP_BUILD)/1_synth.v -j $(CI_EARLY_CORES) --out $(CI_BUILD)/$(TOP).early) || status=1; \
+	exit $$status

@@ -4,7 +4,7 @@ source [file join [file dirname [info script]] setup.tcl]
 read_views
 read_verilog [file join $build 1_synth.v]
 link_design $TOP
-read_sdc [file join $root constraints $level.func.sdc]
+read_constraints [file join $root constraints $level.func.sdc]
 
 # Sum the synthesized area, macros included
 set cell_area 0.0
@@ -204,5 +204,6 @@ foreach edge $IO_EXCLUDE {
   lappend exclusions -exclude $edge
 }
 place_pins -hor_layers $IO_HOR_LAYER -ver_layers $IO_VER_LAYER {*}$exclusions
+check_macros
 
 save_stage floorplan

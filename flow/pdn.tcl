@@ -11,6 +11,19 @@ add_global_connection -net VDD -pin_pattern {^VDD!$}
 add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
 add_global_connection -net VSS -pin_pattern {^VSS!$}
 global_connect
+
+# Fail on a supply pin that no pattern reached
+set unconnected {}
+foreach inst [[block] getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      lappend unconnected "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+if {[llength $unconnected]} {
+  error "flow: [llength $unconnected] supply pins unconnected after global_connect, such as\n[join [lrange $unconnected 0 9] \n]"
+}
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Cell rails and TopMetal1 straps, with TopMetal2 straps where the level has them

@@ -8,10 +8,14 @@ set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
 estimate_parasitics -placement
 repair_design
 
+# Repair setup on the placed wires, so that long nets across the die get buffers before the tree
+repair_timing -setup -setup_margin 0.0
+
 # Legalize
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+check_macros
 
 save_stage place_detail
 write_def [file join $build placed.def]

@@ -9,8 +9,11 @@ set platform $::env(PLATFORM_DIR)
 # Cell views of the corner, slow unless FLOW_CORNER names another
 # The cells and technology are read from the platform, as sign-off reads them; the SRAMs from the kit.
 set corner [expr {[info exists ::env(FLOW_CORNER)] ? $::env(FLOW_CORNER) : "slow"}]
-set STDCELL_CORNER [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C typ typ_1p20V_25C} $corner]
-set SRAM_CORNER [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C typ typ_1p20V_25C} $corner]
+set STDCELL_CORNERS {slow slow_1p08V_125C fast fast_1p32V_m40C typ typ_1p20V_25C}
+set SRAM_CORNERS {slow slow_1p08V_125C fast fast_1p32V_m55C typ typ_1p20V_25C}
+set RC_CAPACITANCE_SCALES {slow 1.12 fast 0.88 typ 1.0}
+set STDCELL_CORNER [dict get $STDCELL_CORNERS $corner]
+set SRAM_CORNER [dict get $SRAM_CORNERS $corner]
 set TECH_LEF $platform/lef/sg13g2_tech.lef
 set SC_LEF $platform/lef/sg13g2_stdcell.lef
 set LIB_FILES [list $platform/lib/sg13g2_stdcell_$STDCELL_CORNER.lib]
@@ -29,12 +32,114 @@ proc read_views {} {
   }
 }
 
-# Open a stage's checkpoint with the functional constraints and wire values
-proc open_stage {stage} {
-  read_views
+# Read the views of several corners into one session, for repair at all of them
+# Block views follow the corner by name: the SRAM's by its corner string, a partition's by its suffix.
+proc read_corner_views {corners} {
+  define_corners {*}$corners
+  foreach lef [list $::TECH_LEF $::SC_LEF {*}$::ADDITIONAL_LEFS] {
+    read_lef $lef
+  }
+  foreach corner $corners {
+    set stdcell [dict get $::STDCELL_CORNERS $corner]
+    set sram [dict get $::SRAM_CORNERS $corner]
+    read_liberty -corner $corner [file join $::platform lib sg13g2_stdcell_$stdcell.lib]
+    foreach lib $::ADDITIONAL_LIBS {
+      read_liberty -corner $corner [string map [list $::SRAM_CORNER $sram _$::corner.lib _$corner.lib] $lib]
+    }
+  }
+}
+
+# Open a stage's checkpoint with the functional constraints and wire values, at one corner or several
+proc open_stage {stage {corners {}}} {
+  if {[llength $corners]} {
+    read_corner_views $corners
+  } else {
+    read_views
+  }
   read_db [file join $::build $stage.odb]
-  read_sdc [file join $::root constraints $::level.func.sdc]
+  read_constraints [file join $::root constraints $::level.func.sdc]
   source [file join $::platform setRC.tcl]
+}
+
+# Worst setup and hold slack of each corner, and the total of negative slack
+proc report_corner_slack {corners} {
+  foreach corner $corners {
+    set worst {}
+    foreach side {max min} {
+      with_output_to_variable text {report_checks -path_delay $side -scenes $corner -format slack_only}
+      set slacks [lmap slack [regexp -all -inline -line {\s-?\d+\.\d+$} $text] {string trim $slack}]
+      lappend worst [expr {[llength $slacks] ? [tcl::mathfunc::min {*}$slacks] : "none"}]
+    }
+    puts "flow: $corner setup [lindex $worst 0] hold [lindex $worst 1]"
+  }
+  report_tns -digits 3
+  report_tns -min -digits 3
+}
+
+# Read constraints, failing on any of their warnings
+# A pattern that matches nothing is only a warning to the timer, and the line it guards then does nothing.
+proc read_constraints {file} {
+  tee -variable ::sdc_messages [list read_sdc $file]
+  set warnings [regexp -all -inline -line {^\[WARNING STA-\d+\].*$} $::sdc_messages]
+  if {[llength $warnings]} {
+    error "flow: [llength $warnings] warnings in [file tail $file], such as a name that matches nothing:\n[join $warnings \n]"
+  }
+}
+
+# Fail on a macro that is unplaced, off the grid, outside the core or over another macro
+proc check_macros {} {
+  set grid [[[ord::get_db] getTech] getManufacturingGrid]
+  set core [[block] getCoreArea]
+  set macros {}
+  set problems {}
+  foreach inst [[block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros $inst
+    }
+  }
+  foreach inst $macros {
+    set name [$inst getName]
+    set box [$inst getBBox]
+    lassign [$inst getOrigin] x y
+    if {![$inst isPlaced]} {
+      lappend problems "$name is not placed"
+      continue
+    }
+    if {$grid > 0 && ($x % $grid || $y % $grid)} {
+      lappend problems [format "%s at %.3f %.3f is off the manufacturing grid" $name [microns $x] [microns $y]]
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      lappend problems "$name leaves the core"
+    }
+  }
+  foreach inst $macros {
+    foreach other $macros {
+      if {[string compare [$inst getName] [$other getName]] >= 0} continue
+      set a [$inst getBBox]
+      set b [$other getBBox]
+      if {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]} {
+        lappend problems "[$inst getName] overlaps [$other getName]"
+      }
+    }
+  }
+  if {[llength $problems]} {
+    error "flow: illegal macros:\n[join $problems \n]"
+  }
+  puts "flow: [llength $macros] macros placed legally"
+}
+
+# Write the last extraction as a corner's parasitics: the kit's rules are nominal, and the slow corner
+# takes more capacitance and the fast one less, by RC_CAPACITANCE_SCALES
+proc write_corner_spef {corner path} {
+  write_spef $path
+  set channel [open $path]
+  set text [read $channel]
+  close $channel
+  set scale [dict get $::RC_CAPACITANCE_SCALES $corner]
+  set channel [open $path w]
+  puts -nonewline $channel [regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF"]
+  close $channel
+  puts "flow: wrote [file tail $path], capacitance scaled by $scale"
 }
 
 proc save_stage {stage} {

@@ -1,0 +1,174 @@
+{
+ "top": "fhg_top",
+ "files": [
+  "rtl/common/fhg_clock_gate.sv",
+  "rtl/common/fhg_clock_mux.sv",
+  "rtl/common/fhg_reset_sync.sv",
+  "rtl/common/fhg_sram_1p_256x64.sv",
+  "rtl/common/fhg_sram_2p_512x32.sv",
+  "rtl/common/fhg_sync.sv",
+  "rtl/lane/fhg_lane.sv",
+  "rtl/lane/lane_demapper.sv",
+  "rtl/lane/lane_depth_ctrl.sv",
+  "rtl/lane/lane_dl_ingress.sv",
+  "rtl/lane/lane_dl_tick_launch.sv",
+  "rtl/lane/lane_dl_writer.sv",
+  "rtl/lane/lane_downlink.sv",
+  "rtl/lane/lane_gray68_sync.sv",
+  "rtl/lane/lane_playout.sv",
+  "rtl/lane/lane_regs.sv",
+  "rtl/lane/lane_rx_framer.sv",
+  "rtl/lane/lane_sequencer.sv",
+  "rtl/lane/lane_slot_valid.sv",
+  "rtl/lane/lane_ul_reader.sv",
+  "rtl/lane/lane_uplink.sv",
+  "rtl/top/fhg_top.sv",
+  "rtl/top/top_axis_slice.sv",
+  "rtl/top/top_depacketizer.sv",
+  "rtl/top/top_fifo.sv",
+  "rtl/top/top_flowctx_arb.sv",
+  "rtl/top/top_packetizer.sv",
+  "rtl/top/top_regfile.sv",
+  "rtl/top/top_time_base.sv"
+ ],
+ "inc": [],
+ "clocks": [
+  {
+   "port": "clk_core",
+   "period_ns": 8.138,
+   "target_ns": 8.138
+  },
+  {
+   "port": "clk_cfg",
+   "period_ns": 16.276,
+   "target_ns": 16.276
+  },
+  {
+   "port": "clk_rx0",
+   "period_ns": 8.138,
+   "target_ns": 8.138
+  },
+  {
+   "port": "clk_rx1",
+   "period_ns": 8.138,
+   "target_ns": 8.138
+  },
+  {
+   "port": "clk_rx2",
+   "period_ns": 8.138,
+   "target_ns": 8.138
+  },
+  {
+   "port": "clk_rx3",
+   "period_ns": 8.138,
+   "target_ns": 8.138
+  },
+  {
+   "port": "clk_tx0",
+   "period_ns": 8.138,
+   "target_ns": 8.138
+  },
+  {
+   "port": "clk_tx1",
+   "period_ns": 8.138,
+   "target_ns": 8.138
+  },
+  {
+   "port": "clk_tx2",
+   "period_ns": 8.138,
+   "target_ns": 8.138
+  },
+  {
+   "port": "clk_tx3",
+   "period_ns": 8.138,
+   "target_ns": 8.138
+  },
+  {
+   "port": "clk_scan",
+   "period_ns": 32.552,
+   "target_ns": 32.552
+  }
+ ],
+ "reset": {
+  "port": "rst_n",
+  "active": "low",
+  "sync": false
+ },
+ "more_resets": [
+  {
+   "port": "phy0_los",
+   "active": "high",
+   "sync": false
+  },
+  {
+   "port": "phy1_los",
+   "active": "high",
+   "sync": false
+  },
+  {
+   "port": "phy2_los",
+   "active": "high",
+   "sync": false
+  },
+  {
+   "port": "phy3_los",
+   "active": "high",
+   "sync": false
+  }
+ ],
+ "bench": {
+  "top": "fhg_tb",
+  "files": [
+   "model/fhg_model_pkg.sv",
+   "tb/fhg_bench_if.sv",
+   "tb/fhg_bench_pkg.sv",
+   "tb/fhg_test_pkg.sv",
+   "tb/fhg_clock_source.sv",
+   "tb/fhg_phy_source.sv",
+   "tb/fhg_phy_monitor.sv",
+   "tb/fhg_tb.sv"
+  ],
+  "inc": [
+   "tb",
+   "model"
+  ],
+  "data": [],
+  "seconds": 40,
+  "plusargs": [
+   "+test=workload",
+   "+test=restart +lane=0",
+   "+test=restart +lane=1",
+   "+test=restart +lane=2",
+   "+test=restart +lane=3",
+   "+test=resets",
+   "+test=disable",
+   "+test=window",
+   "+test=burst",
+   "+test=depth",
+   "+test=regs",
+   "+test=los"
+  ]
+ },
+ "spec": "doc/plan.rst",
+ "model": "model/fhg_model_pkg.sv",
+ "macros": [
+  "RM_IHPSG13_1P_256x64_c2_bm_bist",
+  "RM_IHPSG13_2P_512x32_c2_bm_bist",
+  "fhg_lane"
+ ],
+ "platform": "ihp-sg13g2",
+ "flow": {
+  "config": "Makefile",
+  "sdc": [
+   "constraints/fhg_top.func.sdc"
+  ]
+ },
+ "goal": {
+  "figure": "bench_lane_iq_mbps",
+  "claimed": null
+ },
+ "lineage": {
+  "kind": "own",
+  "documents": []
+ }
+}

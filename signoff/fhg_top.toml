@@ -1,0 +1,50 @@
+# Chinook-FHG top level: implementation settings
+include = "signoff/fhg_top.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/fhg_top/1_synth.v"
+def = "build/fhg_top/final.def"
+gds = "build/fhg_top/final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+# The hardened lane, placed four times
+[[macro]]
+name = "fhg_lane"
+lef = "build/fhg_lane/views/fhg_lane.lef"
+gds = "build/fhg_lane/final.gds"
+lib = { slow = "build/fhg_lane/views/fhg_lane_slow.lib", typical = "build/fhg_lane/views/fhg_lane_typ.lib", fast = "build/fhg_lane/views/fhg_lane_fast.lib" }
+report = "build/signoff/fhg_lane/report.json"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/fhg_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/fhg_top.shift.sdc"]
+
+# Scan ports in functional mode: the lanes' north-edge budget on the chain's clock
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 4.883]
+output_ns = [0.0, 4.883]
+
+# Asynchronous inputs of the top
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "chip reset, released by a synchronizer in each domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["phy0_los", "phy1_los", "phy2_los", "phy3_los"]
+modes = ["func"]
+reason = "loss of lock from each PHY, asynchronous to every clock"
