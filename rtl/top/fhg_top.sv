@@ -509,14 +509,52 @@ module fhg_top (
 
   // Register each lane's uplink stream beside the lane. The slice's ready comes from a flop, so the
   // lane's ul_ready is short, and the long wires to the packetizer start and end at flops.
+  logic [3:0] slice_in_ready;
+  logic [3:0] running_q;
+  logic [3:0] entering;
+  logic [3:0] held;
+  logic [3:0] ul_open;
+
+  // register the lane status, which would otherwise cross the die into the arbiter
+  always_ff @(posedge core_clock or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      running_q <= 4'd0;
+    end else begin
+      running_q <= lane_running;
+    end
+  end
+
   for (genvar lane = 0; lane < 4; lane++) begin : g_ul_slice
+    // Let a new packet into the slice only while the lane runs; once its first beat is in, the rest follows
+    assign lane_ul_ready[lane] = slice_in_ready[lane] && (running_q[lane] || entering[lane]);
+
+    // track a packet from its first beat into the slice to its last beat out of it
+    always_ff @(posedge core_clock or negedge core_rst_n) begin
+      if (!core_rst_n) begin
+        entering[lane] <= 1'b0;
+        held[lane]     <= 1'b0;
+      end else begin
+        if (lane_ul_valid[lane] && lane_ul_ready[lane]) begin
+          entering[lane] <= !lane_ul_last[lane];
+        end
+        if (lane_ul_valid[lane] && lane_ul_ready[lane] && lane_ul_first[lane]) begin
+          held[lane] <= 1'b1;
+        end else if (ul_valid[lane] && ul_ready[lane] && ul_last[lane]) begin
+          held[lane] <= 1'b0;
+        end
+      end
+    end
+
+    // A packet already in the slice is sent even if the lane stops meanwhile
+    assign ul_open[lane] = running_q[lane] || held[lane];
+
     top_axis_slice #(
       .WIDTH (174)
     ) u_ul_slice (
       .clk       (core_clock),
       .rst_n     (core_rst_n),
-      .in_valid  (lane_ul_valid[lane]),
-      .in_ready  (lane_ul_ready[lane]),
+      .in_valid  (lane_ul_valid[lane] && (running_q[lane] || entering[lane])),
+      .in_ready  (slice_in_ready[lane]),
       .in_data   ({lane_ul_data[128*lane +: 128], lane_ul_keep[16*lane +: 16], lane_ul_last[lane], lane_ul_first[lane], lane_ul_axc[4*lane +: 4], lane_ul_time[24*lane +: 24]}),
       .out_valid (ul_valid[lane]),
       .out_ready (ul_ready[lane]),
@@ -535,7 +573,7 @@ module fhg_top (
     .ul_first        (ul_first),
     .ul_axc          (ul_axc),
     .ul_time         (ul_time),
-    .lane_running    (lane_running),
+    .lane_running    (ul_open),
     .src_mac         (src_mac),
     .roe_subtype     (roe_subtype),
     .vlan_en         (vlan_en),
