@@ -69,6 +69,35 @@ set PLACE_DENSITY 0.60
 set CTS_TARGET_INSERTION 4.9
 set CTS_MAX_INSERTION 5.1
 set CTS_ROOT_DELAY_CELL sg13g2_buf_4
+set CTS_ROOT_DELAY_CLOCKS {clk_core clk_cfg}
+set CTS_REPORT_CLOCKS {clk_core clk_cfg}
+set CTS_CLUSTER_SIZE 8
+set CTS_MAX_SKEW 0.25
+set CTS_ROUTE_RESERVE 0.05
+set PORT_BUFFER_CELL sg13g2_buf_4
+
+# Repair after the tree, at the slow and fast corners
+set REPAIR_SETUP_MARGIN 0.05
+set REPAIR_HOLD_MARGIN 0.1
+set ROUTED_HOLD_MARGIN 0.05
+set ROUTED_SLEW_MARGIN 10
+
+# Routing
+# Tracks on the cells' pin grid below TopMetal1, and capacity cut most on Metal2 and Metal3.
+set TRACK_LAYERS {Metal1 Metal5}
+set TRACK_X_PITCH 0.48
+set TRACK_Y_PITCH 0.42
+set ROUTE_LAYER_ADJUSTMENTS {
+  Metal2 0.65
+  Metal3 0.5
+  Metal4 0.15
+  Metal5 0.15
+  TopMetal1 0.15
+}
+set ANTENNA_CELL sg13g2_antennanp
+set ANTENNA_RATIO_MARGIN 10
+set ROUTE_THREADS 4
+set FILL_CELLS {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # Floorplan check limits
 set CHECK_UTILIZATION {15 70}

@@ -3,8 +3,11 @@ source [file join [file dirname [info script]] setup.tcl]
 
 set views [file join $build views]
 file mkdir $views
+set ::clock_tree_built 1
 read_views
-read_db [file join $build place_detail.odb]
+read_db [file join $build final.odb]
+set spef [file join $build final_$corner.spef]
+read_spef $spef
 
 # Read the constraints without port drivers, which the model would count into every arc
 set source [open [file join $root constraints $level.func.sdc]]
@@ -15,8 +18,7 @@ set target [open $sdc w]
 puts -nonewline $target [regsub -all -line {^set_driving_cell .*$} $text {}]
 close $target
 read_sdc $sdc
-source [file join $platform setRC.tcl]
-estimate_parasitics -placement
+read_spef $spef
 
 # Write the timing model of this corner
 write_timing_model -library_name ${level}_$corner -cell_name $level [file join $views ${level}_$corner.lib]

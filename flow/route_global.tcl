@@ -1,0 +1,58 @@
+# Global route
+source [file join [file dirname [info script]] setup.tcl]
+
+set ::clock_tree_built 1
+set corners {slow fast}
+open_stage cts $corners
+set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
+
+# Put the signal tracks on the cells' pin grid
+# The platform's tracks miss it, which slows detailed routing: pins lie on 0.48 um columns and
+# 0.42 um rows counted from the core's corner.
+set core [[block] getCoreArea]
+foreach layer_name [routing_layers {*}$TRACK_LAYERS] {
+  set layer [[[ord::get_db] getTech] findLayer $layer_name]
+  set grid [[block] findTrackGrid $layer]
+  if {$grid ne "NULL"} {
+    odb::dbTrackGrid_destroy $grid
+  }
+  make_tracks $layer_name -x_pitch $TRACK_X_PITCH -y_pitch $TRACK_Y_PITCH \
+    -x_offset [expr {fmod([microns [$core xMin]], $TRACK_X_PITCH)}] \
+    -y_offset [expr {fmod([microns [$core yMin]], $TRACK_Y_PITCH)}]
+}
+
+# Keep capacity in hand on the crowded lower layers
+foreach {layer_name adjustment} $ROUTE_LAYER_ADJUSTMENTS {
+  set_global_routing_layer_adjustment $layer_name $adjustment
+}
+
+# Route
+set congestion [file join $build congestion.rpt]
+global_route -congestion_report_file $congestion -verbose
+estimate_parasitics -global_routing
+report_corner_slack $corners
+
+# Repair what the routes cost
+repair_timing -setup -setup_margin $REPAIR_SETUP_MARGIN
+repair_timing -hold -hold_margin $REPAIR_HOLD_MARGIN
+detailed_placement
+check_placement -verbose
+global_route -start_incremental
+global_route -end_incremental -congestion_report_file $congestion
+
+# Repair antennas with diodes
+repair_antennas $ANTENNA_CELL -ratio_margin $ANTENNA_RATIO_MARGIN
+check_placement -verbose
+check_antennas
+
+# Report slack and clocks on the routes
+estimate_parasitics -global_routing
+foreach clock $CTS_REPORT_CLOCKS {
+  foreach corner $corners {
+    puts [format "flow: %s at %s, register mean %.3f ns" $clock $corner [mean_clock_arrival $clock $corner]]
+  }
+}
+report_corner_slack $corners
+report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3
+
+save_stage route_global

@@ -1,0 +1,30 @@
+Runs
+====
+
+Each row is one run of the layout flow. Slack is in ns at the slow corner, setup from extracted
+wires where the stage reached routing. Hold is the worst over both modes and corners. Overflow is
+global routing's at the end, and the DRC count is the router's own check: the kit's KLayout
+decks were not run on any of these layouts. Area is the standard-cell area from sign-off's
+placement check, SRAMs and fill left out.
+
+==================  ==========  =====  ==============  ======  ========  ========  ========  =====  ===========
+Run                 Date        Level  Stage reached   WNS     TNS       Hold WNS  Overflow  DRC    Area (um2)
+==================  ==========  =====  ==============  ======  ========  ========  ========  =====  ===========
+`lane_route_1`_     2026-12-23  lane   detailed route  0.33    0.000     −0.11     0         0      not taken
+`lane_route_2`_     2026-12-23  lane   detailed route  0.352   0.000     0.021     0         0      1,019,568
+lane_route_3        2026-12-23  lane   detailed route  0.318   0.000     0.018     0         0      1,020,513
+`lane_cts_clone`_   2026-12-23  lane   detailed route  −20.04  −4476.6   −21.78    0         0      not taken
+`lane_route_4`_     2026-12-23  lane   detailed route  0.346   0.000     0.091     0         0      1,019,522
+lane_route_5        2026-12-23  lane   detailed route  0.346   0.000     0.091     0         0      1,019,535
+`top_cts_1`_        2026-12-23  top    clock tree      −1.10   −37.582   0.10      not run   —      not taken
+==================  ==========  =====  ==============  ======  ========  ========  ========  =====  ===========
+
+lane_route_3 is the run after the fix of lane_route_2, and lane_route_5 the run after the fix of
+lane_route_4; both are described in the record of the run before them. The slack of top_cts_1 is
+estimated on placement wires, before routing.
+
+.. _lane_route_1: lane_route_1.rst
+.. _lane_route_2: lane_route_2.rst
+.. _lane_cts_clone: lane_cts_clone.rst
+.. _lane_route_4: lane_route_4.rst
+.. _top_cts_1: top_cts_1.rst
