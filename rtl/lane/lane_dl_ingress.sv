@@ -28,6 +28,7 @@ module lane_dl_ingress #(
   output logic [63:0]          chunk_even,
   output logic [63:0]          chunk_odd,
   output logic                 head_valid,
+  output logic                 head_done,
   output logic [3:0]           head_axc,
   output logic [6:0]           head_first,
   output logic [4:0]           head_base,
@@ -318,8 +319,6 @@ module lane_dl_ingress #(
   assign chunk_odd = fifo[read_beat_odd][127:64];
 
   // first slot of an accepted packet
-  logic [6:0] packet_first;
-  logic [4:0] packet_base;
   logic signed [8:0] slot_sum;
   logic [6:0]        slot_first;
 
@@ -335,31 +334,19 @@ module lane_dl_ingress #(
     end
   end
 
-  // packet push, one cycle after the last beat so that the first slot is known
+  // length check, one cycle after the last beat
   logic       s2_push;
-  logic [3:0] s2_axc;
-  logic [4:0] s2_base;
   logic [3:0] s2_beats;
   logic       s2_len_ok;
 
   always_ff @(posedge clk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      packet_first <= 7'd0;
-      packet_base <= 5'd0;
       s2_push <= 1'b0;
-      s2_axc <= 4'd0;
-      s2_base <= 5'd0;
       s2_beats <= 4'd0;
       s2_len_ok <= 1'b0;
     end else begin
-      if (s1_first) begin
-        packet_first <= slot_first;
-        packet_base <= write_ptr;
-      end
       s2_push <= s1_last;
       if (s1_last) begin
-        s2_axc <= s1_axc;
-        s2_base <= s1_first ? write_ptr : packet_base;
         s2_beats <= s1_beats;
         s2_len_ok <= !s1_oversize && (s1_bytes == {1'b0, width_table[s1_axc], 1'b0});
       end
@@ -369,40 +356,48 @@ module lane_dl_ingress #(
   assign ev_len_err = s2_push && !s2_len_ok;
 
   // packet queue
+  // An entry opens at the first beat, so that the writer can prepare the packet while its
+  // beats arrive, and is done once the length check has run at the last beat.
   logic [3:0] queue_axc [QUEUE_DEPTH];
   logic [6:0] queue_first [QUEUE_DEPTH];
   logic [4:0] queue_base [QUEUE_DEPTH];
   logic [3:0] queue_beats [QUEUE_DEPTH];
   logic       queue_len_ok [QUEUE_DEPTH];
   logic [3:0] queue_write;
+  logic [3:0] queue_done;
   logic [3:0] queue_read;
   logic [3:0] queue_write_next;
   logic [3:0] queue_read_next;
 
-  assign queue_write_next = queue_write + 4'(s2_push);
+  assign queue_write_next = queue_write + 4'(s1_first);
   assign queue_read_next = queue_read + 4'(head_pop);
 
   always_ff @(posedge clk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin
       queue_write <= 4'd0;
+      queue_done <= 4'd0;
       queue_read <= 4'd0;
     end else begin
       queue_write <= queue_write_next;
+      queue_done <= queue_done + 4'(s2_push);
       queue_read <= queue_read_next;
     end
   end
 
   always_ff @(posedge clk_core) begin
+    if (s1_first) begin
+      queue_axc[queue_write[2:0]] <= s1_axc;
+      queue_first[queue_write[2:0]] <= slot_first;
+      queue_base[queue_write[2:0]] <= write_ptr;
+    end
     if (s2_push) begin
-      queue_axc[queue_write[2:0]] <= s2_axc;
-      queue_first[queue_write[2:0]] <= packet_first;
-      queue_base[queue_write[2:0]] <= s2_base;
-      queue_beats[queue_write[2:0]] <= s2_beats;
-      queue_len_ok[queue_write[2:0]] <= s2_len_ok;
+      queue_beats[queue_done[2:0]] <= s2_beats;
+      queue_len_ok[queue_done[2:0]] <= s2_len_ok;
     end
   end
 
   assign head_valid = queue_write != queue_read;
+  assign head_done = queue_done != queue_read;
   assign head_axc = queue_axc[queue_read[2:0]];
   assign head_first = queue_first[queue_read[2:0]];
   assign head_base = queue_base[queue_read[2:0]];
@@ -414,7 +409,7 @@ module lane_dl_ingress #(
   logic [5:0] beats_promised;
   logic [3:0] packets_promised;
 
-  assign beats_promised = 6'(write_ptr_next - read_ptr_next) + 6'(dl_valid)
+  assign beats_promised = 6'(5'(write_ptr_next - read_ptr_next)) + 6'(dl_valid)
                         + (in_packet_next ? 6'(4'(MAX_BEATS) - packet_beats_next) : 6'd0);
   assign packets_promised = (queue_write_next - queue_read_next) + 4'(s1_last)
                           + 4'(dl_valid && dl_last) + 4'(in_packet_next);
@@ -425,6 +420,16 @@ module lane_dl_ingress #(
     end else begin
       dl_ready <= (beats_promised <= 6'(16 - MAX_BEATS))
                && (packets_promised <= 4'(QUEUE_DEPTH - 1));
+    end
+  end
+
+  // check the queue order
+  always_comb begin
+    if (core_rst_n) begin
+      a_queue_order: assert final (4'(queue_done - queue_read) <= 4'(queue_write - queue_read))
+        else $error("downlink packet done before it was opened");
+      a_queue_room: assert final (4'(queue_write - queue_read) <= 4'(QUEUE_DEPTH))
+        else $error("downlink packet queue overflow");
     end
   end
 

@@ -8,6 +8,7 @@ module lane_dl_writer #(
   input  logic [NUM_AXC*6-1:0]  cfg_width,
   input  logic [NUM_AXC*15-1:0] cfg_jb_base,
   input  logic                  head_valid,
+  input  logic                  head_done,
   input  logic [3:0]            head_axc,
   input  logic [6:0]            head_first,
   input  logic [4:0]            head_base,
@@ -51,8 +52,6 @@ module lane_dl_writer #(
   logic [3:0]  prep_axc;
   logic [6:0]  prep_first;
   logic [4:0]  prep_base;
-  logic [3:0]  prep_beats;
-  logic        prep_discard;
   logic [5:0]  prep_width;
   logic [14:0] prep_ring;
   logic [11:0] prep_offset;
@@ -82,7 +81,12 @@ module lane_dl_writer #(
   logic [4:0]  param_chunk2;
   logic [5:0]  param_shift2;
 
-  assign head_pop = (prep_stage == 2'd0) && head_valid;
+  // Take the head off the queue only when its parameters are handed over, because its beat
+  // count and length check arrive after the preparation has started
+  logic        handover;
+
+  assign handover = (prep_stage == 2'd3) && head_done && (!param_valid || param_take);
+  assign head_pop = handover;
 
   // segment bounds, computed in the last preparation step
   logic [14:0] last_bit1;
@@ -103,8 +107,6 @@ module lane_dl_writer #(
       prep_axc <= 4'd0;
       prep_first <= 7'd0;
       prep_base <= 5'd0;
-      prep_beats <= 4'd0;
-      prep_discard <= 1'b0;
       prep_width <= 6'd0;
       prep_ring <= 15'd0;
       prep_offset <= 12'd0;
@@ -142,8 +144,6 @@ module lane_dl_writer #(
             prep_axc <= head_axc;
             prep_first <= head_first;
             prep_base <= head_base;
-            prep_beats <= head_beats;
-            prep_discard <= !head_len_ok;
             prep_width <= width_table[head_axc];
             prep_ring <= base_table[head_axc];
             prep_stage <= 2'd1;
@@ -165,10 +165,10 @@ module lane_dl_writer #(
         end
         default: begin
           // hand the segment bounds to the write loop
-          if (!param_valid || param_take) begin
+          if (handover) begin
             param_valid <= 1'b1;
-            param_discard <= prep_discard;
-            param_release <= prep_base + 5'(prep_beats);
+            param_discard <= !head_len_ok;
+            param_release <= prep_base + 5'(head_beats);
             param_axc <= prep_axc;
             param_first <= prep_first;
             param_wrap <= prep_wrap;

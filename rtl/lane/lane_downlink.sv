@@ -51,6 +51,7 @@ module lane_downlink #(
   logic [63:0] chunk_even;
   logic [63:0] chunk_odd;
   logic        head_valid;
+  logic        head_done;
   logic [3:0]  head_axc;
   logic [6:0]  head_first;
   logic [4:0]  head_base;
@@ -88,6 +89,7 @@ module lane_downlink #(
     .chunk_even     (chunk_even),
     .chunk_odd      (chunk_odd),
     .head_valid    (head_valid),
+    .head_done     (head_done),
     .head_axc      (head_axc),
     .head_first    (head_first),
     .head_base     (head_base),
@@ -117,6 +119,7 @@ module lane_downlink #(
     .cfg_width     (cfg_width),
     .cfg_jb_base   (cfg_jb_base),
     .head_valid    (head_valid),
+    .head_done     (head_done),
     .head_axc      (head_axc),
     .head_first    (head_first),
     .head_base     (head_base),
