@@ -10,6 +10,10 @@ gds = "build/fhg_lane/final.gds"
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
+# The top's flow context SRAM, which the bench simulates around the lane
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/fhg_lane.func.sdc"]
@@ -58,10 +62,53 @@ modes = ["func"]
 reason = "chip reset, released by a synchronizer in each domain"
 
 [[crossing]]
+scheme = "reset"
+from = ["phy_los"]
+to = ["u_link_reset.stage1", "u_link_reset.stage2", "u_rx_reset.stage1", "u_rx_reset.stage2"]
+modes = ["func"]
+reason = "loss of lock asserts the link and rx resets at once, even with clk_rx stopped; each releases through its own synchronizer"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["phy_los"]
 modes = ["func"]
-reason = "loss of lock from the PHY, asynchronous to every lane clock"
+reason = "loss of lock from the PHY, asynchronous to every lane clock, read as status on clk_core"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_sequencer.release_n"]
+modes = ["func"]
+reason = "the enable sequencer's reset request on clk_core reaches the rx and tx reset synchronizers only"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_downlink.u_playout.slot_gray", "u_uplink.u_demapper.frame_gray"]
+modes = ["func"]
+reason = "play slot in a Gray code cyclic over 68 values, and the rx frame count in Gray code; one bit changes per step"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_downlink.u_tick_launch.hf_toggle", "u_uplink.u_framer.link_up"]
+modes = ["func"]
+reason = "hyperframe tick as a toggle, and the framer's link state, each a single bit"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_downlink.u_tick_launch.hf_slot"]
+modes = ["func"]
+reason = "slot snapshot held stable for a hyperframe and taken on clk_tx only after its toggle has passed the synchronizer"
+
+[[crossing]]
+scheme = "static"
+from = ["u_regs.map_width", "u_regs.map_start", "u_regs.jb_base", "u_regs.rx_base"]
+modes = ["func"]
+reason = "mapping table and derived bases are written only while the lane is disabled and its rx and tx domains are in reset"
+
+[[crossing]]
+scheme = "other"
+from = ["u_downlink.u_slot_valid.slot_valid"]
+modes = ["func"]
+reason = "a slot's flags are set at least three frames before clk_tx reads them and cleared only after the slot is played; test=depth checks the played IQ"
 
 # Scan ports in functional mode: the north-edge budget of the chain's clock
 [[timing.port]]
@@ -69,3 +116,9 @@ name = ["scan_in*", "scan_out*"]
 modes = ["func"]
 input_ns = [0.0, 4.883]
 output_ns = [0.0, 4.883]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement"

@@ -1,6 +1,8 @@
 # Chinook-FHG top level: implementation settings
 include = "signoff/fhg_top.limits.toml"
 design = "design.json"
+# clk_cfg is clk_core divided by two with aligned edges, timed as one family
+related_clocks = [["clk_core", "clk_cfg"]]
 
 [files]
 synth = "build/fhg_top/1_synth.v"
@@ -48,3 +50,14 @@ scheme = "synchroniser"
 from = ["phy0_los", "phy1_los", "phy2_los", "phy3_los"]
 modes = ["func"]
 reason = "loss of lock from each PHY, asynchronous to every clock"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_wstrb"]
+reason = "the register file takes whole 32-bit writes, so the write strobes are ignored by design"
