@@ -5,7 +5,8 @@ Chinook-FHG design review
 The plan was reviewed against the requirements before design work began, by
 working concrete cases through it and recomputing its budgets. D1 to D10 are the
 findings of that review. S1 to S6 come from a second review of the changed
-architecture. Every fix is part of the Chinook-FHG specification.
+architecture. C1 to C3 are faults found once the RTL existed. Every fix is part
+of the Chinook-FHG specification. O1 to O3 are open.
 
 .. list-table::
    :header-rows: 1
@@ -49,7 +50,8 @@ architecture. Every fix is part of the Chinook-FHG specification.
        137.5 us.
      - high
      - The framer starts the datapath at the first marker and confirms at the
-       next, or returns to hunting. The lane resumes within about 71 us.
+       next, or returns to hunting. The lane resumes within about 71 us, and
+       71.54 us was measured with word lock just after a marker.
      - ``test=restart`` lanes 0 to 3, one with word lock just after a marker
    * - D5
      - The plain Gray codes of 67 and 0 differ in three bits, so the core side
@@ -96,12 +98,13 @@ architecture. Every fix is part of the Chinook-FHG specification.
        builder, and the band is 300 um.
      - Floorplan check in CI and the top's congestion map at global route
    * - D10
-     - Headers raise the fabric load to 75% each way, and to 94% with 24
-       containers and VLAN tags, not half.
+     - Headers raise the fabric load above half. With 16 containers of 30 bits
+       it was 75% each way. With the 8 containers of 60 bits of the design as
+       built it is 56% each way, and 63% with VLAN tags.
      - medium
      - None. One flow per container is what lets the depacketizer steer by
        flow ID. The interface document states the load with headers.
-     - ``test=workload`` reports the port load
+     - ``test=workload`` reports the port load (56.2% each way)
    * - S1
      - Loss of lock inside an uplink packet reset the staging and stream logic,
        so the fabric port waited for a ``tlast`` that never came or received a
@@ -130,8 +133,10 @@ architecture. Every fix is part of the Chinook-FHG specification.
      - One-packet staging on a 64-bit ``dl`` stream cannot take one lane's 16
        packets back to back, and the fabric stalls for all lanes.
      - high
-     - A 128-bit ``dl`` stream and 16 beats of staging, about four packets.
-     - ``test=burst``
+     - A 128-bit ``dl`` stream and 16 beats of staging, two packets of 120
+       bytes. A group of 32 packets sent lane by lane still enters in about
+       480 of its 512 cycles, so the margin is small.
+     - ``test=burst``, longest wait 488 cycles
    * - S5
      - The late and early check ignored the playout offset, so an accepted
        packet could land on slots already played or about to be played.
@@ -145,3 +150,50 @@ architecture. Every fix is part of the Chinook-FHG specification.
      - Slots without a current packet play zero IQ. The writer sets a valid
        flag per slot and container, and it is cleared once playout has passed.
      - ``test=depth``
+   * - C1
+     - With 16 containers the lane synthesized to 58,061 cells including
+       buffers, and four such lanes set the width of the top.
+     - medium
+     - ``NUM_AXC`` = 8 (48,182 cells at the first synthesis). Eight 60-bit
+       containers still fill the IQ block, so a lane still carries full load.
+     - ``test=workload`` at full load with eight 60-bit containers
+   * - C2
+     - An upper lead of 52 frames put a packet's last slot 67 frames ahead of
+       the slot count, on the slot just played.
+     - high
+     - The upper bound of *d* + ``offset[c]`` is 50, and ``WINDOW`` resets to
+       ``win_hi`` = 50 (0x00003203).
+     - ``test=window``
+   * - C3
+     - The lane's ``clk_core`` tree was built to 4.9 ns from its own pin. With
+       the top's way to the lane pins added, the top's first tree put every
+       ``clk_core`` flop at about 5.7 ns, over the 5.1 ns limit.
+     - high
+     - The top delivers ``clk_core`` to the lane pins at *D* and the lane's
+       target is 4.9 − *D*, so every flop lands near 4.9 ns from the chip pin.
+       No lane built to that target is recorded in runs/ yet.
+     - runs/ (``top_cts_1``), and the top's next clock tree run
+   * - O1
+     - A jitter-buffer word can hold bits of two neighbouring slots or
+       containers. The writer (port A, ``clk_core``) and playout (port B,
+       ``clk_tx``) can then reach the same word in one cycle, and what the
+       macro returns on the read in that case is not known.
+     - medium
+     - Open. Not checked by any run or model.
+     - None
+   * - O2
+     - In simulator runs from a random initial state, several RTL assertions
+       fire during reset because they are not disabled while it is asserted.
+       The uplink reader's check that ``ul_valid`` rises only from a pending
+       offer fired once at a lane enable.
+     - medium
+     - Open. The firing at lane enable is not yet diagnosed.
+     - ``test=workload`` and ``test=resets`` from a random initial state
+   * - O3
+     - The equivalence check of the placed lane netlist treats the x values
+       of the reference (from out-of-range indexes) as don't-care, and starts
+       the registers without a reset from values it chooses after reset. A
+       difference that shows only through either is not found.
+     - medium
+     - Open. The let-offs are named in the Tools document, section Notes.
+     - Equivalence check in CI

@@ -10,11 +10,13 @@ registers are given in the Chinook-FHG interface document.
 Placement
 =========
 
-The block is about 6,200 × 1,350 um. The final outline follows the lane outline
-at RTL freeze. Place it so that the four PHYs abut its south edge, where the
-pins of lane *N* lie directly below the lane. The fabric port is at the middle
-of the north edge, with ``s_axis`` west of ``m_axis`` and the clock and reset
-pins beside them. The AXI4-Lite and timing-unit pins are on the west edge.
+The block is about 7,830 × 1,610 um: four lanes of 1,916.6 × 1,283.9 um in a
+row with 40 um channels and 20 um at each end, and a 300 um band above them
+for the packet engines. Place it so that the four PHYs abut its south edge,
+where the pins of lane *N* lie directly below the lane. The fabric port is at
+the middle of the north edge, with ``s_axis`` west of ``m_axis`` and the clock
+and reset pins west of them. The AXI4-Lite and timing-unit pins are on the west
+edge.
 
 Power enters on TopMetal2. The block's static IR-drop budget of 3% per rail is
 spent inside it (1.5% in the lanes and 1.5% in the top) and assumes the nominal
@@ -32,10 +34,10 @@ Clocks
      - What the chip must provide
    * - ``clk_core``
      - 122.88 MHz
-     - From the chip PLL. The block's tree reaches its flops about 4.9 ns after
-       the pin and never later than 5.1 ns. Balance the fabric's port flops to
-       5.1 ns from the same point, because the 5.3 ns fabric budgets assume
-       it.
+     - From the chip PLL. The block's tree is built to reach its flops about
+       4.9 ns after the pin and never later than 5.1 ns. Balance the fabric's
+       port flops to 5.1 ns from the same point, because the 5.3 ns fabric
+       budgets assume it.
    * - ``clk_cfg``
      - 61.44 MHz
      - The same PLL divided by 2, with rising edges aligned with ``clk_core``
@@ -71,8 +73,12 @@ lane's input high whenever its PHY has lost word lock, and low once lock is
 back. A pulse of any length resets that lane's receive side.
 
 Tie ``test_mode`` and ``scan_en`` low in functional operation. In scan shift
-both are 1, all domains run on ``clk_scan`` and the 22 chains connect
-``scan_in`` to ``scan_out``.
+both are 1, all domains run on ``clk_scan`` and the 86 chains connect
+``scan_in`` to ``scan_out``. Chains 19 *N* to 19 *N* + 18 run through lane *N*
+(12 core, 4 rx and 3 tx chains), and their pins lie on the north edge above
+the lane. Chains 76 to 84 hold the top's ``clk_core`` flops and chain 85 its
+``clk_cfg`` flops, with pins beside the fabric port. No chain is longer than
+600 flops.
 
 Timing unit
 ===========
@@ -87,7 +93,7 @@ it. ``PULSE_OFFSET`` sets the phase of local time against the pulse.
 Bring-up
 ========
 
-After reset all lanes are disabled and its PHY outputs are 0. Set up the block
+After reset all lanes are disabled and their PHY outputs are 0. Set up the block
 in this order:
 
 #. Write the source MAC, ``ROE`` and ``VLAN_TCI``.
@@ -99,6 +105,10 @@ in this order:
 The lane starts transmitting hyperframes at once and aligns them to local time
 at the next hyperframe start. Its first uplink packets follow once the receive
 side has found the hyperframe marker.
+
+To change a lane's ``MAP``, clear its bit in ``LANE_ENABLE`` first. A ``MAP``
+write is ignored until the lane's disable sequence has ended, so read the
+register back before you enable the lane again.
 
 Loss of lock and restart
 ========================
@@ -112,9 +122,10 @@ affected.
 When lock returns and ``phyN_los`` falls, the receive side acquires at the next
 hyperframe marker and sends its first uplink packet 16 basic frames later. The
 transmit side realigns to local time at the first hyperframe start after its
-clock returns. The lane has resumed within two hyperframes (133 us) of word
-lock. You need not write any register. The restart results are recorded in
-runs/.
+clock returns. The hyperframe in which it realigns goes out without its
+marker. The lane has resumed within two hyperframes (133 us) of word lock, and
+the restart runs on the RTL measured at most 71.54 us. You need not write any
+register.
 
 Hand-off views
 ==============
@@ -139,5 +150,6 @@ Hand-off views
    * - SDC
      - Constraints of both levels for each mode, ``func`` and ``shift``
 
-The Makefile builds all of these views from a checkout. Sign-off figures for
-each view are in runs/.
+The Makefile builds the lane's views from a checkout. The top has been taken
+only as far as its first clock tree, so its views are not yet built. runs/
+lists the layout runs and their figures.

@@ -167,10 +167,12 @@ PHY budgets from the clock at the pin. *N* is the lane number, 0 to 3.
      - ``clk_scan``
      - 8.138 ns in, ``shift`` only, tied low in ``func``
    * - ``scan_in``, ``scan_out``
-     - 22
+     - 86
      - in, out
      - ``clk_scan``
-     - 8.138 ns in and out, ``shift`` only
+     - 8.138 ns in and out, ``shift`` only. Chains 19 *N* to 19 *N* + 18
+       belong to lane *N*, 76 to 84 to the top's core and 85 to its
+       ``clk_cfg`` domain.
 
 Fabric port
 ===========
@@ -247,13 +249,15 @@ carry a VLAN tag whatever ``ROE`` bit 16 is. The top discards and counts in
 whose subType differs from ``ROE`` bits [7:0], whose flow entry has downlink
 valid clear, or whose lane is not running. The top checks neither the
 destination MAC nor the length field. The lane drops a packet whose payload is
-not 2 *W* bytes and counts it in ``DL_LENGTH_ERRORS``.
+not 2 *W* bytes and counts it in ``DL_LENGTH_ERRORS``. A packet for a container
+that is off, or numbered 8 to 15, has *W* = 0 and is always dropped, as late or
+early when it lies outside the window and otherwise as a length error.
 
 A downlink packet is accepted when its frame difference *d* lies in the
 container's effective window. *d* is the packet's frame number less the current
 one, taken modulo 307,200 in the range −153,600 to 153,599. The effective window
 runs from max(``win_lo``, 3 − ``offset[c]``) to min(``win_hi``,
-52 − ``offset[c]``). A packet below it is late and one above it is early. Both
+50 − ``offset[c]``). A packet below it is late and one above it is early. Both
 are dropped and counted in ``DROPS_LATE`` or ``DROPS_EARLY`` and in
 ``DROPS[c]``. An accepted packet plays its first BF in slot
 (slot count + *d* + ``offset[c]``) mod 68. A slot with no accepted packet plays
@@ -263,7 +267,9 @@ Fabric load with headers
 ------------------------
 
 Headers make the fabric load higher than the payload alone. The table gives the
-share of each direction of the port with four lanes at full load.
+share of each direction of the port with four lanes at full load. Eight
+containers of 60 bits with VLAN tags is the heaviest load that the mapping
+table allows.
 
 .. list-table::
    :header-rows: 1
@@ -278,26 +284,16 @@ share of each direction of the port with four lanes at full load.
      -
      - 3.75
      - 47%
-   * - 16 × 30 bits
-     - 82
-     - 6
-     - 6
-     - 75%
-   * - 16 × 30 bits, VLAN
-     - 86
-     - 6
-     - 6
-     - 75%
+   * - 8 × 60 bits
+     - 142
+     - 9
+     - 4.5
+     - 56%
    * - 8 × 60 bits, VLAN
      - 146
      - 10
      - 5
      - 63%
-   * - 24 × 20 bits, VLAN
-     - 66
-     - 5
-     - 7.5
-     - 94%
 
 PHY ports
 =========
@@ -310,7 +306,9 @@ While a lane runs, ``phyN_tx_data`` and ``phyN_tx_k`` send hyperframes without
 a break. In BF *x*, word 0 is 16'h50BC with K set when *x* = 0 and
 {8'h00, *x*\[7:0\]} with K clear otherwise, word 1 is zero, and words 2 to 31
 are the IQ block. All other words have K clear. From the ``clk_tx`` BF strobe to
-word 0 at the pins takes at most 6 ``clk_tx`` cycles.
+word 0 at the pins takes at most 6 ``clk_tx`` cycles. When the transmit side
+realigns to local time, at start or after a ``clk_txN`` stop, the hyperframe in
+which it realigns goes out without its marker.
 
 Timing unit
 ===========
@@ -445,7 +443,8 @@ enable a lane, with uplink enable and downlink valid clear in the entries that
 you do not use.
 
 Lane *n* (0 to 3) occupies 0x1000 × (*n* + 1) to 0x1000 × (*n* + 1) + 0xFFF.
-Container registers exist for *c* = 0 to ``NUM_AXC`` − 1. The lane's registers
+Container registers exist for *c* = 0 to 7, and those for *c* = 8 and above are
+unmapped, as is every address whose bits [1:0] are not 0. The lane's registers
 keep their values while the lane is disabled, and the lane answers accesses
 then too.
 
@@ -460,7 +459,8 @@ then too.
    * - 0x000
      - ``WINDOW``
      - RW
-     - [7:0] ``win_lo`` (3), [15:8] ``win_hi`` (52), signed frames
+     - [7:0] ``win_lo`` (3), [15:8] ``win_hi`` (50), signed frames. Reads
+       0x00003203 after reset.
    * - 0x004
      - ``DROPS_LATE``
      - counter
@@ -485,7 +485,8 @@ then too.
      - ``MAP[c]``
      - RW
      - [8:0] start bit (0), [21:16] width *W* (0, container off). Writes are
-       ignored while the lane's ``LANE_ENABLE`` bit is 1.
+       ignored while the lane's ``LANE_ENABLE`` bit is 1 and until its disable
+       sequence has ended.
    * - 0x200 + 4 *c*
      - ``OFFSET[c]``
      - RW
@@ -524,8 +525,12 @@ Requests that meet
    * - A write to ``OFFSET[c]`` or ``WINDOW`` while the lane runs
      - The effective window follows one cycle after the write lands. Packets
        checked earlier keep their slots.
-   * - A write to ``MAP[c]`` while the lane's ``LANE_ENABLE`` bit is 1
-     - Ignored, with an OKAY response.
+   * - A write to ``MAP[c]`` while the lane's ``LANE_ENABLE`` bit is 1 or its
+       disable sequence is running
+     - Ignored, with an OKAY response. Read ``MAP[c]`` back to confirm a write.
+   * - ``LANE_ENABLE`` bit set shortly after a ``MAP`` write
+     - The enable waits until the lane has computed its buffer bases from the
+       new table, then proceeds.
    * - A register access to ``u_flowctx`` while a packetizer read-modify-write
        is in progress
      - The access waits with ``FLOWCTX_CMD`` busy. The packetizer's write lands
@@ -549,17 +554,27 @@ Requests that meet
        counted. A staged uplink packet that has not started is lost without a
        count.
    * - ``LANE_ENABLE`` bit set again before the disable sequence ends
-     - The sequencer completes the disable and then enables the lane.
+     - While the lane still waits for its streams to become idle, it goes
+       straight back to running without a reset. Once the lane resets have
+       been asserted, the disable completes and the lane is then enabled
+       again.
    * - Loss of lock during an uplink packet
      - A packet already on the ``ul`` stream or on ``m_axis`` finishes whole, and
        a staged packet stays offered. Frames not yet staged are lost and no
        partial packet is offered.
+   * - Hyperframe marker missing at the confirmation
+     - The framer hunts again, and the demapper resumes at the next marker
+       from where it stopped. The uplink packet in progress can hold frames
+       from before and after the lost sync. Packets already offered stand.
    * - Loss of lock during a downlink packet
      - No effect. The packet is checked, written and played, and the lane keeps
        transmitting.
    * - Downlink writer and playout on one jitter-buffer slot
      - They never meet, because the effective window keeps a packet's slots 3
-       to 67 frames ahead of the slot count.
+       to 65 frames ahead of the slot count. A 32-bit word can still hold bits
+       of two neighbouring slots or containers, and the write of one and the
+       read of the other can then reach the same word of a macro in one cycle.
+       The macro's result in that case has not been checked.
    * - ``PULSE_OFFSET`` written between pulses
      - The new value is used from the next pulse.
    * - Two or more lanes with a packet ready
@@ -588,8 +603,8 @@ ends is taken normally, though ready may still be low in that cycle.
        timing unit are ignored.
      - The core side releases on the second ``clk_core`` edge after ``rst_n``
        rises and the register side on the second ``clk_cfg`` edge. Registers
-       hold their reset values and all lanes are disabled, so its PHY outputs
-       stay 0 and its downlink packets are discarded and counted. Local time
+       hold their reset values and all lanes are disabled, so their PHY outputs
+       stay 0 and their downlink packets are discarded and counted. Local time
        counts from 0 until the first ``tu_frame_pulse``.
    * - ``phyN_los``
      - any pulse. The lane stays in reset until ``phyN_los`` has been low for 2
@@ -600,22 +615,24 @@ ends is taken normally, though ready may still be low in that cycle.
      - The framer hunts for the marker. The first uplink packet of the lane
        leaves 16 BFs after the marker is found.
    * - Lane disable (``LANE_ENABLE`` bit cleared)
-     - the disable sequence, which ends 4 ``clk_core`` cycles after the resets
-       assert
-     - Running is 0 at once, and the lane gets no grant and no downlink packet.
-       After the sequence ``phyN_tx_data`` and ``phyN_tx_k`` are 0. The lane's
-       registers stay readable and writable.
-     - On enable, the gate opens and the resets release 2 cycles later through
-       their synchronizers. Transmit starts at BF 0 word 0 and realigns at the
-       first hyperframe tick. Running rises once the lane accepts packets.
+     - the disable sequence: at least 8 ``clk_core`` cycles until both streams
+       are idle, then the resets assert and the gate closes 4 cycles later
+     - Running is 0 at once, and the lane gets no new grant and no new downlink
+       packet. A packet already started on either stream finishes. After the
+       sequence ``phyN_tx_data`` and ``phyN_tx_k`` are 0. The lane's registers
+       stay readable and writable.
+     - On enable, the gate opens, the resets release 2 cycles later and
+       running rises 3 cycles after that. Transmit starts at BF 0 word 0 and
+       realigns at the first hyperframe tick.
 
 Lane ports
 ==========
 
-``fhg_lane`` has ``parameter int NUM_AXC = 16``. Every north port on
-``clk_core`` is a flop at the lane edge, and the lane's constraints give the
-outside 60% of the period (4.883 ns). The south ports take the PHY budgets from
-the clock at the pin.
+``fhg_lane`` has ``parameter int NUM_AXC = 8``. Every north output on
+``clk_core`` leaves from a flop, and every north input goes into a flop at the
+lane edge, except ``ul_ready``, which drives only the load enables of the
+``ul`` output flops. The lane's constraints give the outside 60% of the period
+(4.883 ns). The south ports take the PHY budgets from the clock at the pin.
 
 .. list-table::
    :header-rows: 1
@@ -732,10 +749,10 @@ the clock at the pin.
      - north
      - Scan shift
    * - ``scan_in``, ``scan_out``
-     - 5
+     - 19
      - in, out
      - north, ``clk_scan``
-     - Chains 0 to 2 core, 3 rx, 4 tx
+     - Chains 0 to 11 core, 12 to 15 rx, 16 to 18 tx
 
 The ``ul`` stream carries the payload of one packet at a time, byte 0 in
 ``ul_data[7:0]``. ``ul_valid`` rises only once the packet is staged whole, and
@@ -746,9 +763,18 @@ may fall inside a packet, and ``ul_valid`` then stays high.
 The ``dl`` stream carries payload only. ``dl_ready`` is high only when the
 lane's staging can take a whole maximal packet (8 beats). The top looks at it
 only before a packet's first beat, may leave gaps inside a packet, and never
-sees a started packet stalled.
+sees a started packet stalled. ``dl_ready`` counts a packet's beats two or three
+cycles after they reach the lane's pins, so the top looks at it for a lane's
+next packet no earlier than 4 cycles after the previous packet to that lane
+ended.
 
-``reg_req`` is a one-cycle pulse. ``reg_ack`` is a one-cycle pulse 2 to 4
+``lane_running`` falls 3 cycles after ``lane_en``. The top must start no new
+packet on either stream later than about 5 cycles after ``lane_running`` falls,
+because the lane trusts the idle state of its streams from 8 cycles after its
+sequencer began the disable. A packet that the top has started is always
+finished.
+
+``reg_req`` is a one-cycle pulse. ``reg_ack`` is a one-cycle pulse exactly 3
 cycles later, with ``reg_rdata`` valid in the same cycle. The top issues no new
 request before the acknowledge. The lane's always-on register block answers
 while the lane is disabled.

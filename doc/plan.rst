@@ -10,7 +10,7 @@ block is built in IHP SG13G2 and runs at 122.88 MHz.
 
 One lane partition serves one CPRI link. It is hardened once and placed four
 times. The top level holds the packet engines, the time base and the register
-file. As placed, the design has about 73,000 cells and 13 SRAM macros.
+file. As synthesized, the design has about 209,000 cells and 13 SRAM macros.
 
 You find the ports, packet format and register map in the Chinook-FHG
 interface document.
@@ -24,29 +24,42 @@ Levels and instances
    * - Level
      - Module
      - Instances
-     - Planned cells
+     - Synthesized cells
+     - Flops
      - SRAM instances
    * - Lane partition
      - ``fhg_lane``
      - ``u_lane0`` to ``u_lane3`` in ``fhg_top``
-     - 15,000 with ``NUM_AXC`` = 16
+     - 47,099 (42,481 logic, 4,618 buffers and ties)
+     - 9,723
      - ``u_rxbuf``, ``u_jbuf0``, ``u_jbuf1``
    * - Top
      - ``fhg_top``
      -
-     - 13,000 of its own
+     - 20,766 of its own
+     - 5,011
      - ``u_flowctx``
-
-``NUM_AXC`` is the number of containers per lane. It sets the size of the lane
-but not its throughput. Values from 8 to 24 are accepted and 16 is planned. The
-value is set in the lane RTL because the top instantiates the lane without a
-parameter override.
 
 The RTL keeps one module per file. Wrappers in ``rtl/common`` hide the SRAM
 macros (``fhg_sram_2p_512x32``, ``fhg_sram_1p_256x64``), the clock mux and
 clock gate (``fhg_clock_mux``, ``fhg_clock_gate``), the bit synchronizer
 (``fhg_sync``) and the reset synchronizer (``fhg_reset_sync``). Inside each
 SRAM wrapper the macro instance is ``u_mem``.
+
+Containers per lane
+-------------------
+
+``NUM_AXC`` is the number of containers per lane and is 8. It sets the size of
+the lane but not its throughput. The value is set in the lane RTL, because the
+top instantiates the lane without a parameter override.
+
+The value was fixed at the first synthesis. With 16 containers the lane came to
+58,061 cells including buffers, and with 8 to 48,182, so each container costs
+about 1,235 cells. Four lanes carry that difference into the width of the top.
+Eight containers still carry a full lane, because a container can be 60 bits
+wide and eight of them fill the 480-bit IQ block. Fewer containers also mean
+fewer headers. At full load the fabric port carries 56% each way with eight
+60-bit containers, against 75% with sixteen 30-bit containers.
 
 Data flow
 =========
@@ -64,9 +77,12 @@ in the low byte). Every other word has K clear.
 The receive framer starts in HUNT. At the first marker it enters SYNC at once,
 treats that word as word 0 of BF 0 and counts words from there. If the marker
 is present 8,192 words later, the framer moves to CONFIRMED. Otherwise it
-returns to HUNT and the demapper drops its partial state. In CONFIRMED, a
-missing marker at a hyperframe start also returns it to HUNT. The lane reports
-its link as up in SYNC and CONFIRMED.
+returns to HUNT. In CONFIRMED, a missing marker at a hyperframe start also
+returns it to HUNT. The lane reports its link as up in SYNC and CONFIRMED.
+
+A return to HUNT stops the demapper, which keeps its frame count and carry
+registers and resumes from them at the next SYNC. The uplink packet in progress
+at that moment can therefore hold frames from both sides of the lost sync.
 
 The transmitter sends hyperframes without a break while the transmit domain is
 out of reset. In BF *x* of a hyperframe, word 0 is the marker when *x* = 0 and
@@ -76,12 +92,12 @@ carry the IQ block of that frame. With nothing to play, the IQ block is zero.
 Containers
 ----------
 
-Container *c* of a lane is a field of even width *W* (16 to 60 bits) at an even
-start bit (0 to 478) of the IQ block, as given by the lane's mapping table.
-You switch a container off by giving it width 0, and it then takes no buffer
-space. Enabled fields must lie inside the 480 bits and must not overlap, so the
-widths add up to at most 480. Sixteen containers of 30 bits fill a lane. The
-gateway carries the container bits unchanged.
+Container *c* of a lane (0 to 7) is a field of even width *W* (16 to 60 bits)
+at an even start bit (0 to 478) of the IQ block, as given by the lane's mapping
+table. You switch a container off by giving it width 0, and it then takes no
+buffer space. Enabled fields must lie inside the 480 bits and must not overlap,
+so the widths add up to at most 480. Eight containers of 60 bits fill a lane.
+The gateway carries the container bits unchanged.
 
 The register block derives two bases whenever the table changes. Both are
 static while the lane runs.
@@ -98,7 +114,7 @@ Packets
 Each container is one flow in each direction, which is what lets the
 depacketizer steer a packet by its flow ID alone. A packet carries 16
 consecutive basic frames of one container, packed without padding, so its
-payload is 16 *W* bits or 2 *W* bytes (60 bytes at *W* = 30). The Ethernet
+payload is 16 *W* bits or 2 *W* bytes (120 bytes at *W* = 60). The Ethernet
 header takes 14 bytes (18 with a VLAN tag) and the IEEE 1914.3 common header 8
 bytes, so a packet has 22 or 26 bytes of header. On the uplink the flow ID is
 16 × lane + container and orderingInfo carries the capture time. On the
@@ -145,18 +161,28 @@ whose words are all written.
 Packet *p* of container *c* is complete when frames 16 *p* to 16 *p* + 15 are
 written. It lies at word ``rx_base[c]`` + (*p* mod 2) × *W*/2 and is *W*/2
 words long. The uplink reader on ``clk_core`` copies each complete packet
-through port B into the lane's staging buffer (8 × 128 bits) and then offers it
-whole on the ``ul`` stream. The capture time in the header is the ``lt_time``
-of the cycle in which the reader sees the packet complete. A packet that
-completes while the staging buffer is busy waits. If the reader falls two
-packets behind, the oldest packet is overwritten before it is read, and
-``UL_OVERRUNS`` counts it.
+through port B, one word a cycle, into the lane's staging buffer of 8 × 128
+bits and then offers it whole on the ``ul`` stream. A 120-byte payload fills
+7.5 beats, so its eighth beat carries 8 bytes. The capture time in the header
+is the ``lt_time`` of the cycle in which the reader sees the packet complete.
 
-In the top, the packetizer grants lanes round robin among those with a staged
-packet. It reads flow entry 16 × lane + container from ``u_flowctx``, builds
-the header, sends header and payload back to back on ``m_axis`` and writes the
-entry back with its packet count incremented. A flow whose uplink enable is 0
-has its packets drained from the lane and discarded.
+At full load all eight containers of a lane complete a packet at the same BF
+boundary. The reader must copy all eight, 30 words each at *W* = 60, before the demapper
+writes the same half of each region again 16 BFs (512 cycles) later. The copies
+take 240 cycles, which leaves 272 cycles for the eight offers and the waits for
+the top's grants. A packet that completes while the staging buffer is busy
+waits. If the reader falls two packets behind, the oldest packet is overwritten
+before it is read, and ``UL_OVERRUNS`` counts it.
+
+In the top, each lane's ``ul`` stream passes through a register slice
+(``top_axis_slice``) beside the lane, and the top registers each lane's
+``lane_running`` beside it as well. New packets enter the slice only while the
+registered flag is set, and a packet whose first beat has entered the slice is
+always sent whole. The packetizer grants lanes round robin among those with a
+packet in their slice. It reads flow entry 16 × lane + container from
+``u_flowctx``, builds the header, sends header and payload back to back on
+``m_axis`` and writes the entry back with its packet count incremented. A flow
+whose uplink enable is 0 has its packets drained from the lane and discarded.
 
 Downlink
 --------
@@ -167,23 +193,24 @@ lane's ``dl`` stream with the container number and presentation time. Packets
 with a wrong EtherType or subType, an invalid flow or a lane that is not
 running are discarded and counted.
 
-The lane's downlink ingress stages 16 beats of 128 bits. At a packet's first
-beat it checks the presentation time in one ``clk_core`` cycle. It forms the
-difference *d* of the packet's frame number (``dl_time[23:5]``) and the current
-one (``lt_time[23:5]``), together with *d* ± 307,200, and keeps the candidate
-inside the window. The packet is accepted when
-``win_lo_eff[c]`` ≤ *d* ≤ ``win_hi_eff[c]``, where
+The lane's downlink ingress stages 16 beats of 128 bits, room for two 120-byte
+payloads of 8 beats. At a packet's first beat it checks the presentation time
+in one ``clk_core`` cycle. It forms the difference *d* of the packet's frame
+number (``dl_time[23:5]``) and the current one (``lt_time[23:5]``), together
+with *d* ± 307,200, and keeps the candidate inside the window. The packet is
+accepted when ``win_lo_eff[c]`` ≤ *d* ≤ ``win_hi_eff[c]``, where
 
 * ``win_lo_eff[c]`` = max(``win_lo``, 3 − ``offset[c]``)
-* ``win_hi_eff[c]`` = min(``win_hi``, 52 − ``offset[c]``)
+* ``win_hi_eff[c]`` = min(``win_hi``, 50 − ``offset[c]``)
 
 are registers recomputed one cycle after an offset or the window changes. The
-bounds keep *d* + ``offset[c]`` between 3 and 52. The first slot of a packet is
+bounds keep *d* + ``offset[c]`` between 3 and 50. The first slot of a packet is
 then at least 3 frames ahead of the slot count, which leaves the writer time to
-finish before playout reads the slot, and the last slot (first + 15) is at most
-67 frames ahead, so a packet never overwrites a slot that is still to be
-played. A packet below the window is dropped as late and one above it as early.
-Its beats are taken and discarded, so a dropped packet does not reach a buffer.
+finish before playout reads the slot. The last slot (first + 15) is at most 65
+frames ahead, two slots short of the slot just played. An upper bound of 52,
+as first planned, put the last slot 67 frames ahead, on the slot just played.
+A packet below the window is dropped as late and one above it as early. Its
+beats are taken and discarded, so a dropped packet does not reach a buffer.
 
 An accepted packet's first slot is (``lt_slot`` + *d* + ``offset[c]``) mod 68.
 The byte count is known only at the last beat, so the writer starts on a packet
@@ -195,7 +222,7 @@ slots first to first + 15 (mod 68), 64 bits a cycle, and splits the write at
 the end of the ring. Word *g* of the jitter buffer lives at *g*/2 in
 ``u_jbuf0`` when *g* is even and in ``u_jbuf1`` when *g* is odd, and bit masks
 write fields that do not fill a word. For each slot written, the writer sets a
-valid flag (16 × 68 flags on ``clk_core``). When the transmit read slot,
+valid flag (8 × 68 flags on ``clk_core``). When the transmit read slot,
 crossed to ``clk_core``, moves past slot *s*, the flags of slot *s* are
 cleared. A slot with no current packet therefore plays zero IQ rather than the
 data of 68 frames earlier.
@@ -215,8 +242,11 @@ toggle through a two-flop synchronizer, together with a snapshot of ``lt_slot``
 held for the hyperframe. At each synchronized tick the transmit side computes
 the expected play slot. If its own differs by more than one, as after a
 ``clk_tx`` stop or at start, it realigns by loading the play slot, setting the
-BF counter to 0 and the word counter to the matching word. Otherwise it keeps
-running, and the depth loop absorbs any clock offset.
+BF counter to 0 and the word counter to the matching word. The synchronized
+tick arrives about five words into BF 0, so the hyperframe in which the
+transmit side realigns goes out without its marker, and the next one carries
+it. Otherwise playout keeps running, and the depth loop absorbs any clock
+offset.
 
 The depth loop records ``depth[c]`` = (first + 16 − tx slot) mod 68 at each
 packet write. At each ``lt_hf_tick``, for each container with its loop enabled
@@ -228,24 +258,28 @@ Throughput
 ----------
 
 A lane carries 480 IQ bits per BF each way, which at one BF per 32 cycles is
-1843.2 Mbit/s. That is 3.75 beats of 128 bits, so the payload needs four fabric
-beats every 32 cycles, half the fabric port for four lanes. The headers add two
-beats. With 16 containers of 30 bits, each lane sends 16 packets of 82 bytes
-every 16 BFs, one packet of 6 beats per BF, so four lanes use 24 of 32
-cycles (75%) each way. With 24 containers of 20 bits and VLAN tags, a packet is
-66 bytes or 5 beats, and the load is 24 × 5 / 16 = 7.5 beats per BF per lane,
-or 94% of the port. A packet holds the port from its first beat to ``tlast``,
-so it is sent only once complete.
+1843.2 Mbit/s. That is 3.75 beats of 128 bits, so four lanes need 15 of every
+32 cycles (47%) of the port each way for payload alone.
 
-On the downlink the writer moves 64 bits a cycle. A 60-byte payload therefore
-takes 8 cycles, and a lane's 16 packets take 128 of the 512 cycles of 16 BFs.
-If the fabric sends one lane's 16 packets back to back, one arrives every 6
-cycles and the writer falls behind by 2 cycles a packet, 32 cycles over the
-burst. That is the write time of four packets, which the 16-beat staging holds
-(four payloads of 4 beats). Because ``dl_ready`` asks for room for a maximal
-packet of 8 beats, the depacketizer can hold ``s_axis`` for a few cycles before
-some of the later packets of such a burst. Nothing is dropped, and the lane
-finishes the burst well inside the 512 cycles.
+With eight containers of 60 bits, a packet has 120 bytes of payload and 22 of
+header, 142 bytes or 9 beats. Each lane sends 8 packets every 16 BFs, so four
+lanes use 4 × 8 × 9 = 288 of 512 cycles, or 56% of the port, each way. With
+VLAN tags a packet is 146 bytes or 10 beats, and the load is 320 of 512 cycles
+(63%). No other mapping of at most eight containers loads the port more. A
+packet holds the port from its first beat to ``tlast``, so it is sent only once
+complete.
+
+On the downlink the writer moves 64 bits a cycle, so a 120-byte payload takes
+15 to 16 cycles and a lane's 8 packets take about 120 to 128 of the 512 cycles
+of 16 BFs. ``dl_ready`` asks for room for a maximal packet of 8 beats, so the
+16-beat staging takes a second packet while the first is written, and the
+depacketizer holds ``s_axis`` at the third. If the fabric sends one lane's 8
+packets back to back, one arrives every 9 cycles against 15 to 16 to write it,
+and the lane's packets enter at the writer's pace. A group of 32 packets sent
+lane by lane therefore takes about 4 × 120 = 480 of its 512 cycles, and
+``test=burst`` measured at most 488. Nothing is dropped, but the margin is
+small. A group interleaved across lanes, as in ``test=workload``, lets the four
+writers work at once.
 
 Units
 =====
@@ -268,17 +302,24 @@ Units
        with bit masks, and sets the slot valid flags.
    * - ``lane_slot_valid``
      - core (datapath)
-     - Holds the 16 × 68 valid flags and clears a slot once playout has passed
+     - Holds the 8 × 68 valid flags and clears a slot once playout has passed
        it.
    * - ``lane_depth_ctrl``
      - core (datapath)
      - Records each container's depth and trims its offset once per
        hyperframe.
+   * - ``lane_dl_tick_launch``
+     - core (datapath)
+     - Turns each hyperframe tick into a toggle for ``clk_tx`` and holds the
+       slot snapshot beside it.
+   * - ``lane_gray68_sync``
+     - core (datapath)
+     - Synchronizes the cyclic Gray code of the play slot and decodes it.
    * - ``lane_playout``
      - tx
      - Reads each container's field for the next BF, places it in the IQ block
-       and sends control word and IQ block at the BF strobe. Crosses the play
-       slot out and the hyperframe tick in, and realigns.
+       and sends control word and IQ block at the BF strobe. Realigns at the
+       hyperframe tick.
    * - ``lane_downlink``
      - core, tx
      - Groups the downlink units and the two jitter-buffer wrappers.
@@ -294,9 +335,10 @@ Units
      - Extracts each container by the mapping table and appends it to the
        container's region of ``u_rxbuf``.
    * - ``lane_ul_reader``
-     - core (link)
+     - core (link, datapath)
      - Reads each complete packet into the staging buffer and offers it with
-       its capture time.
+       its capture time. The staging buffer and the ``ul`` output flops are on
+       the datapath reset.
    * - ``lane_regs``
      - core always-on (registers)
      - Mapping table and its bases, window, offsets, targets and counters.
@@ -322,7 +364,10 @@ Units
      - Arbitrates the single port of ``u_flowctx``: depacketizer lookups first,
        then packetizer read-modify-writes, then register accesses.
    * - ``top_axis_slice``
-     - Register slice used on both fabric streams.
+     - Register slice used on both fabric streams and on each lane's ``ul``
+       stream.
+   * - ``top_fifo``
+     - Small register FIFO inside the packet engines.
    * - ``top_time_base``
      - Local time, slot count, time of day and the broadcast to the lanes.
    * - ``top_regfile``
@@ -435,7 +480,7 @@ Resets
 Every reset asserts asynchronously and releases through its own
 ``fhg_reset_sync`` (two flops) on its domain's clock. Each synchronizer is an
 ordinary leaf of its clock tree, because one clocked at the root would launch
-the release before the 5.1 ns tree reaches the flops and fail removal at the
+the release before the 4.9 ns tree reaches the flops and fail removal at the
 fast corner. Its output is buffered as a tree across the domain. While any
 logic behind a port is in reset, the port accepts no transfer.
 
@@ -449,7 +494,7 @@ logic behind a port is in reset, the port accepts no transfer.
    * - top core
      - ``clk_core``
      - ``rst_n``
-     - Packet engines, fabric slices, time base, lane register buses
+     - Packet engines, fabric and lane slices, time base, lane register buses
    * - top cfg
      - ``clk_cfg``
      - ``rst_n``
@@ -457,7 +502,7 @@ logic behind a port is in reset, the port accepts no transfer.
    * - lane registers
      - lane ``clk_core``, always-on
      - ``rst_n``
-     - ``lane_regs`` and the sequencer
+     - ``lane_regs``, the sequencer and the always-on edge flops
    * - lane datapath
      - lane ``clk_core``, gated
      - ``rst_n``, lane disabled
@@ -497,23 +542,31 @@ effects.
   yet staged are lost and a staging fill in progress is abandoned. A packet
   already staged whole stays offered, and one being sent on the ``ul`` stream
   finishes, because the staging buffer and stream logic are on the datapath
-  reset. The downlink, the playout and the
-  registers are untouched. The transmit reset does not include ``phy_los``, so
-  hyperframes keep going out and the far end can lock. Both sides of the
-  completed-BF crossing restart from zero together.
-* A lane disable first takes ``lane_running`` low, so the top grants the lane
-  nothing more and discards its downlink packets. The sequencer waits until
-  neither stream is inside a packet, asserts the datapath, link, rx and tx
-  resets, waits 4 cycles and closes the clock gate. On enable it opens the gate,
-  waits 2 cycles and releases the four resets through their synchronizers.
-  ``lane_regs`` keeps its contents.
+  reset. The downlink, the playout and the registers are untouched. The
+  transmit reset does not include ``phy_los``, so hyperframes keep going out
+  and the far end can lock. Both sides of the completed-BF crossing restart
+  from zero together.
+* A lane disable takes ``lane_running`` low at once. The top sees the flag
+  through its own register, so it can still start a packet on either stream
+  for a few cycles. The sequencer therefore waits 8 cycles before it trusts
+  the idle flags of the two streams, and then waits until neither stream is
+  inside a packet. It asserts the datapath, link, rx and tx resets, waits 4
+  cycles and closes the clock gate. ``lane_regs`` keeps its contents.
+* On enable the sequencer opens the gate, waits 2 cycles, releases the four
+  resets and raises ``lane_running`` 3 cycles later, once the synchronizers
+  have released. After a ``MAP`` write the enable waits until the register
+  block has finished computing the bases. An enable during the 8-cycle guard
+  or the wait for idle streams takes the lane straight back to running. An
+  enable after the resets have been asserted lets the disable finish and then
+  starts the enable.
 
 After a ``clk_rx`` and ``clk_tx`` stop with loss of lock, the framer acquires
 at the first marker after ``phy_los`` falls, at most one hyperframe (66.67 us)
 later, and the first uplink packet follows 16 BFs (4.17 us) after that. The
 transmit side realigns at the first synchronized hyperframe tick after
 ``clk_tx`` returns. The lane has resumed within about 71 us of word lock,
-against the 133 us allowed.
+against the 133 us allowed. The measured figures are in the verification
+results below.
 
 Port budgets
 ============
@@ -533,6 +586,16 @@ leaves from such a flop. ``s_axis_tready`` comes from a flop, and
 ``m_axis_tready`` drives only the load enables of the output register slice.
 The header shifter and the lane arbiter sit one register stage behind the port
 flops.
+
+The lane follows the same rule on its north edge. Every ``clk_core`` input goes
+into a flop at the edge, and every output leaves from a flop of the unit that
+drives it (``ul`` stream, ``dl_ready``, status, ``reg_ack`` and ``reg_rdata``),
+with no further stage. ``ul_ready`` is the exception. It drives only the load
+enables of the ``ul`` output flops, because a registered ready would arrive one
+cycle late and the stream could no longer move one beat a cycle. In the top the
+``ul_ready`` of each lane comes from a flop of that lane's slice, so the path
+stays short. ``phy_tx_data`` and ``phy_tx_k`` come straight from playout's
+output flops.
 
 .. list-table::
    :header-rows: 1
@@ -577,7 +640,7 @@ Clock tree targets
      - Insertion limit
      - Skew limit
    * - ``clk_core``, ``clk_cfg``
-     - about 4.9 ns at every flop, top and lanes
+     - about 4.9 ns from the chip pin at every flop, top and lanes
      - 5.1 ns
      - 0.7 ns across the top and the four lanes
    * - ``clk_rx``, ``clk_tx``
@@ -589,16 +652,22 @@ The ``clk_core`` and ``clk_cfg`` trees get about 4.9 ns of insertion by delay
 at the root, ahead of any branch. The fabric and timing-unit port flops then
 lie within 0.3 ns below the fabric's 5.1 ns, which keeps at least 2.29 ns of
 the input budget. The limit of 5.1 ns keeps the outputs at their 2.594 ns. The
-0.2 ns between target and limit leaves room for the spread of the tree. The
-top's tree balances its own flops against each lane's internal latency, which
-the lane's timing model gives.
+0.2 ns between target and limit leaves room for the spread of the tree.
+
+The insertion is split between the levels. The top's tree first brings
+``clk_core`` to the four lane pins, balanced at an arrival *D*, and then gives
+its own flops their delay on their own branch. *D* is one value shared by both
+levels' flow settings and is taken from the top's measured tree, about 0.8 to
+1.0 ns at the slow corner. The lane builds its tree from its own ``clk_core``
+pin to a target of 4.9 − *D* (about 3.9 to 4.1 ns) and a limit of 5.1 − *D*.
+Every flop, in the top or in a lane, then lands near 4.9 ns from the chip pin.
+``clk_cfg`` reaches no lane, and its delay starts at its mux.
 
 The PHY abuts the block, so its budgets count from the clock at the pin and
 each picosecond of ``clk_tx`` insertion comes out of the transmit path. With
 2.7 ns of insertion, 1.89 ns remain for the flop and the wire to the south
 pins. On the receive side the insertion sets the hold delay that the inputs
-need at the fast corner, which sits in the lane's south strip. The project's
-clock check measures these figures in flat timing (see runs/).
+need at the fast corner, which sits in the lane's south strip.
 
 Fixed latencies
 ===============
@@ -619,19 +688,17 @@ Lane
 
 The lane is a 3:2 rectangle, wider than tall, at 52% utilization. Utilization
 counts the standard cells and the three macros against the core area. The
-outline is set at RTL freeze, and you can recompute it from the synthesized
-cell area *A*:
+outline follows from the synthesized cell area *A*:
 
 * core area = (*A* + 3 × 150,650 um²) / 0.52, where 150,650 um² is one two-port
   macro (685.49 × 219.77 um)
 * width = √(1.5 × core area), height = 2/3 × width
 
-The lower macro row sets a floor on the width. It holds ``u_jbuf0`` and
-``u_jbuf1`` side by side with a 60 um channel, 2 × 685.49 + 60 = 1,430.98 um.
-At that width the core is 1,431 × 954 um and holds about 258,000 um² of
-standard cells. An outline of 1,500 × 1,000 um holds 328,000 um², about 22 um²
-for each of 15,000 cells. The regions below stack to 60 + 219.77 + 150 + 219.77
-+ 40 = 689.54 um before the north region, which leaves at least 264 um for it.
+The first synthesis gave a core of 1,906.6 × 1,273.9 um after rounding to sites
+and rows, and with a 5 um margin a die of 1,916.6 × 1,283.9 um, at 51.9%
+utilization. That puts *A* at about 809,000 um². Utilization rose to 59.3%
+after the scan swap and repair and to 60.7% when routed. The lower macro row,
+two macros and a 60 um channel (1,431 um), no longer limits the width.
 
 .. list-table::
    :header-rows: 1
@@ -639,36 +706,40 @@ for each of 15,000 cells. The regions below stack to 60 + 219.77 + 150 + 219.77
 
    * - Region (south to north)
      - Contents
-   * - South strip, about 60 um
+   * - South strip, 60 um
      - PHY port flops and the receive hold delay. Receive pins in the west
        half, transmit pins in the east half.
-   * - Lower macro row
+   * - Lower macro row, 219.77 um and a 40 um halo on each side
      - ``u_jbuf0`` and ``u_jbuf1``, MX (pins up), flush with the west and east
-       core edges, 60 um channel between them
-   * - Central band, about 150 um including halos
+       core edges, 535.6 um apart
+   * - Central band, 150 um between the halos
      - Port flops of all four SRAM interfaces, framer, demapper, playout
-   * - Upper macro row
-     - ``u_rxbuf`` in the west half, R0 (pins down, facing the jitter
+   * - Upper macro row, 219.77 um and a 40 um halo on each side
+     - ``u_rxbuf`` at the west core edge, R0 (pins down, facing the jitter
        buffers' pins)
-   * - North region
+   * - North region, about 464 um
      - Core-side units, ``lane_regs``, stream and register-bus flops under the
        north pins, ``clk_core`` pin at the middle
 
-Only orientations R0 and MX are used, so macro pins stay on horizontal edges,
-and each macro has a 40 um halo. Each two-port macro brings its two clocks to
-the one pin edge, which faces the central band. The north edge carries 482 pins
-(176 for the ``ul`` stream, 175 for ``dl``, 79 for the register bus, 33 for
-local time and 19 others), an average pitch of about 3 um on 1,500 um. The
-south edge carries 37.
+The regions up to the top of ``u_rxbuf``'s halo stack to 60 + 3 × 40 + 2 ×
+219.77 + 150 + 40 = 809.5 um, which leaves 464 um of the 1,273.9 um core for
+the north region. Only orientations R0 and MX are used, so macro pins stay on
+horizontal edges. Each two-port macro brings its two clocks to the one pin
+edge, which faces the central band. The north edge carries 510 pins (176 for
+the ``ul`` stream, 175 for ``dl``, 79 for the register bus, 38 for scan, 33 for
+local time and 9 others), an average pitch of about 3.8 um. The south edge
+carries 37.
 
 Top
 ---
 
-The top is about 6,200 × 1,350 um. Its width is four lane widths, three
-channels of at most 60 um and about 10 um at each end, 4 × 1,500 + 3 × 60 + 20
-= 6,200 um. Its height is the 20 um south strip, the lane height, the 300 um
-packet-engine band and about 30 um at the north edge, 20 + 1,000 + 300 + 30 =
-1,350 um. Both follow the lane outline at RTL freeze.
+The four lanes stand in a row 20 um above the south edge, 20 um from the west
+and east edges, with 40 um channels between them. The top's width is therefore
+2 × 20 + 4 × 1,916.6 + 3 × 40 = 7,826.4 um, about 7,830 um. Its height is the
+20 um below the lanes, the lane height, the 300 um packet-engine band and the
+5 um margin, 20 + 1,283.9 + 300 + 5 = 1,608.9 um, about 1,610 um. The first
+plan assumed lanes of 1,500 × 1,000 um and a top of 6,200 × 1,350 um, and the
+synthesized lane made both larger.
 
 .. list-table::
    :header-rows: 1
@@ -680,23 +751,26 @@ packet-engine band and about 30 um at the north edge, 20 + 1,000 + 300 + 30 =
      - A buffer for each PHY port, with the top's PHY pins directly below
        each lane's
    * - Lane row
-     - ``u_lane0`` to ``u_lane3``, west to east, channels of at most 60 um
+     - ``u_lane0`` to ``u_lane3``, west to east, 40 um channels
    * - Packet-engine band, 300 um
-     - Depacketizer, packetizer, time base, register file and ``u_flowctx``
+     - Depacketizer, packetizer, lane slices, time base, register file and
+       ``u_flowctx``
    * - North edge
-     - Fabric pins at the middle (``s_axis`` west of ``m_axis``), with
-       ``clk_core``, ``clk_cfg``, ``clk_scan`` and ``rst_n`` beside them, and
-       each lane's scan pins above the lane
+     - Fabric pins at the middle in a 640 um span (``s_axis`` west of
+       ``m_axis``), with ``clk_core``, ``clk_cfg``, ``clk_scan``, ``rst_n`` and
+       the top's own scan pins west of them, and each lane's scan pins above
+       the lane
    * - West edge of the band
      - AXI4-Lite and timing-unit pins
 
 The fabric's 294 pins need their port flops in the rows right under them, about
 47,000 um², with the header shifter and arbiter one stage further in.
-``u_flowctx`` (784.48 × 118.78 um, 198.78 um tall with its halos) stands beside
-the pin span with its pins toward the header builder. Under the pins it would
-leave only 51 um of a 250 um band for those flops, and about 300 nets from the
-pins would have to cross it on TopMetal1 alone, which offers 239 tracks. Beside
-the span it fits in the 300 um band with about 100 um to spare.
+``u_flowctx`` (784.48 × 118.78 um, 198.78 um tall with its halos) stands at the
+north edge east of the pin span, with its pins toward the header builder. Under
+the pins it would leave only 51 um of a 250 um band for those flops, and about
+300 nets from the pins would have to cross it on TopMetal1 alone, which offers
+239 tracks. Beside the span it fits in the 300 um band with about 100 um to
+spare.
 
 Power grid
 ==========
@@ -716,8 +790,9 @@ Scan
 
 Flops become scan flops after the floorplan. Chains are stitched by location
 after the first global placement, and each chain stays inside one partition and
-one of five domains: top core, top cfg, lane core, lane rx and lane tx. Chains
-are planned at about 600 flops each.
+one of five domains: top core, top cfg, lane core, lane rx and lane tx. A chain
+holds at most 600 flops. The chain counts were fixed after the first synthesis
+and give every lane 19 chains and the top 86 in all.
 
 .. list-table::
    :header-rows: 1
@@ -725,31 +800,39 @@ are planned at about 600 flops each.
    * - Chains
      - Lane index
      - Top index
-   * - Lane core, 3 per lane
-     - 0 to 2
-     - 5 *n* + 0 to 5 *n* + 2 for lane *n*
-   * - Lane rx, 1 per lane
-     - 3
-     - 5 *n* + 3
-   * - Lane tx, 1 per lane
-     - 4
-     - 5 *n* + 4
-   * - Top core
+     - Measured length (flops)
+   * - Lane core, 12 per lane
+     - 0 to 11
+     - 19 *n* + 0 to 19 *n* + 11 for lane *n*
+     - 539 to 540
+   * - Lane rx, 4 per lane
+     - 12 to 15
+     - 19 *n* + 12 to 19 *n* + 15
+     - 453 to 454
+   * - Lane tx, 3 per lane
+     - 16 to 18
+     - 19 *n* + 16 to 19 *n* + 18
+     - 477 to 478
+   * - Top core, 9
      -
-     - 20
-   * - Top cfg
+     - 76 to 84
      -
-     - 21
+   * - Top cfg, 1
+     -
+     - 85
+     -
 
-That makes 22 chains. The RTL ties the ``scan_out`` ports to 0, and the flow
-connects the chains to them.
+The lengths are those of the lane as placed. The top's own 5,011 flops share
+its ten chains. The RTL ties the ``scan_out`` ports to 0, and the flow connects
+the chains to them.
 
 Verification
 ============
 
 The testbench drives all four PHY lanes, the fabric, the timing unit and the
-AXI4-Lite port and checks the outputs against a reference model. Its runs are
-listed below. The results are recorded in runs/.
+AXI4-Lite port and checks the outputs against a reference model. It drives
+every synchronous input 1 ns after the clock edge. It has twelve runs, listed
+in ``tests/cases/bench_runs.txt``, and all twelve pass on the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -758,26 +841,71 @@ listed below. The results are recorded in runs/.
    * - Run
      - Case
    * - ``test=workload``
-     - Four lanes at full load both ways. Prints ``FIGURE lane_iq_mbps``, the
-       lowest lane and direction IQ rate over whole BFs in steady state.
-   * - ``test=restart``, lanes 0 to 3
-     - One lane's ``clk_rx`` and ``clk_tx`` stop for 20 us at full load. The
-       other lanes show no sample error or drop, and the lane resumes within
-       133 us of word lock.
+     - Four lanes at full load both ways with eight 60-bit containers. Prints
+       ``FIGURE lane_iq_mbps``, the lowest lane and direction IQ rate over
+       whole BFs in steady state, and the fabric load each way.
+   * - ``test=restart +lane=0`` to ``+lane=3`` (four runs)
+     - One lane's ``clk_rx`` and ``clk_tx`` stop for 20 us at full load, at a
+       different phase of the hyperframe for each of lanes 0 to 2, and with
+       word lock just after a K28.5 for lane 3. The other lanes show no sample
+       error or drop, and the lane resumes within 133 us of word lock.
    * - ``test=resets``
      - Each reset alone in mid-traffic and at its minimum length, all
        together, from a random state, and an access in the first cycle after
        each reset
    * - ``test=disable``
-     - Lane disable and enable in mid-traffic at several phases
+     - Lane disable and enable in mid-traffic at several phases, with packets
+       on both streams
    * - ``test=window``
      - Presentation window, offsets, frame pulse and local-time wrap
    * - ``test=burst``
-     - One lane's 16 downlink packets back to back, and fabric back-pressure
+     - Each lane's 8 downlink packets back to back in lane order, with
+       ``m_axis`` back-pressure
    * - ``test=depth``
-     - Depth loop with a clock offset, and slots without a packet
+     - Depth loop with ``clk_tx`` 100 ppm fast, and slots without a packet
    * - ``test=regs``
      - Register map and the collisions listed in the interface document
    * - ``test=los``
-     - Loss of lock during packets in both directions, and a ``phy_los`` pulse
-       shorter than one ``clk_core`` cycle
+     - Loss of lock during packets in both directions, and ``phy_los`` pulses
+       of 3 ns and 0.4 ns
+
+.. list-table:: Results measured on the RTL
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Run
+     - Figure
+     - Limit
+   * - ``test=workload``
+     - 1843.2 Mbit/s of IQ on each lane and direction, fabric load 56.2% each
+       way
+     - 1843 Mbit/s
+   * - ``test=burst``
+     - Longest wait from queueing a packet to its last beat, 488 cycles
+     - 512 cycles
+   * - ``test=restart +lane=0``
+     - Uplink resumed 37.29 us and playout 35.87 us after word lock
+     - 133 us
+   * - ``test=restart +lane=1``
+     - Uplink 24.55 us, playout 21.82 us
+     - 133 us
+   * - ``test=restart +lane=2``
+     - Uplink 11.54 us, playout 7.52 us
+     - 133 us
+   * - ``test=restart +lane=3``
+     - Uplink 71.54 us, playout 66.20 us
+     - 133 us
+
+The restart figures are measured by ``test=restart`` on the RTL. Known weaknesses of the design and of its checks stand
+as open rows in the Chinook-FHG design review.
+
+Limitations
+===========
+
+* The lanes recorded in runs/ were built to 4.9 ns from their own ``clk_core``
+  pin (mean 4.868 ns at the slow corner when routed). With the top's way to the
+  lane pins added, the top's first clock tree put every ``clk_core`` flop at
+  about 5.7 ns, over the 5.1 ns limit (``top_cts_1``). The top's tree, routing
+  and sign-off need a lane built to 4.9 − *D*.
+* A lane holds at most 8 containers, so a CPRI link that carries more than 8
+  AxC cannot be mapped one flow per AxC.
