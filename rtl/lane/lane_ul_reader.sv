@@ -223,12 +223,14 @@ module lane_ul_reader #(
     read_data  <= buf_dout;
   end
 
-  // staging buffer, one packet of up to eight beats
-  logic [127:0] staging [8];
+  // staging buffer, one packet of up to eight beats of four words
+  // Each word is its own array element. A write through a variable part-select becomes a shift
+  // by a negative amount in a flattened netlist, and some simulators then drop the sign.
+  logic [31:0] staging [8][4];
 
   always_ff @(posedge clk_core) begin
     if (tag_c_valid) begin
-      staging[tag_c_word[4:2]][32*tag_c_word[1:0] +: 32] <= read_data;
+      staging[tag_c_word[4:2]][tag_c_word[1:0]] <= read_data;
     end
   end
 
@@ -306,7 +308,8 @@ module lane_ul_reader #(
 
   always_ff @(posedge clk_core) begin
     if (beat_load) begin
-      ul_data <= staging[beat_select];
+      ul_data <= {staging[beat_select][3], staging[beat_select][2],
+                  staging[beat_select][1], staging[beat_select][0]};
       if (beat_next) begin
         ul_keep <= (out_index + 3'd1 == out_last_index) ? out_keep_last : 16'hFFFF;
       end else begin
