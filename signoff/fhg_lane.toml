@@ -122,3 +122,18 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement"
+
+[[allow]]
+what = "unread_input"
+names = ["dl_time[0]", "dl_time[1]", "dl_time[2]", "dl_time[3]", "dl_time[4]"]
+reason = "the presentation-time check compares basic-frame numbers, so the low five bits of a packet's time are ignored by definition"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "no lane register has writable bits above bit 21 (MAP width field)"
+
+[[allow]]
+what = "unread_input"
+names = ["lt_bf_tick"]
+reason = "the top broadcasts the basic-frame tick to every lane; this lane times its basic frames from lt_time and the slot count"
