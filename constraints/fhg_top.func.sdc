@@ -69,7 +69,7 @@ foreach lane {0 1 2 3} {
 }
 
 # Scan ports, on the clock of their chain's domain with the lanes' north-edge budget
-# Lane n chain k is index 19n+k (core 0-11, rx 12-15, tx 16-18); 76-84 are the top's core chains and 85 its cfg chain.
+# Lane n chain k is index 19n+k (core 0-11, rx 12-15, tx 16-18); 76-86 are the top's core chains and 87 its cfg chain.
 foreach lane {0 1 2 3} {
   set rx_clock [at_mean_arrival clk_rx$lane]
   set tx_clock [at_mean_arrival clk_tx$lane]
@@ -88,8 +88,8 @@ foreach lane {0 1 2 3} {
     set_output_delay {*}$clock -min 0.0 [get_ports "scan_out\[$index\]"]
   }
 }
-for {set index 76} {$index < 86} {incr index} {
-  if {$index < 85} {
+for {set index 76} {$index < 88} {incr index} {
+  if {$index < 87} {
     set clock $core_clock
   } else {
     set clock $cfg_clock
