@@ -43,6 +43,11 @@ LANE_SDC := constraints/$(LANE).func.sdc constraints/$(LANE).shift.sdc
 LANE_CFG := flow/$(LANE).cfg.tcl
 LANE_GDS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT)/sg13g2_sram/gds/$(SRAM_2P).gds
 
+# Views for the top; the shift-mode models time the top's scan paths through the lanes
+LANE_SHIFT_VIEWS := $(addprefix $(LANE_BUILD)/views/,$(LANE)_shift_slow.lib $(LANE)_shift_typ.lib $(LANE)_shift_fast.lib)
+LANE_VIEWS := $(addprefix $(LANE_BUILD)/views/,$(LANE).lef $(LANE)_slow.lib $(LANE)_typ.lib $(LANE)_fast.lib) \
+  $(LANE_SHIFT_VIEWS)
+
 synth-lane: $(LANE_BUILD)/1_synth.v
 floorplan-lane: $(LANE_BUILD)/floorplan.odb
 pdn-lane: $(LANE_BUILD)/pdn.odb
@@ -53,8 +58,7 @@ cts-lane: $(LANE_BUILD)/cts.odb
 route-global-lane: $(LANE_BUILD)/route_global.odb
 route-lane: $(LANE_BUILD)/final.odb $(LANE_BUILD)/timing_routed_slow.rpt
 gds-lane: $(LANE_BUILD)/final.gds $(LANE_BUILD)/routed.png
-views-lane: $(LANE_BUILD)/views/$(LANE).lef $(LANE_BUILD)/views/$(LANE)_slow.lib \
-  $(LANE_BUILD)/views/$(LANE)_typ.lib $(LANE_BUILD)/views/$(LANE)_fast.lib
+views-lane: $(LANE_VIEWS)
 check-lane: $(LANE_BUILD)/place_detail.odb
 	@$(call run_stage,$(LANE),flow/check_floorplan.tcl,check) || { grep -E "^check" $(LANE_BUILD)/check.log; exit 1; }
 	@grep -E "^check" $(LANE_BUILD)/check.log
@@ -106,6 +110,8 @@ build/$(1)/timing_routed_slow.rpt build/$(1)/timing_routed_typ.rpt build/$(1)/ti
 	@for corner in slow typ fast; do \
 	  FLOW_CORNER=$$$$corner $$(call run_stage,$(1),flow/report_routed.tcl,routed_$$$$corner) || exit 1; \
 	  grep -E "^(flow|tns)" build/$(1)/routed_$$$$corner.log; \
+	  FLOW_MODE=shift FLOW_CORNER=$$$$corner $$(call run_stage,$(1),flow/report_routed.tcl,routed_shift_$$$$corner) || exit 1; \
+	  grep -E "^(flow|tns)" build/$(1)/routed_shift_$$$$corner.log; \
 	done; touch build/$(1)/timing_routed_slow.rpt build/$(1)/timing_routed_typ.rpt build/$(1)/timing_routed_fast.rpt
 endef
 
@@ -130,14 +136,15 @@ $(eval $(call stage_rule,$(LANE),route_global,cts.odb,$(LANE_CFG) $(LANE_SDC)))
 $(eval $(call final_rules,$(LANE),$(LANE_CFG) $(LANE_SDC),$(LANE_LEFS),$(LANE_GDS)))
 
 # Views for the top from the routed lane, each corner in a session of its own
-LANE_VIEWS := $(addprefix $(LANE_BUILD)/views/,$(LANE).lef $(LANE)_slow.lib $(LANE)_typ.lib $(LANE)_fast.lib)
 $(LANE_BUILD)/views.sha: $(LANE_BUILD)/final.odb $(LANE_BUILD)/timing_routed_slow.rpt FORCE
 	@$(call stamp,$@,$(LANE_BUILD)/final.odb $(LANE_BUILD)/final_slow.spef $(LANE_BUILD)/final_typ.spef \
 	  $(LANE_BUILD)/final_fast.spef flow/views.tcl $(LANE_CFG) $(LANE_SDC) $(FLOW_COMMON))
 $(LANE_VIEWS) &: $(LANE_BUILD)/views.sha
 	@echo "views $(LANE)"; mkdir -p $(LANE_BUILD)/views
-	@for corner in slow fast typ; do \
-	  FLOW_CORNER=$$corner $(call run_stage,$(LANE),flow/views.tcl,views_$$corner) || exit 1; \
+	@for mode in func shift; do \
+	  for corner in slow fast typ; do \
+	    FLOW_MODE=$$mode FLOW_CORNER=$$corner $(call run_stage,$(LANE),flow/views.tcl,views_$${mode}_$$corner) || exit 1; \
+	  done; \
 	done
 	@touch $(LANE_VIEWS)
 
@@ -182,11 +189,54 @@ $(eval $(call stage_rule,$(TOP),place,pdn.odb,$(TOP_CFG) $(TOP_SDC)))
 $(eval $(call stage_rule,$(TOP),scan_stitch,place.odb,$(TOP_CFG)))
 $(eval $(call stage_rule,$(TOP),place_detail,scan_stitch.odb,$(TOP_CFG) $(TOP_SDC)))
 $(eval $(call stage_rule,$(TOP),cts,place_detail.odb,$(TOP_CFG) $(TOP_SDC)))
-$(eval $(call stage_rule,$(TOP),route_global,cts.odb,$(TOP_CFG) $(TOP_SDC)))
-$(eval $(call final_rules,$(TOP),$(TOP_CFG) $(TOP_SDC),$(TOP_LEFS),$(TOP_GDS)))
+$(eval $(call stage_rule,$(TOP),shift_hold,cts.odb,$(TOP_CFG) $(TOP_SDC) $(LANE_SHIFT_VIEWS)))
+$(eval $(call stage_rule,$(TOP),route_global,shift_hold.odb,$(TOP_CFG) $(TOP_SDC)))
+$(eval $(call final_rules,$(TOP),$(TOP_CFG) $(TOP_SDC) $(LANE_SHIFT_VIEWS),$(TOP_LEFS),$(TOP_GDS)))
 
 $(TOP_BUILD)/placed.def: $(TOP_BUILD)/place_detail.odb
 	@true
+
+# Flat timing of the routed top with its four lanes, each mode and corner in a session of its own
+.PHONY: flat-timing
+flat-timing:
+	@mkdir -p build/flat
+	@$(call run_script,$(TOP),build/flat,flow/flat_timing.tcl,build/flat/flat_timing.log)
+
+# Scan shift through every chain of a routed netlist, and no unknown control output of the top RTL
+# after reset. The scan shift reads the routed netlists as they stand and builds nothing, so route
+# its level first.
+include tools/sim.mk
+.PHONY: scan-sim-lane scan-sim-top xcheck
+SCAN_BUILD := build/scan
+SCAN_LANE_NETLIST ?= $(LANE_BUILD)/final.v
+SCAN_LANE_CHAINS ?= $(LANE_BUILD)/scan_chains.txt
+SCAN_TOP_NETLIST ?= $(TOP_BUILD)/final.v
+SCAN_TOP_CHAINS ?= $(TOP_BUILD)/scan_chains.txt
+
+# scan_sim LEVEL,NETLISTS,CHAINS,MORE GENERATOR OPTIONS
+define scan_sim
+	@echo "scan-sim $(1): $(2)"; rm -rf $(SCAN_BUILD)/$(1); mkdir -p $(SCAN_BUILD)/$(1)
+	@python3 tests/scan/scan_inputs.py --module $(1) --netlist $(firstword $(2)) --chains $(3) $(4) \
+	  --out $(SCAN_BUILD)/$(1) || { echo "scan-sim $(1): FAIL (no testbench inputs)"; exit 1; }
+	@for file in $(2); do test -f $$file || { echo "scan-sim $(1): FAIL (no $$file)"; exit 1; }; done
+	@$(call simulate_netlist,scan_shift_tb,$(SCAN_BUILD)/$(1),$(2) tests/scan/scan_shift_tb.sv,$(SCAN_BUILD)/$(1)/sim.log) \
+	  | grep --line-buffered -E "^(scan|ERROR|error)" || true
+	@$(call sim_verdict,scan-sim $(1),$(SCAN_BUILD)/$(1)/sim.log)
+endef
+
+scan-sim-lane:
+	$(call scan_sim,$(LANE),$(SCAN_LANE_NETLIST),$(SCAN_LANE_CHAINS),)
+
+scan-sim-top:
+	$(call scan_sim,$(TOP),$(SCAN_TOP_NETLIST) $(SCAN_LANE_NETLIST),$(SCAN_TOP_CHAINS),--lane-chains $(SCAN_LANE_CHAINS))
+
+XCHECK_BUILD := build/xcheck
+XCHECK_SOURCES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+xcheck:
+	@echo "xcheck $(TOP): control outputs of the RTL after reset"; rm -rf $(XCHECK_BUILD); mkdir -p $(XCHECK_BUILD)
+	@for file in $(XCHECK_SOURCES) tests/xcheck/xcheck_tb.sv; do test -f $$file || { echo "xcheck $(TOP): FAIL (no $$file)"; exit 1; }; done
+	@$(call simulate_rtl,xcheck_tb,$(XCHECK_SOURCES) tests/xcheck/xcheck_tb.sv,$(XCHECK_BUILD)/sim.log) | grep --line-buffered -E "^(xcheck|ERROR|error)" || true
+	@$(call sim_verdict,xcheck $(TOP),$(XCHECK_BUILD)/sim.log)
 
 # Continuous integration
 # Each ci- step runs alone as well. ci runs the function checks beside the others, goes on past a

@@ -25,6 +25,10 @@ synthesize = SYNTH_TOP='$(1)' SYNTH_SOURCES='$(2)' SYNTH_SDC='$(3)' SYNTH_OUT='$
 run_stage = FLOW_LEVEL=$(1) FLOW_BUILD=build/$(1) $(PNR_TOOL) -exit -no_init -threads $(THREADS) \
   -log build/$(1)/$(3).log $(2) > /dev/null 2>&1 || { tail -30 build/$(1)/$(3).log; exit 1; }
 
+# run_script LEVEL,BUILD,SCRIPT,LOG: a script that prints its own progress, with its exit status
+run_script = { FLOW_LEVEL=$(1) FLOW_BUILD=$(2) FLOW_THREADS=$(THREADS) $(PNR_TOOL) -exit -no_init -threads $(THREADS) \
+  $(3) 2>&1; echo $$? > $(4).status; } | tee $(4) | grep --line-buffered -E "^(flat|Error)"; exit $$(cat $(4).status)
+
 # picture LEVEL,DEF,PNG
 picture = FLOW_LEVEL=$(1) FLOW_BUILD=build/$(1) FLOW_DEF=$(2) FLOW_PNG=$(3) QT_QPA_PLATFORM=offscreen \
   $(PICTURE_TOOL) -exit -no_init -no_splash flow/picture.tcl > build/$(1)/picture.log 2>&1 || { tail -20 build/$(1)/picture.log; exit 1; }
