@@ -54,8 +54,15 @@ puts "flow: [llength $bare] inputs under case analysis buffered by hand"
 # Build the trees
 # Liberty's fanout limit of 8 binds the clock nets too, so clusters hold 8 sinks at most. The
 # clock muxes and gates are not copied, so each domain keeps the one root that its wrapper makes.
+# Where partitions hang on a clock, the tree balances their pins against the level's own clock
+# muxes and ignores the latency inside their models: the partitions' targets already allow for
+# the arrival at their pins, and the level's own flops get their delay after the split.
+set cts_options {}
+if {[info exists CTS_BLOCK_PIN_ARRIVAL]} {
+  lappend cts_options -no_insertion_delay
+}
 clock_tree_synthesis -sink_clustering_size $CTS_CLUSTER_SIZE -max_skew $CTS_MAX_SKEW -apply_ndr none \
-  -no_gate_clones
+  -no_gate_clones {*}$cts_options
 set ::clock_tree_built 1
 estimate_parasitics -placement
 
@@ -79,6 +86,85 @@ foreach clock $CTS_REPORT_CLOCKS {
   report_tree $clock
 }
 
+# Arrival at a pin at a corner, midway between early and late of the rising edge
+proc pin_arrival {pin clock corner} {
+  with_output_to_variable text {report_arrival -scene $corner -digits 4 $pin}
+  if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+    error "flow: no arrival of $clock at $pin"
+  }
+  return [expr {($early + $late) / 2}]
+}
+
+# Partitions' pins of a clock's name
+proc block_pins {clock} {
+  set pins {}
+  foreach inst [[block] getInsts] {
+    if {[[$inst getMaster] isBlock] && [$inst findITerm $clock] ne "NULL"} {
+      lappend pins [$inst findITerm $clock]
+    }
+  }
+  return $pins
+}
+
+# Delay the partitions' pins that the tree reaches early up to the arrival their targets allow for
+# The tree's own way to the pins moves with each placement of the top, while the partitions are
+# built for one fixed arrival, so a pin that comes early gets buffers in front of it while the next
+# one brings it nearer the arrival, judged by the step of the one before.
+proc pad_block_pins {clock} {
+  set target [expr {$::CTS_BLOCK_PIN_ARRIVAL - $::CTS_BLOCK_PIN_GROWTH}]
+  foreach iterm [block_pins $clock] {
+    set pin [[$iterm getInst] getName]/$clock
+    set box [$iterm getBBox]
+    set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [expr {[microns [[[$iterm getInst] getBBox] yMax]] + 10.0}]
+    set stages 0
+    set step 0.1
+    set arrival [pin_arrival $pin $clock slow]
+    while {$target - $arrival > $step / 2 && $stages < 10} {
+      set buffer [insert_buffer -buffer_cell $::CTS_ROOT_DELAY_CELL -load_pins [get_pins $pin] \
+        -buffer_name ${clock}_pin_delay -net_name ${clock}_pin_delay -location [list [expr {$x + 5.0 * $stages}] $y]]
+      set_dont_touch [get_cells [$buffer getName]]
+      estimate_parasitics -placement
+      set later [pin_arrival $pin $clock slow]
+      set step [expr {max($later - $arrival, 0.02)}]
+      set arrival $later
+      incr stages
+    }
+    if {$stages} {
+      puts [format "flow: %s at %s delayed by %d %s to %.3f ns" $clock $pin $stages $::CTS_ROOT_DELAY_CELL $arrival]
+    }
+  }
+}
+
+# Check that a clock reaches the partitions' pins of its name at the arrival their targets allow for
+proc check_block_pins {clock} {
+  set arrivals {}
+  foreach iterm [block_pins $clock] {
+    set pin [[$iterm getInst] getName]/$clock
+    set arrival [pin_arrival $pin $clock slow]
+    puts [format "flow: %s at %s %.3f ns at slow" $clock $pin $arrival]
+    lappend arrivals $arrival
+  }
+  if {![llength $arrivals]} {
+    return
+  }
+  set earliest [tcl::mathfunc::min {*}$arrivals]
+  set latest [tcl::mathfunc::max {*}$arrivals]
+  set target [expr {$::CTS_BLOCK_PIN_ARRIVAL - $::CTS_BLOCK_PIN_GROWTH}]
+  puts [format "flow: %s at the partition pins from %.3f to %.3f ns, allowed %.3f +- %.3f before routing" \
+    $clock $earliest $latest $target $::CTS_BLOCK_PIN_TOLERANCE]
+  if {$earliest < $target - $::CTS_BLOCK_PIN_TOLERANCE || $latest > $target + $::CTS_BLOCK_PIN_TOLERANCE} {
+    error "flow: $clock reaches the partition pins outside the arrival that their targets allow for"
+  }
+}
+
+if {[info exists CTS_BLOCK_PIN_ARRIVAL]} {
+  foreach clock $CTS_ROOT_DELAY_CLOCKS {
+    pad_block_pins $clock
+    check_block_pins $clock
+  }
+}
+
 # Buffer the clock inputs that still meet their muxes
 set port_buffers {}
 foreach bterm [bare_inputs] {
@@ -92,20 +178,45 @@ foreach buffer $port_buffers {
 puts "flow: [llength $port_buffers] clock inputs buffered"
 
 # Delay the roots of the clocks that the port budgets tie to the fabric's tree
-# A chain goes between the pin and the level's own clock mux, ahead of any branch, so every sink
-# behind the mux moves by the same delay. Blocks on the same pin keep their own way from it. The
-# chain's length brings the mean register arrival nearest to the target at the slow corner, while
-# the latest sink, derates taken out, stays under the limit less a reserve for routing.
+# A chain goes ahead of the level's own clock mux, so every sink behind the mux moves by the same
+# delay. It starts at the pin, or where partitions share the clock, at the mux input, after the
+# split to the partitions' pins. The chain's length brings the mean register arrival nearest to
+# the target at the slow corner, while the latest sink, derates taken out, stays under the limit
+# less a reserve for routing.
+proc clock_mux_inputs {clock} {
+  set found {}
+  foreach inst [[block] getInsts] {
+    if {![string match sg13g2_mux2_* [[$inst getMaster] getName]]} continue
+    set functional [$inst findITerm A0]
+    if {[root_port $functional] eq $clock && [root_port [$inst findITerm A1]] eq "clk_scan"} {
+      lappend found $functional
+    }
+  }
+  return $found
+}
+
 proc add_root_delay {clock count} {
-  set pin [lindex [[[block] findBTerm $clock] getBPins] 0]
   set core [[block] getCoreArea]
-  set pin_x [microns [expr {([[$pin getBBox] xMin] + [[$pin getBBox] xMax]) / 2}]]
-  set pin_y [microns [expr {([[$pin getBBox] yMin] + [[$pin getBBox] yMax]) / 2}]]
+  set muxes {}
+  if {[info exists ::CTS_BLOCK_PIN_ARRIVAL]} {
+    set muxes [clock_mux_inputs $clock]
+  }
+  if {[llength $muxes]} {
+    lassign [[[lindex $muxes 0] getInst] getLocation] pin_x pin_y
+    set pin_x [microns $pin_x]
+    set pin_y [expr {[microns $pin_y] + 20.0}]
+  } else {
+    set pin [lindex [[[block] findBTerm $clock] getBPins] 0]
+    set pin_x [microns [expr {([[$pin getBBox] xMin] + [[$pin getBBox] xMax]) / 2}]]
+    set pin_y [microns [expr {([[$pin getBBox] yMin] + [[$pin getBBox] yMax]) / 2}]]
+  }
   set pin_x [expr {min(max($pin_x, [microns [$core xMin]] + 25.0), [microns [$core xMax]] - 25.0)}]
   set pin_y [expr {min(max($pin_y, [microns [$core yMin]] + 40.0), [microns [$core yMax]] - 15.0)}]
   for {set index 0} {$index < $count} {incr index} {
     set step [llength $::chain]
-    if {$step == 0} {
+    if {$step == 0 && [llength $muxes]} {
+      set loads [lmap iterm $muxes {get_pins [[$iterm getInst] getName]/A0}]
+    } elseif {$step == 0} {
       set loads {}
       foreach iterm [[[[block] findBTerm $clock] getNet] getITerms] {
         if {![[[$iterm getInst] getMaster] isBlock]} {
@@ -124,7 +235,8 @@ proc add_root_delay {clock count} {
 
 proc delay_root {clock} {
   set ::chain {}
-  set target $::CTS_TARGET_INSERTION
+  set growth [expr {[info exists ::CTS_ROUTE_GROWTH] ? [dict get $::CTS_ROUTE_GROWTH $clock] : 0.0}]
+  set target [expr {$::CTS_TARGET_INSERTION - $growth}]
   set limit [expr {$::CTS_MAX_INSERTION - $::CTS_ROUTE_RESERVE}]
 
   set mean_before [mean_clock_arrival $clock slow]
@@ -184,6 +296,11 @@ detailed_placement
 estimate_parasitics -placement
 foreach clock $CTS_REPORT_CLOCKS {
   report_tree $clock
+}
+if {[info exists CTS_BLOCK_PIN_ARRIVAL]} {
+  foreach clock $CTS_ROOT_DELAY_CLOCKS {
+    check_block_pins $clock
+  }
 }
 report_clock_skew -digits 3
 report_corner_slack $corners

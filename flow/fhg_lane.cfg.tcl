@@ -59,18 +59,25 @@ set SCAN_DOMAINS {
 set SCAN_MAX_LENGTH 600
 # First stages of the bit and reset synchronizers, which must not end a chain
 set SCAN_SYNC_FIRST_STAGE {*.stage1$*}
+# Reset synchronizer flops, which stay out of the chains
+set SCAN_EXCLUDE {*reset*.stage1$* *reset*.stage2$*}
 
 # Placement
 set PLACE_DENSITY 0.60
 
 # Clock tree plan (clock tree stage)
-# clk_core and clk_cfg are built to about 4.9 ns of insertion at every flop, never above 5.1 ns,
-# because the fabric and timing-unit budgets assume the fabric's 5.1 ns tree. The delay sits at the
-# root ahead of any branch: a chain of sg13g2_buf_4 placed beside the clk_core pin, between the pin
-# and the clock mux, sized after the tree is built so that the mean flop arrival reaches 4.9 ns.
-# clk_rx and clk_tx get no added delay (at most 2.7 ns, skew within 0.5 ns).
-set CTS_TARGET_INSERTION 4.9
-set CTS_MAX_INSERTION 5.1
+# clk_core is built to about 4.9 ns of insertion at every flop, never above 5.1 ns, counted from
+# the chip's pin, because the fabric and timing-unit budgets assume the fabric's 5.1 ns tree. The
+# top's tree brings clk_core to the lane pin at a fixed arrival (CTS_BLOCK_PIN_ARRIVAL in
+# flow/fhg_top.cfg.tcl, 1.30 ns at the slow corner), so the lane's own target and limit, counted
+# from its pin, are 4.9 and 5.1 ns less that arrival. Change both files together.
+# The delay sits at the root ahead of any branch: a chain of sg13g2_buf_4 placed beside the
+# clk_core pin, between the pin and the clock mux, sized after the tree is built so that the mean
+# flop arrival reaches the target. clk_rx and clk_tx get no added delay (at most 2.7 ns, skew
+# within 0.5 ns).
+set TOP_PIN_ARRIVAL 1.30
+set CTS_TARGET_INSERTION [expr {4.9 - $TOP_PIN_ARRIVAL}]
+set CTS_MAX_INSERTION [expr {5.1 - $TOP_PIN_ARRIVAL}]
 set CTS_ROOT_DELAY_CELL sg13g2_buf_4
 set CTS_ROOT_DELAY_CLOCKS {clk_core}
 set CTS_REPORT_CLOCKS {clk_core clk_rx clk_tx}

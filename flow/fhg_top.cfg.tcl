@@ -5,14 +5,16 @@ set FLOORPLAN_KIND top
 set LANE fhg_lane
 set SRAM_MASTER RM_IHPSG13_1P_256x64_c2_bm_bist
 set LANE_VIEWS [file join $root build $LANE views]
+set LANE_MODEL [expr {$mode eq "func" ? $LANE : "${LANE}_$mode"}]
 lappend ADDITIONAL_LEFS $kit/sg13g2_sram/lef/$SRAM_MASTER.lef [file join $LANE_VIEWS $LANE.lef]
-lappend ADDITIONAL_LIBS $kit/sg13g2_sram/lib/${SRAM_MASTER}_$SRAM_CORNER.lib [file join $LANE_VIEWS ${LANE}_$corner.lib]
+lappend ADDITIONAL_LIBS $kit/sg13g2_sram/lib/${SRAM_MASTER}_$SRAM_CORNER.lib [file join $LANE_VIEWS ${LANE_MODEL}_$corner.lib]
 
 # Floorplan
-# Four lanes in a row, 20 um above the south edge, with 40 um channels, and a band of 300 um above
-# them for the packet engines. Width and height follow the lane's abstract: lanes of 1,500 by
-# 1,000 um give the planned die of about 6,200 by 1,350 um.
-set TOP_BAND 300.0
+# Four lanes in a row, 20 um above the south edge, with 40 um channels, and a band above them for
+# the packet engines. Width and height follow the lane's abstract. The band is 400 um, not 300:
+# every wire between the lanes and the engines runs along it, and with the flow context SRAM
+# taking 120 um of its height east of the fabric span, 300 um left global routing short of tracks.
+set TOP_BAND 400.0
 set CORE_MARGIN 5.0
 set PLACE_SITE CoreSite
 set LANE_SOUTH_OFFSET 20.0
@@ -31,7 +33,7 @@ set IO_EXCLUDE {right:*}
 set FABRIC_SPAN 640.0
 set PINS_FABRIC_WEST {s_axis_*}
 set PINS_FABRIC_EAST {m_axis_*}
-set PINS_BESIDE_FABRIC {clk_core clk_cfg clk_scan rst_n test_mode scan_en scan_in[76] scan_in[77] scan_in[78] scan_in[79] scan_in[80] scan_in[81] scan_in[82] scan_in[83] scan_in[84] scan_in[85] scan_out[76] scan_out[77] scan_out[78] scan_out[79] scan_out[80] scan_out[81] scan_out[82] scan_out[83] scan_out[84] scan_out[85]}
+set PINS_BESIDE_FABRIC {clk_core clk_cfg clk_scan rst_n test_mode scan_en scan_in[76] scan_in[77] scan_in[78] scan_in[79] scan_in[80] scan_in[81] scan_in[82] scan_in[83] scan_in[84] scan_in[85] scan_in[86] scan_in[87] scan_out[76] scan_out[77] scan_out[78] scan_out[79] scan_out[80] scan_out[81] scan_out[82] scan_out[83] scan_out[84] scan_out[85] scan_out[86] scan_out[87]}
 set PINS_WEST {s_axil_* tu_*}
 
 # Routing layers
@@ -53,46 +55,66 @@ set PDN_M5_OFFSET 10.0
 
 # Scan chains of the top's own flops; the lanes' chains pass through to their ports
 set SCAN_DOMAINS {
-  clk_core {76 77 78 79 80 81 82 83 84}
-  clk_cfg  {85}
+  clk_core {76 77 78 79 80 81 82 83 84 85 86}
+  clk_cfg  {87}
 }
 set SCAN_MAX_LENGTH 600
 set SCAN_SYNC_FIRST_STAGE {*.stage1$*}
+# Reset synchronizer flops, which stay out of the chains
+set SCAN_EXCLUDE {*reset*.stage1$* *reset*.stage2$*}
 
 # Placement
 set PLACE_DENSITY 0.60
 
 # Clock tree plan (clock tree stage)
 # clk_core and clk_cfg reach every top flop in about 4.9 ns and never more than 5.1 ns, as in the
-# lanes, whose timing models give their inner latency. The delay is a buffer chain between each
-# pin and its clock mux, ahead of any branch, sized after the tree is built.
+# lanes. The tree brings clk_core to the four lane pins first, balanced at a fixed arrival, and the
+# lane's own targets are 4.9 and 5.1 ns less that arrival (flow/fhg_lane.cfg.tcl). The top's own
+# flops get their delay on their own branch: a buffer chain from the split to the top's clock
+# mux, sized after the tree is built. clk_cfg reaches no lane, so its chain starts at its mux.
+# The tree's own way to the lane pins took 0.85 to 1.26 ns at the slow corner over several
+# placements of the top, so the fixed arrival lies above that and earlier pins are padded up to it.
+# Flat timing of the routed top put the lanes' flops 0.2 ns later than the placement estimate of
+# the pins plus the lane's own tree, so the pins are padded to that much less.
+set CTS_BLOCK_PIN_ARRIVAL 1.30
+set CTS_BLOCK_PIN_GROWTH 0.2
+set CTS_BLOCK_PIN_TOLERANCE 0.06
 set CTS_TARGET_INSERTION 4.9
 set CTS_MAX_INSERTION 5.1
+# Extracted wires put the top's flops later than the placement estimate that sizes the chains,
+# clk_core by 0.29 ns and clk_cfg by 0.07 ns in the first routed top, so the chains aim that much lower.
+set CTS_ROUTE_GROWTH {clk_core 0.29 clk_cfg 0.07}
 set CTS_ROOT_DELAY_CELL sg13g2_buf_4
 set CTS_ROOT_DELAY_CLOCKS {clk_core clk_cfg}
 set CTS_REPORT_CLOCKS {clk_core clk_cfg}
 set CTS_CLUSTER_SIZE 8
 set CTS_MAX_SKEW 0.25
-set CTS_ROUTE_RESERVE 0.05
+set CTS_ROUTE_RESERVE 0.2
 set PORT_BUFFER_CELL sg13g2_buf_4
 
 # Repair after the tree, at the slow and fast corners
+# Shift-mode hold into the lanes is repaired in a stage of its own, on the lanes' shift models,
+# which global routing then starts from.
+set ROUTE_GLOBAL_FROM shift_hold
 set REPAIR_SETUP_MARGIN 0.05
 set REPAIR_HOLD_MARGIN 0.1
 set ROUTED_HOLD_MARGIN 0.05
 set ROUTED_SLEW_MARGIN 10
 
 # Routing
-# Tracks on the cells' pin grid below TopMetal1, and capacity cut most on Metal2 and Metal3.
+# Tracks on the cells' pin grid below TopMetal1. Little capacity is held back: the lanes' abstracts
+# block Metal1 to TopMetal1 over them, so every wire between the lanes and the packet engines runs
+# along the band, and at the middle of the die about 1,450 nets cross it on Metal3 and Metal5,
+# against some 1,100 tracks with the lanes' cuts.
 set TRACK_LAYERS {Metal1 Metal5}
 set TRACK_X_PITCH 0.48
 set TRACK_Y_PITCH 0.42
 set ROUTE_LAYER_ADJUSTMENTS {
-  Metal2 0.65
-  Metal3 0.5
-  Metal4 0.15
-  Metal5 0.15
-  TopMetal1 0.15
+  Metal2 0.3
+  Metal3 0.1
+  Metal4 0.1
+  Metal5 0.05
+  TopMetal1 0.05
 }
 set ANTENNA_CELL sg13g2_antennanp
 set ANTENNA_RATIO_MARGIN 10

@@ -154,6 +154,48 @@ if {$FLOORPLAN_KIND eq "partition"} {
   }
   cut_rows -halo_width_x $LANE_HALO -halo_width_y $LANE_HALO
 
+  # Make the south strip's rows again under each lane
+  # cut_rows drops the two rows between the core edge and the lanes' halos, where the PHY port
+  # buffers belong, so they are rebuilt under each lane with the site and orientation of the rows
+  # that stay in the channels beside it.
+  set site_width [[[lindex [[block] getRows] 0] getSite] getWidth]
+  set strip_rows {}
+  foreach row [[block] getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] <= [dbu [expr {$LANE_SOUTH_OFFSET - $LANE_HALO}]] && ![dict exists $strip_rows [$box yMin]]} {
+      dict set strip_rows [$box yMin] [list [$row getSite] [$row getOrient]]
+    }
+  }
+  set rebuilt 0
+  foreach inst $lanes {
+    set box [$inst getBBox]
+    set low [expr {[$core xMin] + $site_width * int(ceil(double([$box xMin] - [dbu $LANE_HALO] - [$core xMin]) / $site_width))}]
+    set high [expr {[$box xMax] + [dbu $LANE_HALO]}]
+    set sites [expr {($high - $low) / $site_width}]
+    dict for {y row} $strip_rows {
+      lassign $row site orient
+      odb::dbRow_create [block] STRIP_[incr rebuilt] $site $low $y $orient HORIZONTAL $sites $site_width
+    }
+  }
+  puts "flow: $rebuilt south strip rows made again under the lanes"
+
+  # Keep cells out of the channels beside the lanes
+  # Logic placed in a channel wires up and down it to the band and crowds its vertical tracks. The
+  # rows stay, so that their rails keep joining the grid.
+  set lane_bottom [dbu [expr {$LANE_SOUTH_OFFSET - $LANE_HALO}]]
+  set lane_top [expr {[[[lindex $lanes 0] getBBox] yMax] + [dbu $LANE_HALO]}]
+  set edges [list [$core xMin]]
+  foreach inst $lanes {
+    lappend edges [[$inst getBBox] xMin] [[$inst getBBox] xMax]
+  }
+  lappend edges [$core xMax]
+  foreach {low high} $edges {
+    if {$high > $low} {
+      odb::dbBlockage_create [block] $low $lane_bottom $high $lane_top
+    }
+  }
+  puts "flow: [expr {[llength $edges] / 2}] channels beside the lanes kept free of cells"
+
   # Keep cells out of the SRAM's halo
   foreach inst $others {
     set box [$inst getBBox]

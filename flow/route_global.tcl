@@ -3,7 +3,7 @@ source [file join [file dirname [info script]] setup.tcl]
 
 set ::clock_tree_built 1
 set corners {slow fast}
-open_stage cts $corners
+open_stage [expr {[info exists ROUTE_GLOBAL_FROM] ? $ROUTE_GLOBAL_FROM : "cts"}] $corners
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
 
 # Put the signal tracks on the cells' pin grid
@@ -20,6 +20,69 @@ foreach layer_name [routing_layers {*}$TRACK_LAYERS] {
     -x_offset [expr {fmod([microns [$core xMin]], $TRACK_X_PITCH)}] \
     -y_offset [expr {fmod([microns [$core yMin]], $TRACK_Y_PITCH)}]
 }
+
+# Protect the partitions' pins with antenna diodes
+# A partition's abstract states no antenna values, so a net across its edge can break the rule in
+# the GDS while check_antennas passes. A diode goes beside each partition input and beside each
+# gate that a partition output drives, placed roughly and then legalized.
+proc partition_insts {} {
+  set found {}
+  foreach inst [[block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} continue
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] eq "POWER" &&
+          [[[lindex [[lindex [$mterm getMPins] 0] getGeometry] 0] getTechLayer] getName] eq "TopMetal1"} {
+        lappend found $inst
+        break
+      }
+    }
+  }
+  return $found
+}
+
+proc add_diode {net x y} {
+  set master [[ord::get_db] findMaster $::ANTENNA_CELL]
+  set name partition_diode_[incr ::diode_count]
+  set diode [odb::dbInst_create [block] $master $name]
+  set core [[block] getCoreArea]
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $diode setLocation $x $y
+  $diode setPlacementStatus PLACED
+  [$diode findITerm A] connect $net
+}
+
+set diode_count 0
+foreach inst [partition_insts] {
+  set box [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] ne "SIGNAL" || [$iterm getNet] eq "NULL"} continue
+    set net [$iterm getNet]
+    set pin [$iterm getBBox]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    if {[$pin yMin] - [$box yMin] < [$box yMax] - [$pin yMax]} {
+      set y [expr {[$box yMin] - [dbu 6.0]}]
+    } else {
+      set y [expr {[$box yMax] + [dbu 3.0]}]
+    }
+    if {[$iterm isInputSignal]} {
+      add_diode $net $x $y
+      continue
+    }
+    foreach sink [$net getITerms] {
+      if {$sink eq $iterm || ![$sink isInputSignal] || [[[$sink getInst] getMaster] isBlock]} continue
+      lassign [[$sink getInst] getLocation] sink_x sink_y
+      add_diode $net $sink_x $sink_y
+    }
+  }
+}
+if {$diode_count} {
+  global_connect
+  detailed_placement
+  check_placement -verbose
+}
+puts "flow: $diode_count antenna diodes at the partitions' pins"
 
 # Keep capacity in hand on the crowded lower layers
 foreach {layer_name adjustment} $ROUTE_LAYER_ADJUSTMENTS {

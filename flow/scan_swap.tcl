@@ -20,10 +20,24 @@ if {$scan_en eq "NULL"} {
 # Replace each flop by its twin under the same name, and hold its scan enable on scan_en
 # The pin sets differ, so the instance is made anew rather than swapped in place.
 set count 0
+set kept 0
 foreach inst [[block] getInsts] {
   set master [[$inst getMaster] getName]
   if {![dict exists $twins $master]} continue
   set name [$inst getName]
+
+  # Leave reset synchronizers as plain flops: their reset request comes from a scan flop, whose
+  # bits would clear them while a chain shifts, and test mode holds their outputs high anyway
+  set excluded 0
+  foreach pattern $SCAN_EXCLUDE {
+    if {[string match $pattern $name]} {
+      set excluded 1
+    }
+  }
+  if {$excluded} {
+    incr kept
+    continue
+  }
   set pins {}
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -39,6 +53,6 @@ foreach inst [[block] getInsts] {
   [$twin findITerm SCE] connect $scan_en
   incr count
 }
-puts "flow: $count flops swapped to scan flops"
+puts "flow: $count flops swapped to scan flops, $kept reset synchronizer flops kept out of scan"
 
 save_stage scan_swap

@@ -20,6 +20,9 @@ set LIB_FILES [list $platform/lib/sg13g2_stdcell_$STDCELL_CORNER.lib]
 set ADDITIONAL_LEFS {}
 set ADDITIONAL_LIBS {}
 
+# Mode of the partitions' timing views, func unless FLOW_MODE names another
+set mode [expr {[info exists ::env(FLOW_MODE)] ? $::env(FLOW_MODE) : "func"}]
+
 source [file join $root flow $level.cfg.tcl]
 
 # Read every view of the level

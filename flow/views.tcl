@@ -9,23 +9,25 @@ read_db [file join $build final.odb]
 set spef [file join $build final_$corner.spef]
 read_spef $spef
 
-# Read the constraints without port drivers, which the model would count into every arc
-set source [open [file join $root constraints $level.func.sdc]]
+# Read the constraints of the mode without port drivers, which the model would count into every arc
+set source [open [file join $root constraints $level.$mode.sdc]]
 set text [read $source]
 close $source
-set sdc [file join $views $level.func.model.sdc]
+set sdc [file join $views $level.$mode.model.sdc]
 set target [open $sdc w]
 puts -nonewline $target [regsub -all -line {^set_driving_cell .*$} $text {}]
 close $target
 read_sdc $sdc
 read_spef $spef
 
-# Write the timing model of this corner
-write_timing_model -library_name ${level}_$corner -cell_name $level [file join $views ${level}_$corner.lib]
-puts "flow: wrote ${level}_$corner.lib"
+# Write the timing model of this mode and corner
+# The functional model keeps the plain name, which the top's sign-off configuration reads.
+set model [expr {$mode eq "func" ? $level : "${level}_$mode"}]
+write_timing_model -library_name ${model}_$corner -cell_name $level [file join $views ${model}_$corner.lib]
+puts "flow: wrote ${model}_$corner.lib"
 
 # Write the abstract once, with the slow corner
-if {$corner eq "slow"} {
+if {$corner eq "slow" && $mode eq "func"} {
   write_abstract_lef -bloat_occupied_layers [file join $views $level.lef]
   puts "flow: wrote $level.lef"
 }

@@ -17,14 +17,26 @@ lane_route_3        2026-12-23  lane   detailed route  0.318   0.000     0.018  
 `lane_route_4`_     2026-12-23  lane   detailed route  0.346   0.000     0.091     0         0      1,019,522
 lane_route_5        2026-12-23  lane   detailed route  0.346   0.000     0.091     0         0      1,019,535
 `top_cts_1`_        2026-12-23  top    clock tree      −1.10   −37.582   0.10      not run   —      not taken
+lane_route_6        2026-12-23  lane   detailed route  0.31    0.000     0.06      0         0      not taken
+`top_route_1`_      2026-12-23  top    detailed route  −0.65   −5.249    −0.74     17        0      not taken
+`top_cts_2`_        2026-12-23  top    detailed route  −0.65   −15.143   −1.08     32        0      not taken
+`flat_timing_1`_    2026-12-23  flat   detailed route  −1.584  —         −1.896    —         —      —
 ==================  ==========  =====  ==============  ======  ========  ========  ========  =====  ===========
 
 lane_route_3 is the run after the fix of lane_route_2, and lane_route_5 the run after the fix of
 lane_route_4; both are described in the record of the run before them. The slack of top_cts_1 is
-estimated on placement wires, before routing.
+estimated on placement wires, before routing. lane_route_6 is the lane built for the top's fixed
+clk_core arrival of 1.30 ns at its pin, described in top_cts_2. top_route_1 is the first routed
+top and top_cts_2 the second, with the clock chains aimed lower by what routing added; the
+overflow of both counts the gcell edges over the adjusted capacity, none over the real one.
+flat_timing_1 is the flat timing of the second with its four lanes, in both modes at the slow and
+fast corners.
 
 .. _lane_route_1: lane_route_1.rst
 .. _lane_route_2: lane_route_2.rst
 .. _lane_cts_clone: lane_cts_clone.rst
 .. _lane_route_4: lane_route_4.rst
 .. _top_cts_1: top_cts_1.rst
+.. _top_cts_2: top_cts_2.rst
+.. _top_route_1: top_route_1.rst
+.. _flat_timing_1: flat_timing_1.rst
