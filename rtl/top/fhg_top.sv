@@ -157,6 +157,12 @@ module fhg_top (
   logic [31:0]  reg_wdata;
   logic [3:0]   reg_ack;
   logic [127:0] reg_rdata;
+  logic [3:0]   lane_reg_req;
+  logic [3:0]   lane_reg_write;
+  logic [47:0]  lane_reg_addr;
+  logic [127:0] lane_reg_wdata;
+  logic [3:0]   lane_reg_ack;
+  logic [127:0] lane_reg_rdata;
   logic [75:0]  lane_scan_out;
 
   // place the four lanes
@@ -194,12 +200,12 @@ module fhg_top (
     .lane_link_up   (lane_link_up[0]),
     .lane_running   (lane_running[0]),
     .lane_los       (lane_los[0]),
-    .reg_req        (reg_req[0]),
-    .reg_write      (reg_write),
-    .reg_addr       (reg_addr),
-    .reg_wdata      (reg_wdata),
-    .reg_ack        (reg_ack[0]),
-    .reg_rdata      (reg_rdata[31:0]),
+    .reg_req        (lane_reg_req[0]),
+    .reg_write      (lane_reg_write[0]),
+    .reg_addr       (lane_reg_addr[11:0]),
+    .reg_wdata      (lane_reg_wdata[31:0]),
+    .reg_ack        (lane_reg_ack[0]),
+    .reg_rdata      (lane_reg_rdata[31:0]),
     .clk_scan       (clk_scan),
     .test_mode      (test_mode),
     .scan_en        (scan_en),
@@ -240,12 +246,12 @@ module fhg_top (
     .lane_link_up   (lane_link_up[1]),
     .lane_running   (lane_running[1]),
     .lane_los       (lane_los[1]),
-    .reg_req        (reg_req[1]),
-    .reg_write      (reg_write),
-    .reg_addr       (reg_addr),
-    .reg_wdata      (reg_wdata),
-    .reg_ack        (reg_ack[1]),
-    .reg_rdata      (reg_rdata[63:32]),
+    .reg_req        (lane_reg_req[1]),
+    .reg_write      (lane_reg_write[1]),
+    .reg_addr       (lane_reg_addr[23:12]),
+    .reg_wdata      (lane_reg_wdata[63:32]),
+    .reg_ack        (lane_reg_ack[1]),
+    .reg_rdata      (lane_reg_rdata[63:32]),
     .clk_scan       (clk_scan),
     .test_mode      (test_mode),
     .scan_en        (scan_en),
@@ -286,12 +292,12 @@ module fhg_top (
     .lane_link_up   (lane_link_up[2]),
     .lane_running   (lane_running[2]),
     .lane_los       (lane_los[2]),
-    .reg_req        (reg_req[2]),
-    .reg_write      (reg_write),
-    .reg_addr       (reg_addr),
-    .reg_wdata      (reg_wdata),
-    .reg_ack        (reg_ack[2]),
-    .reg_rdata      (reg_rdata[95:64]),
+    .reg_req        (lane_reg_req[2]),
+    .reg_write      (lane_reg_write[2]),
+    .reg_addr       (lane_reg_addr[35:24]),
+    .reg_wdata      (lane_reg_wdata[95:64]),
+    .reg_ack        (lane_reg_ack[2]),
+    .reg_rdata      (lane_reg_rdata[95:64]),
     .clk_scan       (clk_scan),
     .test_mode      (test_mode),
     .scan_en        (scan_en),
@@ -332,12 +338,12 @@ module fhg_top (
     .lane_link_up   (lane_link_up[3]),
     .lane_running   (lane_running[3]),
     .lane_los       (lane_los[3]),
-    .reg_req        (reg_req[3]),
-    .reg_write      (reg_write),
-    .reg_addr       (reg_addr),
-    .reg_wdata      (reg_wdata),
-    .reg_ack        (reg_ack[3]),
-    .reg_rdata      (reg_rdata[127:96]),
+    .reg_req        (lane_reg_req[3]),
+    .reg_write      (lane_reg_write[3]),
+    .reg_addr       (lane_reg_addr[47:36]),
+    .reg_wdata      (lane_reg_wdata[127:96]),
+    .reg_ack        (lane_reg_ack[3]),
+    .reg_rdata      (lane_reg_rdata[127:96]),
     .clk_scan       (clk_scan),
     .test_mode      (test_mode),
     .scan_en        (scan_en),
@@ -506,6 +512,27 @@ module fhg_top (
   );
 
   // build and parse packets
+
+  // Register each lane's register bus beside the lane, both ways. The lanes span the die, so a
+  // request or answer crosses it in a cycle of its own; the register file waits for the ack.
+  for (genvar lane = 0; lane < 4; lane++) begin : g_reg_stage
+    always_ff @(posedge core_clock or negedge core_rst_n) begin
+      if (!core_rst_n) begin
+        lane_reg_req[lane] <= 1'b0;
+        reg_ack[lane]      <= 1'b0;
+      end else begin
+        lane_reg_req[lane] <= reg_req[lane];
+        reg_ack[lane]      <= lane_reg_ack[lane];
+      end
+    end
+
+    always_ff @(posedge core_clock) begin
+      lane_reg_write[lane]          <= reg_write;
+      lane_reg_addr[12*lane +: 12]  <= reg_addr;
+      lane_reg_wdata[32*lane +: 32] <= reg_wdata;
+      reg_rdata[32*lane +: 32]      <= lane_reg_rdata[32*lane +: 32];
+    end
+  end
 
   // Register each lane's uplink stream beside the lane. The slice's ready comes from a flop, so the
   // lane's ul_ready is short, and the long wires to the packetizer start and end at flops.
