@@ -10,6 +10,9 @@ interface fhg_bench_if;
   logic rst_n;
   logic [3:0] phy_los;
   logic tu_frame_pulse;
+  logic clk_scan;
+  logic test_mode;
+  logic scan_en;
   logic [63:0] tu_tod;
 
   logic [127:0] s_axis_tdata;

@@ -12,6 +12,11 @@ package fhg_bench_pkg;
   localparam int DL_CHECK_LATEST = 24;
   localparam int MAX_PRINTED_ERRORS = 40;
 
+  // The synchronized hyperframe tick sets the transmit word counter to the word of local time, and
+  // word 0 reaches the pins at most 6 clk_tx cycles after the strobe. One more cycle covers the
+  // tick's crossing.
+  localparam int TX_WORD0_LATEST = 7;
+
   typedef enum int {TX_OFF = 0, TX_SETTLING = 1, TX_STRICT = 2} tx_mode_e;
 
   typedef enum int {
@@ -76,6 +81,7 @@ package fhg_bench_pkg;
 
     // clk_core cycle count, advanced at each falling edge
     static longint core_cycle = 0;
+    static longint scan_cycle = 0;
 
     // local time model, exact after the first frame pulse
     static bit lt_known = 0;
@@ -119,6 +125,8 @@ package fhg_bench_pkg;
     static longint tx_frames_checked[NUM_LANES];
     static longint tx_packet_bits[NUM_LANES];
     static int tx_error_prints[NUM_LANES];
+    static int tx_phase_min[NUM_LANES] = '{default: 99};
+    static int tx_phase_max[NUM_LANES] = '{default: -99};
 
     // fabric bookkeeping
     static longint s_axis_beats = 0;
@@ -134,12 +142,14 @@ package fhg_bench_pkg;
     static real clock_period[8] = '{default: 8.138};
     static bit phy_restart[NUM_LANES] = '{default: 0};
     static bit phy_junk[NUM_LANES] = '{default: 0};
+    static bit phy_hold_marker[NUM_LANES] = '{default: 0};
     static int phy_last_index[NUM_LANES] = '{default: -1};
     static realtime phy_last_time[NUM_LANES] = '{default: 0};
     static realtime tx_last_check_time[NUM_LANES] = '{default: 0};
     static longint trims_lo[NUM_LANES] = '{default: 0};
     static longint trims_hi[NUM_LANES] = '{default: 0};
     static bit overruns_allowed[NUM_LANES] = '{default: 0};
+    static bit ul_skips_allowed[NUM_LANES] = '{default: 0};
     static longint ul_count_base = 0;
 
     // lane state as the bench has set it
@@ -382,7 +392,7 @@ package fhg_bench_pkg;
       seq = ul_next[lane][axc];
       if (seq >= 0 && group_valid(lane, seq) && payload_matches(lane, axc, seq, bytes, header)) begin
         found = seq;
-      end else if (!ul_resync[lane][axc] && seq >= 0) begin
+      end else if (!ul_resync[lane][axc] && !ul_skips_allowed[lane] && seq >= 0) begin
         fail($sformatf("%s: payload is not frames %0d..%0d (a drop or corrupt samples)", tag, seq, seq + 15));
       end
       if (found < 0) begin
@@ -399,7 +409,7 @@ package fhg_bench_pkg;
         if (ul_resync[lane][axc] && hist_first_cycle[lane][int'(lmod(found, HISTORY))] < ul_event_cycle[lane]) begin
           fail($sformatf("%s: stale frames %0d.. sent before the lane was restarted", tag, found));
         end
-        if (!ul_resync[lane][axc] && ul_next[lane][axc] >= 0) begin
+        if (!ul_resync[lane][axc] && ul_next[lane][axc] >= 0 && !(ul_skips_allowed[lane] && found > ul_next[lane][axc])) begin
           fail($sformatf("%s: frames %0d.. out of order (expected %0d..)", tag, found, ul_next[lane][axc]));
         end
       end
@@ -451,16 +461,21 @@ package fhg_bench_pkg;
       logic [59:0] want;
       bit dont_care;
       bit from_packet;
+      int phase;
 
       tx_last_bf_cycle[lane] = cycle;
       if (tx_mode[lane] == TX_OFF || !lt_known) return;
       frame = frame_abs(cycle);
+      phase = int'(lmod(lt_abs(cycle) + 8, 32)) - 8;
       bad = 0;
       bits = 0;
       reason = "";
       if (lmod(frame, 256) != index) begin
         bad = 1;
         reason = $sformatf("basic frame %0d sent during local frame %0d (index %0d)", index, frame, lmod(frame, 256));
+      end else if (phase > TX_WORD0_LATEST) begin
+        bad = 1;
+        reason = $sformatf("word 0 of basic frame %0d at the pins %0d cycles after the local basic frame start", index, phase);
       end else begin
         for (int c = 0; c < NUM_AXC; c++) begin
           if (model.width[lane][c] > 0) begin
@@ -485,6 +500,8 @@ package fhg_bench_pkg;
           else errors++;
           tx_error_prints[lane]++;
         end else begin
+          tx_phase_min[lane] = imin(tx_phase_min[lane], phase);
+          tx_phase_max[lane] = imax(tx_phase_max[lane], phase);
           tx_frames_checked[lane]++;
           tx_packet_bits[lane] += bits;
           tx_last_check_time[lane] = $realtime;

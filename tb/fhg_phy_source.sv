@@ -56,7 +56,10 @@ module fhg_phy_source #(
       frame_clean = !Bench::phy_junk[LANE];
     end
 
-    if (Bench::phy_junk[LANE]) begin
+    if (Bench::phy_hold_marker[LANE]) begin
+      data <= 16'h50BC;
+      k <= 1'b1;
+    end else if (Bench::phy_junk[LANE]) begin
       junk_state = mix32(junk_state + 32'd1);
       data <= junk_state[15:0];
       k <= (junk_state[27:24] == 4'h0);

@@ -9,11 +9,8 @@ module fhg_tb;
 
   fhg_bench_if bif ();
 
-  logic clk_scan;
-  logic test_mode;
-  logic scan_en;
-  logic [85:0] scan_in;
-  wire [85:0] scan_out;
+  logic [87:0] scan_in;
+  wire [87:0] scan_out;
   wire [15:0] phy_rx_data[4];
   wire phy_rx_k[4];
   wire [15:0] phy_tx_data[4];
@@ -88,10 +85,10 @@ module fhg_tb;
     .clk_tx1(bif.clk_tx[1]),
     .clk_tx2(bif.clk_tx[2]),
     .clk_tx3(bif.clk_tx[3]),
-    .clk_scan(clk_scan),
+    .clk_scan(bif.clk_scan),
     .rst_n(bif.rst_n),
-    .test_mode(test_mode),
-    .scan_en(scan_en),
+    .test_mode(bif.test_mode),
+    .scan_en(bif.scan_en),
     .scan_in(scan_in),
     .scan_out(scan_out),
     .s_axis_tdata(pin_s_axis_tdata),
@@ -205,18 +202,20 @@ module fhg_tb;
 
   always @(negedge bif.clk_core) Bench::core_cycle = Bench::core_cycle + 1;
 
-  // Toggle clk_scan at its 32.552 ns period in every run. test_mode stays 0, so the clock muxes
-  // never select it and the functional results must not depend on it.
+  // Toggle clk_scan at its 32.552 ns period in every run. test_mode stays 0 until a test
+  // switches the clock muxes over, so the functional results must not depend on it.
   initial begin
-    clk_scan = 1'b0;
+    bif.clk_scan = 1'b0;
     #(5.1);
-    forever #(32.552 / 2.0) clk_scan = ~clk_scan;
+    forever #(32.552 / 2.0) bif.clk_scan = ~bif.clk_scan;
   end
+
+  always @(posedge bif.clk_scan) Bench::scan_cycle = Bench::scan_cycle + 1;
 
   // quiet inputs
   initial begin
-    test_mode = 1'b0;
-    scan_en = 1'b0;
+    bif.test_mode = 1'b0;
+    bif.scan_en = 1'b0;
     scan_in = '0;
     bif.rst_n = 1'b0;
     bif.tu_frame_pulse = 1'b0;

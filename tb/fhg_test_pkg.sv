@@ -273,6 +273,13 @@ package fhg_test_pkg;
     bit axi_abort = 0;
     bit write_busy = 0;
     bit read_busy = 0;
+    bit axi_on_scan = 0;
+
+    // the register file runs on clk_scan in test mode
+    task bus_edge();
+      if (axi_on_scan) @(posedge vif.clk_scan);
+      else @(posedge vif.clk_cfg);
+    endtask
 
     task axi_drop();
       vif.s_axil_awvalid <= 1'b0;
@@ -288,9 +295,9 @@ package fhg_test_pkg;
       bit w_done;
       int waited;
       if (axi_abort) return;
-      while (write_busy) @(posedge vif.clk_cfg);
+      while (write_busy) bus_edge();
       write_busy = 1;
-      if (!at_once) @(posedge vif.clk_cfg);
+      if (!at_once) bus_edge();
       vif.s_axil_awaddr <= addr;
       vif.s_axil_awvalid <= 1'b1;
       vif.s_axil_wdata <= data;
@@ -301,7 +308,7 @@ package fhg_test_pkg;
       w_done = 0;
       waited = 0;
       while (!(aw_done && w_done) && !axi_abort && waited <= 400) begin
-        @(posedge vif.clk_cfg);
+        bus_edge();
         if (!aw_done && vif.s_axil_awready === 1'b1) begin
           aw_done = 1;
           vif.s_axil_awvalid <= 1'b0;
@@ -315,7 +322,7 @@ package fhg_test_pkg;
       if (!axi_abort && !(aw_done && w_done)) fail($sformatf("AXI write to %04h not accepted", addr));
       waited = 0;
       while (aw_done && w_done && !axi_abort) begin
-        @(posedge vif.clk_cfg);
+        bus_edge();
         if (vif.s_axil_bvalid === 1'b1) begin
           if (vif.s_axil_bresp !== 2'b00) fail($sformatf("AXI write to %04h answered %b", addr, vif.s_axil_bresp));
           vif.s_axil_bready <= 1'b0;
@@ -340,16 +347,16 @@ package fhg_test_pkg;
       bit accepted;
       data = '0;
       if (axi_abort) return;
-      while (read_busy) @(posedge vif.clk_cfg);
+      while (read_busy) bus_edge();
       read_busy = 1;
-      if (!at_once) @(posedge vif.clk_cfg);
+      if (!at_once) bus_edge();
       vif.s_axil_araddr <= addr;
       vif.s_axil_arvalid <= 1'b1;
       vif.s_axil_rready <= 1'b1;
       waited = 0;
       accepted = 0;
       while (!accepted && !axi_abort && waited <= 400) begin
-        @(posedge vif.clk_cfg);
+        bus_edge();
         if (vif.s_axil_arready === 1'b1) begin
           accepted = 1;
           vif.s_axil_arvalid <= 1'b0;
@@ -359,7 +366,7 @@ package fhg_test_pkg;
       if (!axi_abort && !accepted) fail($sformatf("AXI read of %04h not accepted", addr));
       waited = 0;
       while (accepted && !axi_abort) begin
-        @(posedge vif.clk_cfg);
+        bus_edge();
         if (vif.s_axil_rvalid === 1'b1) begin
           data = vif.s_axil_rdata;
           if (vif.s_axil_rresp !== 2'b00) fail($sformatf("AXI read of %04h answered %b", addr, vif.s_axil_rresp));
@@ -457,6 +464,7 @@ package fhg_test_pkg;
       source.flush = 1;
       sink.flush = 1;
       sink.checking = 0;
+      sink.stall_left = 0;
       dl_run = 0;
       model.reset_registers();
       model.clear_jitter_buffers();
@@ -751,6 +759,7 @@ package fhg_test_pkg;
     logic [NUM_AXC-1:0] dl_axc_mask[NUM_LANES] = '{default: '1};
     bit dl_vlan_every_other = 0;
     bit dl_depth_filter = 0;
+    logic [NUM_LANES-1:0] dl_gap_lanes = '0;
     longint dl_last_frame = -1;
     int dl_backlog_limit = 160;
 
@@ -763,6 +772,9 @@ package fhg_test_pkg;
         if (axc == 3 && lmod(pt_frame / 16, 2) == 1) return 0;
         if (axc == 4) return 0;
       end
+
+      // every other packet on axc 0..3, so that slots between packets must play zero
+      if (dl_gap_lanes[lane] && axc < 4 && lmod(pt_frame / 16, 2) != axc % 2) return 0;
       return 1;
     endfunction
 
@@ -888,8 +900,8 @@ package fhg_test_pkg;
 
     task finish_run();
       for (int lane = 0; lane < NUM_LANES; lane++) begin
-        progress($sformatf("lane %0d: %0d played frames checked, %0d uplink packets", lane, tx_frames_checked[lane],
-                           lane_packets(lane)));
+        progress($sformatf("lane %0d: %0d played frames checked, %0d uplink packets, word 0 at local time phase %0d..%0d", lane, tx_frames_checked[lane],
+                           lane_packets(lane), tx_phase_min[lane], tx_phase_max[lane]));
       end
       progress($sformatf("%0d uplink packets checked, %0d downlink packets sent, %0d errors", ul_packets_checked, dl_sent, errors));
       if (dl_lead_count > 0) progress($sformatf("%0d downlink packets accepted with a lead of %0d..%0d frames at the check",
@@ -1182,6 +1194,8 @@ package fhg_test_pkg;
         wait_uplink_running(4'hF, 10.0);
       end
 
+      reset_with_uplink_held();
+
       // rst_n in each cycle of a register transfer between clk_cfg and clk_core
       for (int k = 0; k < 20; k++) begin
         fork
@@ -1212,6 +1226,28 @@ package fhg_test_pkg;
       wait_us(3.0);
       check_counters(0);
       check_uplink_complete();
+
+      // once more with uplink packets held in the packetizer, then traffic
+      reset_with_uplink_held();
+      bring_up(4'hF, 1, 5 * HYPERFRAME_CYCLES - 300, 0);
+      dl_run = 1;
+      wait_playout_aligned(4'hF, 20.0);
+      wait_uplink_running(4'hF, 15.0);
+      wait_us(3.0);
+      check_counters(0);
+      check_uplink_complete();
+    endtask
+
+    // Hold m_axis from the fifth beat of an uplink packet, so that the next packet waits
+    // complete behind it and a third has started to enter the packetizer, then reset.
+    task reset_with_uplink_held();
+      progress("rst_n with m_axis_tready held low in mid-packet");
+      for (int i = 0; i < 2000 && sink.current_beats != 5; i++) @(posedge vif.clk_core);
+      if (sink.current_beats != 5) fail("no uplink packet on m_axis before the reset");
+      sink.stall_left = 1000000;
+      core_cycles(100);
+      chip_reset(100.0);
+      first_cycle_accesses("rst_n with m_axis held back", 0);
     endtask
 
     // uplink flows that deliver a packet every 16 basic frames
@@ -1451,10 +1487,10 @@ package fhg_test_pkg;
       dl_run = 1;
       wait_playout_aligned(4'hF, 20.0);
       wait_uplink_running(4'hF, 15.0);
-      progress("bursts of 8 packets per lane with m_axis back-pressure");
+      progress("bursts of 8 packets per lane with m_axis back-pressure, flow context reads against the lookups");
       dl_lead_min = 1000;
       dl_queue_wait_max = 0;
-      wait_us(20.0);
+      flowctx_reads(20.0);
       check_counters(0);
       check_uplink_complete();
       progress($sformatf("longest wait from queueing to the last beat of a packet: %0d cycles", dl_queue_wait_max));
@@ -1465,6 +1501,58 @@ package fhg_test_pkg;
       if (dl_lead_min < lead_floor) begin
         fail($sformatf("burst packets were checked with a lead of only %0d frames (at least %0d expected)", dl_lead_min, lead_floor));
       end
+      uplink_stalls();
+    endtask
+
+    // Hold m_axis back for 34 basic frames, releasing at a different phase of lane 0's packets each
+    // time. The readers fall two packets behind, so each lane must drop the overwritten packets and
+    // count them, and every packet that still leaves must carry 16 whole frames in order. Packets
+    // may go missing until the end of the run, while the readers catch up.
+    task uplink_stalls();
+      int release_phase[3] = '{0, 5, 10};
+      logic [31:0] overruns;
+      sink.stall_percent = 0;
+      for (int lane = 0; lane < NUM_LANES; lane++) begin
+        overruns_allowed[lane] = 1;
+        ul_skips_allowed[lane] = 1;
+      end
+      for (int k = 0; k < 3; k++) begin
+        for (int i = 0; i < 2000 && !(phy_last_index[0] >= 0 && phy_last_index[0] % 16 == 15); i++) @(posedge vif.clk_core);
+        progress($sformatf("m_axis held back, release %0d frames into a packet of lane 0", release_phase[k]));
+        sink.stall_left = 1000000;
+        core_cycles(32 * 32);
+        for (int i = 0; i < 2000 && !(phy_last_index[0] >= 0 && phy_last_index[0] % 16 == release_phase[k]); i++) @(posedge vif.clk_core);
+        sink.stall_left = 0;
+        wait_us(4.0);
+      end
+      for (int lane = 0; lane < NUM_LANES; lane++) begin
+        axil_read(lane_addr(lane, LREG_UL_OVERRUNS), overruns);
+        progress($sformatf("lane %0d: %0d uplink packets overrun during the stalls", lane, overruns));
+        if (overruns == 0) fail($sformatf("lane %0d UL_OVERRUNS reads 0 after m_axis was held for 34 frames", lane));
+      end
+      wait_us(8.0);
+      check_uplink_complete();
+    endtask
+
+    // Read flow context entry 255, which no packet uses, while the depacketizer looks up an entry
+    // for almost every burst packet. The lookups go first, and each read must still return 0.
+    task flowctx_reads(input real duration_us);
+      realtime limit;
+      logic [31:0] low;
+      logic [31:0] high;
+      int reads;
+      limit = $realtime + duration_us * 1000.0;
+      reads = 0;
+      axil_write(REG_FLOWCTX_ADDR, 32'd255);
+      while ($realtime < limit) begin
+        axil_write(REG_FLOWCTX_CMD, 32'd1);
+        flowctx_wait();
+        axil_read(REG_FLOWCTX_LO, low);
+        axil_read(REG_FLOWCTX_HI, high);
+        if ({high, low} !== 64'd0) fail($sformatf("flow context entry 255 reads %h during downlink bursts", {high, low}));
+        reads++;
+      end
+      progress($sformatf("%0d flow context reads during the bursts", reads));
     endtask
 
     // depth loop with clk_tx 100 ppm fast
@@ -1478,6 +1566,34 @@ package fhg_test_pkg;
       logic [31:0] value;
       axil_read(lane_addr(lane, LREG_OFFSET + 4 * axc), value);
       offset = signed_byte(value[7:0]);
+    endtask
+
+    // Depth less offset is the lead of the packets, the same for every container of a lane within
+    // the few frames that a group of packets takes to be written. Each lane is read late in the
+    // 16 frames between groups, so that a depth which follows the transmit slot after its packet
+    // was written shows up as a short lead. Containers that never had a packet read 0.
+    task check_other_depths();
+      logic [31:0] value;
+      int lead[4];
+      int depth;
+      for (int lane = 1; lane < NUM_LANES; lane++) begin
+        for (int i = 0; i < 2000 && lmod(frame_now() - 15, FRAMES_PER_PACKET) != 0; i++) @(posedge vif.clk_core);
+        for (int c = 0; c < 4; c++) begin
+          axil_read(lane_addr(lane, LREG_DEPTH + 4 * c), value);
+          lead[c] = int'(value[22:16]) - model.offset[lane][c];
+        end
+        progress($sformatf("lane %0d: depth less offset %0d %0d %0d %0d", lane, lead[0], lead[1], lead[2], lead[3]));
+        for (int c = 0; c < 4; c++) begin
+          if (lead[c] < 39 || lead[c] > 50) begin
+            fail($sformatf("lane %0d axc %0d depth less offset is %0d, outside the packets' lead of 39 to 50 frames", lane, c, lead[c]));
+          end
+        end
+        for (int c = 4; c < NUM_AXC; c++) begin
+          axil_read(lane_addr(lane, LREG_DEPTH + 4 * c), value);
+          depth = int'(value[22:16]);
+          if (depth != 0) fail($sformatf("lane %0d axc %0d depth reads %0d with no packet since the lane's reset", lane, c, depth));
+        end
+      end
     endtask
 
     task test_depth();
@@ -1499,11 +1615,21 @@ package fhg_test_pkg;
       dl_axc_mask[2] = 8'h0F;
       dl_axc_mask[3] = 8'h0F;
       dl_depth_filter = 1;
+
+      // offsets of -10 frames on axc 2 and 3 of lanes 1 to 3, so that their depths differ
+      for (int lane = 1; lane < NUM_LANES; lane++) begin
+        write_offset(lane, 2, -10);
+        write_offset(lane, 3, -10);
+      end
       dl_run = 1;
       wait_playout_aligned(4'hF, 20.0);
       wait_uplink_running(4'hF, 15.0);
 
       for (int round = 0; round < 2; round++) begin
+        if (round == 1) begin
+          progress("lanes 2 and 3: every other packet on axc 0 to 3");
+          dl_gap_lanes = 4'b1100;
+        end
         tick = next_tick_cycle();
         wait_cycle(tick - 12 * 32);
         trims = 0;
@@ -1533,6 +1659,7 @@ package fhg_test_pkg;
         trims_lo[0] += trims;
         trims_hi[0] += trims;
         progress($sformatf("hyperframe tick: %0d trims", trims));
+        check_other_depths();
       end
       wait_us(6.0);
       check_counters(0);
@@ -1557,6 +1684,7 @@ package fhg_test_pkg;
       longint tick;
       int offset;
       int base;
+      int in_range[6] = '{20, -6, -17, 31, -32, 15};
       watchdog_ns = 250000.0;
       bring_up(4'hF, 1, 5 * HYPERFRAME_CYCLES - 300);
       for (int lane = 0; lane < NUM_LANES; lane++) dl_axc_mask[lane] = 8'h0F;
@@ -1597,6 +1725,20 @@ package fhg_test_pkg;
       axil_write(lane_addr(1, LREG_MAP), {10'd0, 6'd16, 7'd0, 9'd100});
       reg_expect(lane_addr(1, LREG_MAP), {10'd0, 6'(model.width[1][0]), 7'd0, 9'(model.start[1][0])},
                  "lane 1 MAP[0] after a write while running", 32'h003F_01FF);
+
+      // clamp OFFSET writes to -32..31 (axc 7 carries no traffic here)
+      progress("OFFSET writes inside and outside the range");
+      for (int lane = 0; lane < NUM_LANES; lane++) begin
+        axil_write(lane_addr(lane, LREG_OFFSET + 4 * 7), 32'h0000_0045);
+        reg_expect(lane_addr(lane, LREG_OFFSET + 4 * 7), 32'h0000_001F, $sformatf("lane %0d OFFSET[7] written with 69", lane), 32'h0000_00FF);
+        axil_write(lane_addr(lane, LREG_OFFSET + 4 * 7), 32'h0000_00A0);
+        reg_expect(lane_addr(lane, LREG_OFFSET + 4 * 7), 32'h0000_00E0, $sformatf("lane %0d OFFSET[7] written with -96", lane), 32'h0000_00FF);
+        foreach (in_range[i]) begin
+          axil_write(lane_addr(lane, LREG_OFFSET + 4 * 7), 32'(in_range[i] & 8'hFF));
+          reg_expect(lane_addr(lane, LREG_OFFSET + 4 * 7), 32'(in_range[i] & 8'hFF), $sformatf("lane %0d OFFSET[7] written with %0d", lane, in_range[i]), 32'h0000_00FF);
+        end
+        axil_write(lane_addr(lane, LREG_OFFSET + 4 * 7), 32'h0000_0000);
+      end
 
       // downlink discards and their counter
       progress("discarded downlink packets and counter clears");
@@ -1727,6 +1869,55 @@ package fhg_test_pkg;
       wait_us(2.0);
       check_counters(1);
       check_uplink_complete();
+      test_mode_registers();
+    endtask
+
+    // switch the clock muxes while clk_core, clk_cfg and clk_scan are all low, so that no domain
+    // sees a short pulse
+    task switch_to_test_mode();
+      do @(negedge vif.clk_core); while (vif.clk_cfg !== 1'b0 || vif.clk_scan !== 1'b0);
+      vif.test_mode = 1'b1;
+      axi_on_scan = 1;
+      progress("test_mode = 1, scan_en = 0: every domain on clk_scan");
+    endtask
+
+    // registers of the top and of each lane in test mode, with every lane disabled
+    task test_mode_registers();
+      logic [31:0] time_first;
+      logic [31:0] time_last;
+      longint scan_first;
+      longint scan_last;
+      longint advance;
+      set_lanes(4'b0000);
+      sink.checking = 0;
+      wait_us(1.0);
+
+      // Lane 2 receives a constant marker. Its framer runs on clk_scan in test mode, but the link
+      // status crosses on the gated clock, which stays stopped while the lane is disabled.
+      phy_hold_marker[2] = 1;
+      switch_to_test_mode();
+      repeat (64) @(posedge vif.clk_scan);
+      reg_expect(REG_ID, ID_VALUE, "ID in test mode");
+      reg_expect(REG_LANE_STATUS, 32'h0, "LANE_STATUS in test mode with every lane disabled", 32'h0000_0FFF);
+      for (int lane = 0; lane < NUM_LANES; lane++) begin
+        reg_expect(lane_addr(lane, LREG_WINDOW), {16'd0, 8'(model.win_hi[lane]), 8'(model.win_lo[lane])},
+                   $sformatf("lane %0d WINDOW in test mode", lane), 32'h0000_FFFF);
+        axil_write(lane_addr(lane, LREG_OFFSET + 4 * 7), 32'(lane + 1));
+        reg_expect(lane_addr(lane, LREG_OFFSET + 4 * 7), 32'(lane + 1), $sformatf("lane %0d OFFSET[7] written in test mode", lane), 32'h0000_00FF);
+      end
+
+      // local time counts clk_scan cycles
+      scan_first = scan_cycle;
+      axil_read(REG_LOCAL_TIME, time_first);
+      repeat (100) @(posedge vif.clk_scan);
+      scan_last = scan_cycle;
+      axil_read(REG_LOCAL_TIME, time_last);
+      advance = lmod(longint'(time_last) - longint'(time_first), LT_MODULUS);
+      if (advance < scan_last - scan_first - 4 || advance > scan_last - scan_first + 4) begin
+        fail($sformatf("LOCAL_TIME advanced by %0d in %0d clk_scan cycles of test mode", advance, scan_last - scan_first));
+      end
+      reg_expect(REG_LANE_STATUS, 32'h0, "LANE_STATUS at the end of test mode", 32'h0000_0FFF);
+      progress("test mode registers checked");
     endtask
 
     // loss of lock
