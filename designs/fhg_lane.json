@@ -103,7 +103,8 @@
  "spec": "doc/plan.rst",
  "model": "model/fhg_model_pkg.sv",
  "macros": [
-  "RM_IHPSG13_2P_512x32_c2_bm_bist"
+  "RM_IHPSG13_2P_512x32_c2_bm_bist",
+  "RM_IHPSG13_1P_256x64_c2_bm_bist"
  ],
  "platform": "ihp-sg13g2",
  "flow": {
