@@ -53,6 +53,9 @@ set_output_delay -clock clk_tx -max 3.3 [get_ports {phy_tx_data* phy_tx_k}]
 set_output_delay -clock clk_tx -min 0.0 [get_ports {phy_tx_data* phy_tx_k}]
 
 # Scan ports on the north edge, on the clock of each chain's domain (core 0-11, rx 12-15, tx 16-18)
+# In functional mode they carry no test data and the tester samples them only while shifting, so
+# they get 2.0 ns outside, the delay of a pin wired straight to the tester, not the stream budget.
+set scan_budget 2.0
 set rx_clock [at_mean_arrival clk_rx]
 set tx_clock [at_mean_arrival clk_tx]
 for {set chain 0} {$chain < 19} {incr chain} {
@@ -63,9 +66,9 @@ for {set chain 0} {$chain < 19} {incr chain} {
   } else {
     set clock $tx_clock
   }
-  set_input_delay {*}$clock -max 4.883 [get_ports "scan_in\[$chain\]"]
+  set_input_delay {*}$clock -max $scan_budget [get_ports "scan_in\[$chain\]"]
   set_input_delay {*}$clock -min 0.0 [get_ports "scan_in\[$chain\]"]
-  set_output_delay {*}$clock -max 4.883 [get_ports "scan_out\[$chain\]"]
+  set_output_delay {*}$clock -max $scan_budget [get_ports "scan_out\[$chain\]"]
   set_output_delay {*}$clock -min 0.0 [get_ports "scan_out\[$chain\]"]
 }
 

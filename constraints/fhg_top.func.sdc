@@ -68,7 +68,10 @@ foreach lane {0 1 2 3} {
   set_output_delay -clock clk_tx$lane -min 0.0 [get_ports "phy${lane}_tx_*"]
 }
 
-# Scan ports, on the clock of their chain's domain with the lanes' north-edge budget
+# Scan ports, on the clock of their chain's domain
+# In functional mode they carry no test data and the tester samples them only while shifting, so
+# they get 2.0 ns outside, the delay of a pin wired straight to the tester.
+set scan_budget 2.0
 # Lane n chain k is index 19n+k (core 0-11, rx 12-15, tx 16-18); 76-86 are the top's core chains and 87 its cfg chain.
 foreach lane {0 1 2 3} {
   set rx_clock [at_mean_arrival clk_rx$lane]
@@ -82,9 +85,9 @@ foreach lane {0 1 2 3} {
     } else {
       set clock $tx_clock
     }
-    set_input_delay {*}$clock -max 4.883 [get_ports "scan_in\[$index\]"]
+    set_input_delay {*}$clock -max $scan_budget [get_ports "scan_in\[$index\]"]
     set_input_delay {*}$clock -min 0.0 [get_ports "scan_in\[$index\]"]
-    set_output_delay {*}$clock -max 4.883 [get_ports "scan_out\[$index\]"]
+    set_output_delay {*}$clock -max $scan_budget [get_ports "scan_out\[$index\]"]
     set_output_delay {*}$clock -min 0.0 [get_ports "scan_out\[$index\]"]
   }
 }
@@ -94,9 +97,9 @@ for {set index 76} {$index < 88} {incr index} {
   } else {
     set clock $cfg_clock
   }
-  set_input_delay {*}$clock -max 4.883 [get_ports "scan_in\[$index\]"]
+  set_input_delay {*}$clock -max $scan_budget [get_ports "scan_in\[$index\]"]
   set_input_delay {*}$clock -min 0.0 [get_ports "scan_in\[$index\]"]
-  set_output_delay {*}$clock -max 4.883 [get_ports "scan_out\[$index\]"]
+  set_output_delay {*}$clock -max $scan_budget [get_ports "scan_out\[$index\]"]
   set_output_delay {*}$clock -min 0.0 [get_ports "scan_out\[$index\]"]
 }
 

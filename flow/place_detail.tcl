@@ -6,6 +6,12 @@ set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
 
 # Repair slew, capacitance and fanout, the scan nets included
 estimate_parasitics -placement
+
+# Give every constant input its own tie cell beside it, so that no tie net fans out to a whole SRAM bus
+repair_tie_fanout sg13g2_tiehi/L_HI
+repair_tie_fanout sg13g2_tielo/L_LO
+global_connect
+
 repair_design
 
 # Repair setup on the placed wires, so that long nets across the die get buffers before the tree

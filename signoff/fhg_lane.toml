@@ -110,12 +110,12 @@ from = ["u_downlink.u_slot_valid.slot_valid"]
 modes = ["func"]
 reason = "a slot's flags are set at least three frames before clk_tx reads them and cleared only after the slot is played; test=depth checks the played IQ"
 
-# Scan ports in functional mode: the north-edge budget of the chain's clock
+# Scan ports in functional mode carry no test data: a plain tester pin's 2.0 ns outside
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
-input_ns = [0.0, 4.883]
-output_ns = [0.0, 4.883]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -31,12 +31,12 @@ sdc = ["constraints/fhg_top.func.sdc"]
 name = "shift"
 sdc = ["constraints/fhg_top.shift.sdc"]
 
-# Scan ports in functional mode: the lanes' north-edge budget on the chain's clock
+# Scan ports in functional mode carry no test data: a plain tester pin's 2.0 ns outside
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
-input_ns = [0.0, 4.883]
-output_ns = [0.0, 4.883]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
 
 # Asynchronous inputs of the top
 [[crossing]]
