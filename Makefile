@@ -238,6 +238,33 @@ xcheck:
 	@$(call simulate_rtl,xcheck_tb,$(XCHECK_SOURCES) tests/xcheck/xcheck_tb.sv,$(XCHECK_BUILD)/sim.log) | grep --line-buffered -E "^(xcheck|ERROR|error)" || true
 	@$(call sim_verdict,xcheck $(TOP),$(XCHECK_BUILD)/sim.log)
 
+# Whole sign-off of both levels, then the project's own checks. Every step runs even when an earlier
+# one fails, and the target fails if any of them did. The sign-off command's own verdicts stand in
+# build/signoff/<level>/report.json.
+.PHONY: signoff handoff
+SIGNOFF_CORES ?= 8
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory gds-lane views-lane || status=1; \
+	$(SIGNOFF) run signoff/$(LANE).toml -j $(SIGNOFF_CORES) || status=1; \
+	$(MAKE) --no-print-directory gds-top || status=1; \
+	$(SIGNOFF) run signoff/$(TOP).toml -j $(SIGNOFF_CORES) || status=1; \
+	for check in flat-timing scan-sim-lane scan-sim-top xcheck; do \
+	  $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	exit $$status
+
+# Hand-off views of both levels: GDS, abstract, timing models, netlists, parasitics and constraints
+HANDOFF := build/handoff
+handoff: gds-lane views-lane gds-top
+	@rm -rf $(HANDOFF); mkdir -p $(HANDOFF)/$(LANE) $(HANDOFF)/$(TOP)
+	@cp $(LANE_BUILD)/final.gds $(LANE_BUILD)/final.v $(LANE_BUILD)/final_slow.spef $(LANE_BUILD)/final_typ.spef \
+	  $(LANE_BUILD)/final_fast.spef $(LANE_VIEWS)/$(LANE).lef $(LANE_VIEWS)/$(LANE)_*.lib \
+	  constraints/$(LANE).func.sdc constraints/$(LANE).shift.sdc $(HANDOFF)/$(LANE)/
+	@cp $(TOP_BUILD)/final.gds $(TOP_BUILD)/final.v $(TOP_BUILD)/final_slow.spef $(TOP_BUILD)/final_typ.spef \
+	  $(TOP_BUILD)/final_fast.spef constraints/$(TOP).func.sdc constraints/$(TOP).shift.sdc $(HANDOFF)/$(TOP)/
+	@ls -l $(HANDOFF)/$(LANE) $(HANDOFF)/$(TOP)
+
 # Continuous integration
 # Each ci- step runs alone as well. ci runs the function checks beside the others, goes on past a
 # failure, and ends with the count of steps that passed and failed.
