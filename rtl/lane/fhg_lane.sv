@@ -299,6 +299,8 @@ module fhg_lane #(
   logic                  ev_trim;
   logic                  ev_ul_overrun;
 
+  // Take datapath events and trims only out of reset. The gated flops that drive them keep
+  // their power-up state until the gate first opens, and a reset edge may never reach them.
   lane_regs #(
     .NUM_AXC (NUM_AXC)
   ) u_regs (
@@ -321,16 +323,16 @@ module fhg_lane #(
     .cfg_target    (cfg_target),
     .cfg_loop_en   (cfg_loop_en),
     .offset        (offset),
-    .trim_valid    (trim_valid),
+    .trim_valid    (trim_valid && core_rst_n),
     .trim_axc      (trim_axc),
     .trim_up       (trim_up),
     .depth         (depth),
-    .ev_drop_late  (ev_drop_late),
-    .ev_drop_early (ev_drop_early),
+    .ev_drop_late  (ev_drop_late && core_rst_n),
+    .ev_drop_early (ev_drop_early && core_rst_n),
     .ev_drop_axc   (ev_drop_axc),
-    .ev_len_err    (ev_len_err),
-    .ev_trim       (ev_trim),
-    .ev_ul_overrun (ev_ul_overrun)
+    .ev_len_err    (ev_len_err && core_rst_n),
+    .ev_trim       (ev_trim && core_rst_n),
+    .ev_ul_overrun (ev_ul_overrun && link_rst_n)
   );
 
   // uplink

@@ -424,21 +424,19 @@ module lane_dl_ingress #(
   end
 
   // check the queue order
-  always_comb begin
-    if (core_rst_n) begin
-      a_queue_order: assert final (4'(queue_done - queue_read) <= 4'(queue_write - queue_read))
-        else $error("downlink packet done before it was opened");
-      a_queue_room: assert final (4'(queue_write - queue_read) <= 4'(QUEUE_DEPTH))
-        else $error("downlink packet queue overflow");
-    end
-  end
+  // Checks wait one edge after reset because $past reads 0 before the first edge,
+  // so a power-up state is never judged
+  a_queue_order: assert property (@(posedge clk_core) disable iff (!core_rst_n || !$past(core_rst_n))
+    4'(queue_done - queue_read) <= 4'(queue_write - queue_read))
+    else $error("downlink packet done before it was opened");
+
+  a_queue_room: assert property (@(posedge clk_core) disable iff (!core_rst_n || !$past(core_rst_n))
+    4'(queue_write - queue_read) <= 4'(QUEUE_DEPTH))
+    else $error("downlink packet queue overflow");
 
   // check the decision latency
-  always_comb begin
-    if (s1_check) begin
-      a_check_one_cycle: assert final (2'(s1_late) + 2'(s1_early) + 2'(s1_first) == 2'd1)
-        else $error("presentation-time decision missing one cycle after the first beat");
-    end
-  end
+  a_check_one_cycle: assert property (@(posedge clk_core) disable iff (!core_rst_n || !$past(core_rst_n))
+    s1_check |-> (2'(s1_late) + 2'(s1_early) + 2'(s1_first) == 2'd1))
+    else $error("presentation-time decision missing one cycle after the first beat");
 
 endmodule

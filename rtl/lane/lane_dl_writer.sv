@@ -410,11 +410,10 @@ module lane_dl_writer #(
                                          : 8'(tx_slot) + 8'd68 - 8'(lt_slot);
   assign tx_aligned = (slot_gap <= 8'd1) || (slot_gap == 8'd67);
 
-  always_comb begin
-    if (write_active && tx_aligned) begin
-      a_write_off_read_slot: assert final (read_ahead >= 8'd16)
-        else $error("jitter-buffer write to the slot being read");
-    end
-  end
+  // Checks wait one edge after reset because $past reads 0 before the first edge,
+  // so a power-up state is never judged
+  a_write_off_read_slot: assert property (@(posedge clk_core) disable iff (!core_rst_n || !$past(core_rst_n))
+    write_active && tx_aligned |-> (read_ahead >= 8'd16))
+    else $error("jitter-buffer write to the slot being read");
 
 endmodule

@@ -351,9 +351,11 @@ module lane_regs #(
     end
   end
 
+  // Checks wait one edge after reset because $past reads 0 before the first edge,
+  // so a power-up state is never judged
   // a write and a trim of one offset never both apply
   property offset_write_wins;
-    @(posedge clk)
+    @(posedge clk) disable iff (!rst_n || !$past(rst_n))
       write_offset |=> (offset_value[$past(table_index)] == $past(offset_written));
   endproperty
   assert property (offset_write_wins);

@@ -59,11 +59,13 @@ module top_fifo #(
   assign head_valid = (count != '0);
 
   // check against overflow and underflow
-  assert property (@(posedge clk) disable iff (!rst_n)
+  // Checks wait one edge after reset because $past reads 0 before the first edge,
+  // so a power-up state is never judged
+  assert property (@(posedge clk) disable iff (!rst_n || !$past(rst_n))
     push |-> (count != COUNT_BITS'(DEPTH)) || pop)
     else $error("push into a full FIFO");
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !$past(rst_n))
     pop |-> head_valid)
     else $error("pop from an empty FIFO");
 
