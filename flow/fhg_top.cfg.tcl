@@ -75,15 +75,17 @@ set PLACE_DENSITY 0.60
 # The tree's own way to the lane pins took 0.85 to 1.26 ns at the slow corner over several
 # placements of the top, so the fixed arrival lies above that and earlier pins are padded up to it.
 # Flat timing of the routed top put the lanes' flops 0.2 ns later than the placement estimate of
-# the pins plus the lane's own tree, so the pins are padded to that much less.
+# the pins plus the lane's own tree, so the pins were padded to 0.2 ns less; the second routed top
+# then put the lanes' flops at a mean of 4.653 ns against 4.8, so the allowance is 0.05 ns.
 set CTS_BLOCK_PIN_ARRIVAL 1.30
-set CTS_BLOCK_PIN_GROWTH 0.2
+set CTS_BLOCK_PIN_GROWTH 0.05
 set CTS_BLOCK_PIN_TOLERANCE 0.06
 set CTS_TARGET_INSERTION 4.9
 set CTS_MAX_INSERTION 5.1
 # Extracted wires put the top's flops later than the placement estimate that sizes the chains,
-# clk_core by 0.29 ns and clk_cfg by 0.07 ns in the first routed top, so the chains aim that much lower.
-set CTS_ROUTE_GROWTH {clk_core 0.29 clk_cfg 0.07}
+# clk_core by 0.29 ns and clk_cfg by 0.07 ns in the first routed top. With that allowance the second
+# put the top's flops at 4.630 to 4.847 ns (mean 4.754), so clk_core's allowance is now 0.12 ns.
+set CTS_ROUTE_GROWTH {clk_core 0.12 clk_cfg 0.07}
 set CTS_ROOT_DELAY_CELL sg13g2_buf_4
 set CTS_ROOT_DELAY_CLOCKS {clk_core clk_cfg}
 set CTS_REPORT_CLOCKS {clk_core clk_cfg}
