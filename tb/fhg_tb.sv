@@ -69,6 +69,32 @@ module fhg_tb;
   always @(bif.s_axil_rready) pin_s_axil_rready <= #(INPUT_DELAY_NS) bif.s_axil_rready;
   always @(bif.tu_frame_pulse) pin_tu_frame_pulse <= #(INPUT_DELAY_NS) bif.tu_frame_pulse;
   always @(bif.tu_tod) pin_tu_tod <= #(INPUT_DELAY_NS) bif.tu_tod;
+  // Copy each input to its pin once at the start too. A signal whose random start value equals
+  // the first value the bench writes never changes, so the copies above would never fire for it.
+  initial begin
+    #(INPUT_DELAY_NS);
+    pin_s_axis_tdata = bif.s_axis_tdata;
+    pin_s_axis_tkeep = bif.s_axis_tkeep;
+    pin_s_axis_tlast = bif.s_axis_tlast;
+    pin_s_axis_tvalid = bif.s_axis_tvalid;
+    pin_m_axis_tready = bif.m_axis_tready;
+    pin_s_axil_awaddr = bif.s_axil_awaddr;
+    pin_s_axil_awvalid = bif.s_axil_awvalid;
+    pin_s_axil_wdata = bif.s_axil_wdata;
+    pin_s_axil_wstrb = bif.s_axil_wstrb;
+    pin_s_axil_wvalid = bif.s_axil_wvalid;
+    pin_s_axil_bready = bif.s_axil_bready;
+    pin_s_axil_araddr = bif.s_axil_araddr;
+    pin_s_axil_arvalid = bif.s_axil_arvalid;
+    pin_s_axil_rready = bif.s_axil_rready;
+    pin_tu_frame_pulse = bif.tu_frame_pulse;
+    pin_tu_tod = bif.tu_tod;
+    for (int lane = 0; lane < 4; lane++) begin
+      pin_phy_rx_data[lane] = phy_rx_data[lane];
+      pin_phy_rx_k[lane] = phy_rx_k[lane];
+    end
+  end
+
   for (genvar lane = 0; lane < 4; lane++) begin : g_phy_pins
     always @(phy_rx_data[lane]) pin_phy_rx_data[lane] <= #(INPUT_DELAY_NS) phy_rx_data[lane];
     always @(phy_rx_k[lane]) pin_phy_rx_k[lane] <= #(INPUT_DELAY_NS) phy_rx_k[lane];
