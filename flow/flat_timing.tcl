@@ -231,7 +231,7 @@ foreach {name kinds key} {setup maximum sync hold minimum sync recovery maximum 
 # which is bounded by set_max_delay with hold cut, so they need recovery alone. In shift mode the
 # synchronizers hold every domain out of reset, so no pin there is timed.
 proc tied {pin} {
-  for {set step 0} {$step < 20} {incr step} {
+  for {set step 0} {$step < 200} {incr step} {
     set net [get_nets -quiet -of_objects $pin]
     set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
     if {![llength $driver]} {

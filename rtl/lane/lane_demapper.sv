@@ -309,14 +309,14 @@ module lane_demapper #(
   // so a power-up state is never judged
   // the walk of one frame ends before the next frame is loaded
   property walk_done_before_load;
-    @(posedge clk_rx) disable iff (!rx_rst_n || !$past(rx_rst_n))
+    @(posedge clk_rx) disable iff (!rx_rst_n) $past(rx_rst_n) |->
       frame_load |-> !walk_active && !(stall && s1_valid);
   endproperty
   assert property (walk_done_before_load);
 
   // a second word is never pending while another arrives
   property one_second_word;
-    @(posedge clk_rx) disable iff (!rx_rst_n || !$past(rx_rst_n))
+    @(posedge clk_rx) disable iff (!rx_rst_n) $past(rx_rst_n) |->
       second_pending |-> !s4_valid;
   endproperty
   assert property (one_second_word);

@@ -426,16 +426,16 @@ module lane_dl_ingress #(
   // check the queue order
   // Checks wait one edge after reset because $past reads 0 before the first edge,
   // so a power-up state is never judged
-  a_queue_order: assert property (@(posedge clk_core) disable iff (!core_rst_n || !$past(core_rst_n))
+  a_queue_order: assert property (@(posedge clk_core) disable iff (!core_rst_n) $past(core_rst_n) |->
     4'(queue_done - queue_read) <= 4'(queue_write - queue_read))
     else $error("downlink packet done before it was opened");
 
-  a_queue_room: assert property (@(posedge clk_core) disable iff (!core_rst_n || !$past(core_rst_n))
+  a_queue_room: assert property (@(posedge clk_core) disable iff (!core_rst_n) $past(core_rst_n) |->
     4'(queue_write - queue_read) <= 4'(QUEUE_DEPTH))
     else $error("downlink packet queue overflow");
 
   // check the decision latency
-  a_check_one_cycle: assert property (@(posedge clk_core) disable iff (!core_rst_n || !$past(core_rst_n))
+  a_check_one_cycle: assert property (@(posedge clk_core) disable iff (!core_rst_n) $past(core_rst_n) |->
     s1_check |-> (2'(s1_late) + 2'(s1_early) + 2'(s1_first) == 2'd1))
     else $error("presentation-time decision missing one cycle after the first beat");
 

@@ -412,7 +412,7 @@ module lane_dl_writer #(
 
   // Checks wait one edge after reset because $past reads 0 before the first edge,
   // so a power-up state is never judged
-  a_write_off_read_slot: assert property (@(posedge clk_core) disable iff (!core_rst_n || !$past(core_rst_n))
+  a_write_off_read_slot: assert property (@(posedge clk_core) disable iff (!core_rst_n) $past(core_rst_n) |->
     write_active && tx_aligned |-> (read_ahead >= 8'd16))
     else $error("jitter-buffer write to the slot being read");
 

@@ -330,11 +330,11 @@ module lane_playout #(
 
   // Checks wait one edge after reset because $past reads 0 before the first edge,
   // so a power-up state is never judged
-  a_gray_one_bit: assert property (@(posedge clk_tx) disable iff (!tx_rst_n || !$past(tx_rst_n))
+  a_gray_one_bit: assert property (@(posedge clk_tx) disable iff (!tx_rst_n) $past(tx_rst_n) |->
     gray_live && (gray_step != 7'd0) && (realign_history == 3'd0) |-> ((gray_step & (gray_step - 7'd1)) == 7'd0))
     else $error("transmit slot code changed in more than one bit");
 
-  a_strobe_latency: assert property (@(posedge clk_tx) disable iff (!tx_rst_n || !$past(tx_rst_n))
+  a_strobe_latency: assert property (@(posedge clk_tx) disable iff (!tx_rst_n) $past(tx_rst_n) |->
     strobe_pending && (realign_history == 3'd0) |-> (strobe_age <= 3'd6))
     else $error("first word later than 6 cycles after the frame strobe");
 

@@ -355,7 +355,7 @@ module lane_regs #(
   // so a power-up state is never judged
   // a write and a trim of one offset never both apply
   property offset_write_wins;
-    @(posedge clk) disable iff (!rst_n || !$past(rst_n))
+    @(posedge clk) disable iff (!rst_n) $past(rst_n) |->
       write_offset |=> (offset_value[$past(table_index)] == $past(offset_written));
   endproperty
   assert property (offset_write_wins);

@@ -113,14 +113,14 @@ module lane_sequencer (
   // so a power-up state is never judged
   // resets are released only with the gate open
   property release_needs_gate;
-    @(posedge clk) disable iff (!rst_n || !$past(rst_n))
+    @(posedge clk) disable iff (!rst_n) $past(rst_n) |->
       release_n |-> gate_en;
   endproperty
   assert property (release_needs_gate);
 
   // the gate closes only after the resets have been held
   property gate_closes_after_reset;
-    @(posedge clk) disable iff (!rst_n || !$past(rst_n))
+    @(posedge clk) disable iff (!rst_n) $past(rst_n) |->
       (state == STOP) && (wait_count == STOP_CYCLES) |-> !release_n && $past(!release_n, 3);
   endproperty
   assert property (gate_closes_after_reset);

@@ -52,11 +52,11 @@ module top_axis_slice #(
   // check the output handshake
   // Checks wait one edge after reset because $past reads 0 before the first edge,
   // so a power-up state is never judged
-  assert property (@(posedge clk) disable iff (!rst_n || !$past(rst_n))
+  assert property (@(posedge clk) disable iff (!rst_n) $past(rst_n) |->
     out_valid && !out_ready |=> out_valid && $stable(out_data))
     else $error("slice output changed while stalled");
 
-  assert property (@(posedge clk) disable iff (!rst_n || !$past(rst_n))
+  assert property (@(posedge clk) disable iff (!rst_n) $past(rst_n) |->
     skid_valid |-> !in_ready)
     else $error("slice ready while its skid entry is full");
 

@@ -406,23 +406,23 @@ module top_depacketizer (
 
   // Checks wait one edge after reset because $past reads 0 before the first edge,
   // so a power-up state is never judged
-  assert property (@(posedge clk) disable iff (!rst_n || !$past(rst_n))
+  assert property (@(posedge clk) disable iff (!rst_n) $past(rst_n) |->
     $onehot0(dl_valid))
     else $error("dl_valid raised for two lanes");
 
-  assert property (@(posedge clk) disable iff (!rst_n || !$past(rst_n))
+  assert property (@(posedge clk) disable iff (!rst_n) $past(rst_n) |->
     dl_in_packet && (dl_valid != 4'b0000) |-> dl_valid[dl_packet_lane])
     else $error("dl packet interrupted by another lane");
 
-  assert property (@(posedge clk) disable iff (!rst_n || !$past(rst_n))
+  assert property (@(posedge clk) disable iff (!rst_n) $past(rst_n) |->
     ctx_rvalid == (stage_event[3] && stage_ok[3]))
     else $error("flow lookup out of step with the parser");
 
-  assert property (@(posedge clk) disable iff (!rst_n || !$past(rst_n))
+  assert property (@(posedge clk) disable iff (!rst_n) $past(rst_n) |->
     decision_count <= open_packets)
     else $error("more decisions than open packets");
 
-  assert property (@(posedge clk) disable iff (!rst_n || !$past(rst_n))
+  assert property (@(posedge clk) disable iff (!rst_n) $past(rst_n) |->
     flush_pending |-> decision_held == 1'b0 && held_forward)
     else $error("tail beat without a forwarded packet");
 

@@ -61,11 +61,11 @@ module top_fifo #(
   // check against overflow and underflow
   // Checks wait one edge after reset because $past reads 0 before the first edge,
   // so a power-up state is never judged
-  assert property (@(posedge clk) disable iff (!rst_n || !$past(rst_n))
+  assert property (@(posedge clk) disable iff (!rst_n) $past(rst_n) |->
     push |-> (count != COUNT_BITS'(DEPTH)) || pop)
     else $error("push into a full FIFO");
 
-  assert property (@(posedge clk) disable iff (!rst_n || !$past(rst_n))
+  assert property (@(posedge clk) disable iff (!rst_n) $past(rst_n) |->
     pop |-> head_valid)
     else $error("pop from an empty FIFO");
 

@@ -114,11 +114,11 @@ module top_flowctx_arb (
   // check the port rules
   // Checks wait one edge after reset because $past reads 0 before the first edge,
   // so a power-up state is never judged
-  assert property (@(posedge clk) disable iff (!rst_n || !$past(rst_n))
+  assert property (@(posedge clk) disable iff (!rst_n) $past(rst_n) |->
     $onehot0({lookup_gnt, packet_gnt, reg_gnt}))
     else $error("two grants on the flow context port");
 
-  assert property (@(posedge clk) disable iff (!rst_n || !$past(rst_n))
+  assert property (@(posedge clk) disable iff (!rst_n) $past(rst_n) |->
     reg_gnt |-> !packet_busy)
     else $error("register access inside a packetizer read-modify-write");
 

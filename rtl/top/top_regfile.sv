@@ -436,15 +436,15 @@ module top_regfile (
   // check the bus rules
   // Checks wait one edge after reset because $past reads 0 before the first edge,
   // so a power-up state is never judged
-  assert property (@(posedge clk_cfg) disable iff (!cfg_rst_n || !$past(cfg_rst_n))
+  assert property (@(posedge clk_cfg) disable iff (!cfg_rst_n) $past(cfg_rst_n) |->
     s_axil_rvalid && !s_axil_rready |=> s_axil_rvalid && $stable(s_axil_rdata))
     else $error("read response changed while stalled");
 
-  assert property (@(posedge clk_cfg) disable iff (!cfg_rst_n || !$past(cfg_rst_n))
+  assert property (@(posedge clk_cfg) disable iff (!cfg_rst_n) $past(cfg_rst_n) |->
     !(s_axil_bvalid && s_axil_rvalid))
     else $error("write and read responses at once");
 
-  assert property (@(posedge clk_core) disable iff (!core_rst_n || !$past(core_rst_n))
+  assert property (@(posedge clk_core) disable iff (!core_rst_n) $past(core_rst_n) |->
     (reg_ack & ~(lane_waiting ? (4'b0001 << lane_select) : 4'b0000)) == 4'b0000)
     else $error("lane register ack without a request");
 

@@ -129,7 +129,7 @@ module top_time_base (
   // check the ranges
   // Checks wait one edge after reset because $past reads 0 before the first edge,
   // so a power-up state is never judged
-  assert property (@(posedge clk) disable iff (!rst_n || !$past(rst_n))
+  assert property (@(posedge clk) disable iff (!rst_n) $past(rst_n) |->
     ({1'b0, lt} < TIME_MODULUS) && (slot <= SLOT_LAST))
     else $error("local time or slot count out of range");
 
