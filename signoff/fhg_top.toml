@@ -61,3 +61,8 @@ reason = "scan flops are swapped in after the floorplan and the chains stitched 
 what = "unread_input"
 names = ["s_axil_wstrb"]
 reason = "the register file takes whole 32-bit writes, so the write strobes are ignored by design"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp", "s_axil_rresp"]
+reason = "every register access answers OKAY, unmapped addresses included, as the interface specifies"
