@@ -10,8 +10,8 @@ registers are given in the Chinook-FHG interface document.
 Placement
 =========
 
-The block is about 7,830 × 1,610 um: four lanes of 1,916.6 × 1,283.9 um in a
-row with 40 um channels and 20 um at each end, and a 300 um band above them
+The block is 7,824.4 × 1,711.0 um: four lanes of 1,916.6 × 1,283.9 um in a
+row with 40 um channels and 20 um at each end, and a 400 um band above them
 for the packet engines. Place it so that the four PHYs abut its south edge,
 where the pins of lane *N* lie directly below the lane. The fabric port is at
 the middle of the north edge, with ``s_axis`` west of ``m_axis`` and the clock
@@ -73,10 +73,10 @@ lane's input high whenever its PHY has lost word lock, and low once lock is
 back. A pulse of any length resets that lane's receive side.
 
 Tie ``test_mode`` and ``scan_en`` low in functional operation. In scan shift
-both are 1, all domains run on ``clk_scan`` and the 86 chains connect
+both are 1, all domains run on ``clk_scan`` and the 88 chains connect
 ``scan_in`` to ``scan_out``. Chains 19 *N* to 19 *N* + 18 run through lane *N*
 (12 core, 4 rx and 3 tx chains), and their pins lie on the north edge above
-the lane. Chains 76 to 84 hold the top's ``clk_core`` flops and chain 85 its
+the lane. Chains 76 to 86 hold the top's ``clk_core`` flops and chain 87 its
 ``clk_cfg`` flops, with pins beside the fabric port. No chain is longer than
 600 flops.
 

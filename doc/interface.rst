@@ -167,11 +167,11 @@ PHY budgets from the clock at the pin. *N* is the lane number, 0 to 3.
      - ``clk_scan``
      - 8.138 ns in, ``shift`` only, tied low in ``func``
    * - ``scan_in``, ``scan_out``
-     - 86
+     - 88
      - in, out
      - ``clk_scan``
      - 8.138 ns in and out, ``shift`` only. Chains 19 *N* to 19 *N* + 18
-       belong to lane *N*, 76 to 84 to the top's core and 85 to its
+       belong to lane *N*, 76 to 86 to the top's core and 87 to its
        ``clk_cfg`` domain.
 
 Fabric port

@@ -657,10 +657,13 @@ the input budget. The limit of 5.1 ns keeps the outputs at their 2.594 ns. The
 The insertion is split between the levels. The top's tree first brings
 ``clk_core`` to the four lane pins, balanced at an arrival *D*, and then gives
 its own flops their delay on their own branch. *D* is one value shared by both
-levels' flow settings and is taken from the top's measured tree, about 0.8 to
-1.0 ns at the slow corner. The lane builds its tree from its own ``clk_core``
-pin to a target of 4.9 − *D* (about 3.9 to 4.1 ns) and a limit of 5.1 − *D*.
-Every flop, in the top or in a lane, then lands near 4.9 ns from the chip pin.
+levels' flow settings. The top's own way to the lane pins came out between 0.85
+and 1.26 ns from one placement to the next, so *D* is fixed at 1.30 ns and
+earlier pins are padded up to it. The lane builds its tree from its own
+``clk_core`` pin to a mean of 4.8 − *D* = 3.5 ns, 0.1 ns under the 4.9 ns aim
+because the lane's flops spread over about 0.27 ns, with a limit of 5.1 − *D*.
+Every flop, in the top or in a lane, then lands between about 4.6 and 5.0 ns
+from the chip pin (see the flat timing records in runs/).
 ``clk_cfg`` reaches no lane, and its delay starts at its mux.
 
 The PHY abuts the block, so its budgets count from the clock at the pin and
@@ -736,8 +739,11 @@ Top
 The four lanes stand in a row 20 um above the south edge, 20 um from the west
 and east edges, with 40 um channels between them. The top's width is therefore
 2 × 20 + 4 × 1,916.6 + 3 × 40 = 7,826.4 um, about 7,830 um. Its height is the
-20 um below the lanes, the lane height, the 300 um packet-engine band and the
-5 um margin, 20 + 1,283.9 + 300 + 5 = 1,608.9 um, about 1,610 um. The first
+20 um below the lanes, the lane height, the 400 um packet-engine band and the
+margin, 20 + 1,283.9 + 400 + 5 = 1,708.9 um; the floorplan rounds the die to
+7,824.4 × 1,711.0 um. The band is 400 um and not 300 um, because every wire
+between the lanes and the engines runs along it: at 300 um, 1,443 nets had to
+cross 1,109 tracks in global routing. The first
 plan assumed lanes of 1,500 × 1,000 um and a top of 6,200 × 1,350 um, and the
 synthesized lane made both larger.
 
@@ -752,7 +758,7 @@ synthesized lane made both larger.
        each lane's
    * - Lane row
      - ``u_lane0`` to ``u_lane3``, west to east, 40 um channels
-   * - Packet-engine band, 300 um
+   * - Packet-engine band, 400 um
      - Depacketizer, packetizer, lane slices, time base, register file and
        ``u_flowctx``
    * - North edge
@@ -769,8 +775,7 @@ The fabric's 294 pins need their port flops in the rows right under them, about
 north edge east of the pin span, with its pins toward the header builder. Under
 the pins it would leave only 51 um of a 250 um band for those flops, and about
 300 nets from the pins would have to cross it on TopMetal1 alone, which offers
-239 tracks. Beside the span it fits in the 300 um band with about 100 um to
-spare.
+239 tracks. Beside the span it fits in the band with room to spare.
 
 Power grid
 ==========
@@ -792,7 +797,7 @@ Flops become scan flops after the floorplan. Chains are stitched by location
 after the first global placement, and each chain stays inside one partition and
 one of five domains: top core, top cfg, lane core, lane rx and lane tx. A chain
 holds at most 600 flops. The chain counts were fixed after the first synthesis
-and give every lane 19 chains and the top 86 in all.
+and give every lane 19 chains and the top 88 in all.
 
 .. list-table::
    :header-rows: 1
@@ -804,26 +809,28 @@ and give every lane 19 chains and the top 86 in all.
    * - Lane core, 12 per lane
      - 0 to 11
      - 19 *n* + 0 to 19 *n* + 11 for lane *n*
-     - 539 to 540
+     - 537 to 538
    * - Lane rx, 4 per lane
      - 12 to 15
      - 19 *n* + 12 to 19 *n* + 15
-     - 453 to 454
+     - 452 to 453
    * - Lane tx, 3 per lane
      - 16 to 18
      - 19 *n* + 16 to 19 *n* + 18
-     - 477 to 478
-   * - Top core, 9
+     - 477
+   * - Top core, 11
      -
-     - 76 to 84
-     -
+     - 76 to 86
+     - 582 to 583
    * - Top cfg, 1
      -
-     - 85
-     -
+     - 87
+     - 336
 
-The lengths are those of the lane as placed. The top's own 5,011 flops share
-its ten chains. The RTL ties the ``scan_out`` ports to 0, and the flow connects
+The lengths are those of the routed levels. The top first had nine core chains,
+and the scan shift check found them 676 to 677 flops long, so it has eleven.
+The reset synchronizers' flops stay out of the chains: their reset request
+comes from a scan flop, whose bits cleared them while a chain shifted. The RTL ties the ``scan_out`` ports to 0, and the flow connects
 the chains to them.
 
 Verification
