@@ -39,17 +39,21 @@ input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 
 # Asynchronous inputs of the top
+# The chip reset and each loss of lock also go straight to the hardened lanes' pins, where the
+# lane's own synchronizers take them; the lane's sign-off checks that side.
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "phy0_los", "phy1_los", "phy2_los", "phy3_los"]
+to = ["u_lane0.rst_n", "u_lane1.rst_n", "u_lane2.rst_n", "u_lane3.rst_n", "u_lane0.phy_los", "u_lane1.phy_los", "u_lane2.phy_los", "u_lane3.phy_los"]
+modes = ["func"]
+reason = "asynchronous inputs passed to each hardened lane, whose reset and bit synchronizers the lane's sign-off checks"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
 reason = "chip reset, released by a synchronizer in each domain"
 
-[[crossing]]
-scheme = "synchroniser"
-from = ["phy0_los", "phy1_los", "phy2_los", "phy3_los"]
-modes = ["func"]
-reason = "loss of lock from each PHY, asynchronous to every clock"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
