@@ -63,6 +63,8 @@ set SCAN_SYNC_FIRST_STAGE {*.stage1$*}
 set SCAN_EXCLUDE {*reset*.stage1$* *reset*.stage2$*}
 
 # Placement
+# Tie nets kept from repair after placement (the lane's passed its slew limits without it)
+set TIE_NETS_DONT_TOUCH 0
 set PLACE_DENSITY 0.60
 
 # Clock tree plan (clock tree stage)

@@ -12,6 +12,14 @@ repair_tie_fanout sg13g2_tiehi/L_HI
 repair_tie_fanout sg13g2_tielo/L_LO
 global_connect
 
+# Keep repair off the tie nets where the level asks for it: the top's repair had strung up to 19
+# buffers on single tie nets, which slowed an SRAM bit-mask pin past its slew limit
+if {$TIE_NETS_DONT_TOUCH} {
+  set tie_nets [get_nets -of_objects [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_tie*"] -filter "direction == output"]]
+  set_dont_touch $tie_nets
+  puts "flow: [llength $tie_nets] tie nets kept from repair"
+}
+
 repair_design
 
 # Repair setup on the placed wires, so that long nets across the die get buffers before the tree

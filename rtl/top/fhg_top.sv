@@ -148,6 +148,12 @@ module fhg_top (
   logic         dl_last;
   logic [3:0]   dl_axc;
   logic [23:0]  dl_time;
+  logic [3:0]   lane_dl_valid;
+  logic [511:0] lane_dl_data;
+  logic [63:0]  lane_dl_keep;
+  logic [3:0]   lane_dl_last;
+  logic [15:0]  lane_dl_axc;
+  logic [95:0]  lane_dl_time;
   logic [3:0]   lane_link_up;
   logic [3:0]   lane_running;
   logic [3:0]   lane_los;
@@ -190,13 +196,13 @@ module fhg_top (
     .ul_axc         (lane_ul_axc[3:0]),
     .ul_time        (lane_ul_time[23:0]),
     .ul_first       (lane_ul_first[0]),
-    .dl_valid       (dl_valid[0]),
+    .dl_valid       (lane_dl_valid[0]),
     .dl_ready       (dl_ready[0]),
-    .dl_data        (dl_data),
-    .dl_keep        (dl_keep),
-    .dl_last        (dl_last),
-    .dl_axc         (dl_axc),
-    .dl_time        (dl_time),
+    .dl_data        (lane_dl_data[127:0]),
+    .dl_keep        (lane_dl_keep[15:0]),
+    .dl_last        (lane_dl_last[0]),
+    .dl_axc         (lane_dl_axc[3:0]),
+    .dl_time        (lane_dl_time[23:0]),
     .lane_link_up   (lane_link_up[0]),
     .lane_running   (lane_running[0]),
     .lane_los       (lane_los[0]),
@@ -236,13 +242,13 @@ module fhg_top (
     .ul_axc         (lane_ul_axc[7:4]),
     .ul_time        (lane_ul_time[47:24]),
     .ul_first       (lane_ul_first[1]),
-    .dl_valid       (dl_valid[1]),
+    .dl_valid       (lane_dl_valid[1]),
     .dl_ready       (dl_ready[1]),
-    .dl_data        (dl_data),
-    .dl_keep        (dl_keep),
-    .dl_last        (dl_last),
-    .dl_axc         (dl_axc),
-    .dl_time        (dl_time),
+    .dl_data        (lane_dl_data[255:128]),
+    .dl_keep        (lane_dl_keep[31:16]),
+    .dl_last        (lane_dl_last[1]),
+    .dl_axc         (lane_dl_axc[7:4]),
+    .dl_time        (lane_dl_time[47:24]),
     .lane_link_up   (lane_link_up[1]),
     .lane_running   (lane_running[1]),
     .lane_los       (lane_los[1]),
@@ -282,13 +288,13 @@ module fhg_top (
     .ul_axc         (lane_ul_axc[11:8]),
     .ul_time        (lane_ul_time[71:48]),
     .ul_first       (lane_ul_first[2]),
-    .dl_valid       (dl_valid[2]),
+    .dl_valid       (lane_dl_valid[2]),
     .dl_ready       (dl_ready[2]),
-    .dl_data        (dl_data),
-    .dl_keep        (dl_keep),
-    .dl_last        (dl_last),
-    .dl_axc         (dl_axc),
-    .dl_time        (dl_time),
+    .dl_data        (lane_dl_data[383:256]),
+    .dl_keep        (lane_dl_keep[47:32]),
+    .dl_last        (lane_dl_last[2]),
+    .dl_axc         (lane_dl_axc[11:8]),
+    .dl_time        (lane_dl_time[71:48]),
     .lane_link_up   (lane_link_up[2]),
     .lane_running   (lane_running[2]),
     .lane_los       (lane_los[2]),
@@ -328,13 +334,13 @@ module fhg_top (
     .ul_axc         (lane_ul_axc[15:12]),
     .ul_time        (lane_ul_time[95:72]),
     .ul_first       (lane_ul_first[3]),
-    .dl_valid       (dl_valid[3]),
+    .dl_valid       (lane_dl_valid[3]),
     .dl_ready       (dl_ready[3]),
-    .dl_data        (dl_data),
-    .dl_keep        (dl_keep),
-    .dl_last        (dl_last),
-    .dl_axc         (dl_axc),
-    .dl_time        (dl_time),
+    .dl_data        (lane_dl_data[511:384]),
+    .dl_keep        (lane_dl_keep[63:48]),
+    .dl_last        (lane_dl_last[3]),
+    .dl_axc         (lane_dl_axc[15:12]),
+    .dl_time        (lane_dl_time[95:72]),
     .lane_link_up   (lane_link_up[3]),
     .lane_running   (lane_running[3]),
     .lane_los       (lane_los[3]),
@@ -512,6 +518,26 @@ module fhg_top (
   );
 
   // build and parse packets
+
+  // Register each lane's downlink stream beside the lane. The depacketizer's data flops are shared
+  // by the four lanes, and routed setup from them to lane 0's pins missed by 0.34 ns across the die.
+  for (genvar lane = 0; lane < 4; lane++) begin : g_dl_stage
+    always_ff @(posedge core_clock or negedge core_rst_n) begin
+      if (!core_rst_n) begin
+        lane_dl_valid[lane] <= 1'b0;
+      end else begin
+        lane_dl_valid[lane] <= dl_valid[lane];
+      end
+    end
+
+    always_ff @(posedge core_clock) begin
+      lane_dl_data[128*lane +: 128] <= dl_data;
+      lane_dl_keep[16*lane +: 16]   <= dl_keep;
+      lane_dl_last[lane]            <= dl_last;
+      lane_dl_axc[4*lane +: 4]      <= dl_axc;
+      lane_dl_time[24*lane +: 24]   <= dl_time;
+    end
+  end
 
   // Register each lane's register bus beside the lane, both ways. The lanes span the die, so a
   // request or answer crosses it in a cycle of its own; the register file waits for the ack.

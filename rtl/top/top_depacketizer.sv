@@ -37,7 +37,7 @@ module top_depacketizer (
 
   localparam int          BEAT_DEPTH  = 6;
   localparam int          OPEN_LIMIT  = 4;
-  localparam logic [2:0]  READY_QUIET = 3'd4;
+  localparam logic [2:0]  READY_QUIET = 3'd5;
 
   // register the fabric input at the pins
 
