@@ -329,15 +329,18 @@ verdict routing_layers $problems
 # Scan chains: traced from scan_in to scan_out through buffers
 set problems {}
 proc scan_loads {net} {
+  # Follow buffers and inverter pairs that repair put on the scan nets; a load reached through an
+  # odd number of inverters would take the inverted bit and does not count as a scan load
   set found {}
-  set queue [list $net]
+  set queue [list [list $net 0]]
   set seen {}
   while {[llength $queue]} {
-    set queue [lassign $queue net]
-    if {$net eq "NULL" || $net in $seen} continue
-    lappend seen $net
+    set queue [lassign $queue entry]
+    lassign $entry net inverted
+    if {$net eq "NULL" || [list $net $inverted] in $seen} continue
+    lappend seen [list $net $inverted]
     foreach bterm [$net getBTerms] {
-      if {[string match scan_out* [$bterm getName]]} {
+      if {[string match scan_out* [$bterm getName]] && !$inverted} {
         lappend found $bterm
       }
     }
@@ -345,10 +348,15 @@ proc scan_loads {net} {
       if {[$iterm isOutputSignal]} continue
       set pin [[$iterm getMTerm] getName]
       set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
       if {$pin eq "SCD"} {
-        lappend found $iterm
-      } elseif {$pin eq "A" && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-        lappend queue [[$inst findITerm X] getNet]
+        if {!$inverted} {
+          lappend found $iterm
+        }
+      } elseif {$pin eq "A" && [string match sg13g2_buf_* $master]} {
+        lappend queue [list [[$inst findITerm X] getNet] $inverted]
+      } elseif {$pin eq "A" && [string match sg13g2_inv_* $master]} {
+        lappend queue [list [[$inst findITerm Y] getNet] [expr {!$inverted}]]
       }
     }
   }
@@ -408,8 +416,15 @@ foreach inst $cells {
     lappend problems "[$inst getName] is on no chain"
   }
 }
+# Every flop is a scan flop, but for the reset synchronizers that the flow keeps out of the chains
 foreach inst $cells {
-  if {[dict exists {sg13g2_dfrbp_1 1 sg13g2_dfrbp_2 1 sg13g2_dfrbpq_1 1 sg13g2_dfrbpq_2 1} [[$inst getMaster] getName]]} {
+  set excluded 0
+  foreach pattern $SCAN_EXCLUDE {
+    if {[string match $pattern [$inst getName]]} {
+      set excluded 1
+    }
+  }
+  if {!$excluded && [dict exists {sg13g2_dfrbp_1 1 sg13g2_dfrbp_2 1 sg13g2_dfrbpq_1 1 sg13g2_dfrbpq_2 1} [[$inst getMaster] getName]]} {
     lappend problems "[$inst getName] is no scan flop"
   }
 }
