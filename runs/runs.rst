@@ -22,6 +22,7 @@ lane_route_6        2026-12-23  lane   detailed route  0.31    0.000     0.06   
 `top_cts_2`_        2026-12-23  top    detailed route  −0.65   −15.143   −1.08     32        0      not taken
 `flat_timing_1`_    2026-12-23  flat   detailed route  −1.584  —         −1.896    —         —      —
 `flat_timing_2`_    2026-12-23  flat   detailed route  0.021   —         −0.531    —         —      —
+`flat_timing_3`_    2026-12-23  flat   detailed route  0.003   —         −0.557    —         —      —
 ==================  ==========  =====  ==============  ======  ========  ========  ========  =====  ===========
 
 lane_route_3 is the run after the fix of lane_route_2, and lane_route_5 the run after the fix of
@@ -42,3 +43,4 @@ fast corners.
 .. _top_route_1: top_route_1.rst
 .. _flat_timing_1: flat_timing_1.rst
 .. _flat_timing_2: flat_timing_2.rst
+.. _flat_timing_3: flat_timing_3.rst
