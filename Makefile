@@ -272,7 +272,7 @@ SIGNOFF ?= signoff
 CI_BUILD := build/ci
 CI_CORES ?= 8
 CI_EARLY_CORES ?= 4
-CI_FUNCTION_CHECKS := lock,design,bench,mutants
+CI_FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 CI_STEPS := ci-flow ci-floorplan ci-early ci-equiv
 
 .PHONY: ci ci-function ci-flow ci-equiv ci-early ci-floorplan equiv-lane
