@@ -86,26 +86,6 @@ foreach clock $CTS_REPORT_CLOCKS {
   report_tree $clock
 }
 
-# Arrival at a pin at a corner, midway between early and late of the rising edge
-proc pin_arrival {pin clock corner} {
-  with_output_to_variable text {report_arrival -scene $corner -digits 4 $pin}
-  if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
-    error "flow: no arrival of $clock at $pin"
-  }
-  return [expr {($early + $late) / 2}]
-}
-
-# Partitions' pins of a clock's name
-proc block_pins {clock} {
-  set pins {}
-  foreach inst [[block] getInsts] {
-    if {[[$inst getMaster] isBlock] && [$inst findITerm $clock] ne "NULL"} {
-      lappend pins [$inst findITerm $clock]
-    }
-  }
-  return $pins
-}
-
 # Delay the partitions' pins that the tree reaches early up to the arrival their targets allow for
 # The tree's own way to the pins moves with each placement of the top, while the partitions are
 # built for one fixed arrival, so a pin that comes early gets buffers in front of it while the next

@@ -11,7 +11,7 @@ set spef [file join $build final_$corner.spef]
 if {$mode eq "func"} {
   # Extract the wires and write the corner's parasitics
   # The constraints follow, so that the mean clock arrival is taken on extracted wires.
-  extract_parasitics -ext_model_file [file join $platform IHP_rcx_patterns.rules]
+  extract_routed
   write_corner_spef $corner $spef
   read_spef $spef
   read_sdc [file join $root constraints $level.func.sdc]

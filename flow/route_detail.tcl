@@ -20,7 +20,7 @@ detailed_route -output_drc $drc_report -verbose 1
 # Repair timing on the extracted wires of each corner
 # Hold between the always-on and gated clk_core branches moves with the routed clock wires, so
 # the last hold repair runs here, and the router then mends what it changed.
-extract_parasitics -ext_model_file [file join $platform IHP_rcx_patterns.rules]
+extract_routed
 foreach corner $corners {
   set spef [file join $build route_detail_$corner.spef]
   write_corner_spef $corner $spef
@@ -29,8 +29,11 @@ foreach corner $corners {
 report_corner_slack $corners
 global_route -start_incremental
 remove_fillers
-repair_timing -setup -setup_margin 0.0
+repair_timing -setup -setup_margin $ROUTED_SETUP_MARGIN
 repair_timing -hold -hold_margin $ROUTED_HOLD_MARGIN
+
+# Repair setup once more: the hold buffers on the fabric inputs lengthen their setup paths too
+repair_timing -setup -setup_margin $ROUTED_SETUP_MARGIN
 
 # Repair slew and load on the extracted wires, with a margin for sign-off's own extraction
 repair_design -slew_margin $ROUTED_SLEW_MARGIN -cap_margin $ROUTED_SLEW_MARGIN
@@ -39,7 +42,7 @@ repair_design -slew_margin $ROUTED_SLEW_MARGIN -cap_margin $ROUTED_SLEW_MARGIN
 unset_case_analysis [get_ports clk_scan]
 read_sdc [file join $root constraints $level.shift.sdc]
 report_corner_slack $corners
-repair_timing -hold -hold_margin $ROUTED_HOLD_MARGIN
+repair_timing -hold -hold_margin $ROUTED_SHIFT_HOLD_MARGIN
 detailed_placement
 check_placement -verbose
 global_route -end_incremental
@@ -54,7 +57,7 @@ write_def [file join $build final.def]
 write_verilog [file join $build final.v]
 
 # Report slack on the extracted wires of each corner, in shift mode
-extract_parasitics -ext_model_file [file join $platform IHP_rcx_patterns.rules]
+extract_routed
 foreach corner $corners {
   set spef [file join $build route_detail_$corner.spef]
   write_corner_spef $corner $spef

@@ -64,6 +64,36 @@ proc open_stage {stage {corners {}}} {
   source [file join $::platform setRC.tcl]
 }
 
+# Extract the routed wires with the technology's own layer and via resistances
+# The platform's estimate settings (setRC.tcl) write their own figures over the technology's layer
+# resistances in the database, and extraction reads those: every via came out at 0.002 ohm against
+# the 20 ohm of the technology LEF, and sign-off, which extracts with the LEF's figures, read the
+# routed top up to 0.14 ns slower than the flow. The LEF's figures are put back for the extraction,
+# and the estimate settings after it, for the repairs that follow.
+proc extract_routed {} {
+  set channel [open $::TECH_LEF]
+  set text [read $channel]
+  close $channel
+  set tech [[ord::get_db] getTech]
+  set count 0
+  set layer ""
+  foreach line [split $text \n] {
+    if {[regexp {^LAYER (\S+)} $line -> name]} {
+      set layer $name
+    } elseif {[regexp {^END } $line]} {
+      set layer ""
+    } elseif {$layer ne "" && [regexp {^\s*RESISTANCE\s+(?:RPERSQ\s+)?([0-9.eE+-]+)\s*;} $line -> value]} {
+      [$tech findLayer $layer] setResistance $value
+      incr count
+    }
+  }
+  if {$count < 10} {
+    error "flow: only $count layer resistances found in [file tail $::TECH_LEF]"
+  }
+  extract_parasitics -ext_model_file [file join $::platform IHP_rcx_patterns.rules]
+  source [file join $::platform setRC.tcl]
+}
+
 # Worst setup and hold slack of each corner, and the total of negative slack
 proc report_corner_slack {corners} {
   foreach corner $corners {
@@ -183,6 +213,26 @@ proc root_port {iterm} {
     set net [$next getNet]
   }
   return ""
+}
+
+# Arrival at a pin at a corner, midway between early and late of the rising edge
+proc pin_arrival {pin clock corner} {
+  with_output_to_variable text {report_arrival -scene $corner -digits 4 $pin}
+  if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+    error "flow: no arrival of $clock at $pin"
+  }
+  return [expr {($early + $late) / 2}]
+}
+
+# Partitions' pins of a clock's name
+proc block_pins {clock} {
+  set pins {}
+  foreach inst [[block] getInsts] {
+    if {[[$inst getMaster] isBlock] && [$inst findITerm $clock] ne "NULL"} {
+      lappend pins [$inst findITerm $clock]
+    }
+  }
+  return $pins
 }
 
 proc block {} {
