@@ -208,7 +208,8 @@ module lane_regs #(
 
   // depth loop targets
   logic [6:0] depth_target [NUM_AXC];
-  logic       depth_loop   [NUM_AXC];
+  // Keep the loop flags packed: readers number an unpacked array with a reset in opposite orders
+  logic [NUM_AXC-1:0] depth_loop;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
