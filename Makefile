@@ -44,7 +44,8 @@ LANE_CFG := flow/$(LANE).cfg.tcl
 LANE_GDS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT)/sg13g2_sram/gds/$(SRAM_2P).gds
 
 # Views for the top; the shift-mode models time the top's scan paths through the lanes
-LANE_SHIFT_VIEWS := $(addprefix $(LANE_BUILD)/views/,$(LANE)_shift_slow.lib $(LANE)_shift_typ.lib $(LANE)_shift_fast.lib)
+LANE_SHIFT_VIEWS := $(addprefix $(LANE_BUILD)/views/,$(LANE)_shift_slow.lib $(LANE)_shift_typ.lib $(LANE)_shift_fast.lib \
+  $(LANE)_shift_latency.tcl)
 LANE_VIEWS := $(addprefix $(LANE_BUILD)/views/,$(LANE).lef $(LANE)_slow.lib $(LANE)_typ.lib $(LANE)_fast.lib) \
   $(LANE_SHIFT_VIEWS)
 
@@ -259,7 +260,7 @@ HANDOFF := build/handoff
 handoff: gds-lane views-lane gds-top
 	@rm -rf $(HANDOFF); mkdir -p $(HANDOFF)/$(LANE) $(HANDOFF)/$(TOP)
 	@cp $(LANE_BUILD)/final.gds $(LANE_BUILD)/final.v $(LANE_BUILD)/final_slow.spef $(LANE_BUILD)/final_typ.spef \
-	  $(LANE_BUILD)/final_fast.spef $(LANE_VIEWS)/$(LANE).lef $(LANE_VIEWS)/$(LANE)_*.lib \
+	  $(LANE_BUILD)/final_fast.spef $(LANE_BUILD)/views/$(LANE).lef $(LANE_BUILD)/views/$(LANE)_*.lib \
 	  constraints/$(LANE).func.sdc constraints/$(LANE).shift.sdc $(HANDOFF)/$(LANE)/
 	@cp $(TOP_BUILD)/final.gds $(TOP_BUILD)/final.v $(TOP_BUILD)/final_slow.spef $(TOP_BUILD)/final_typ.spef \
 	  $(TOP_BUILD)/final_fast.spef constraints/$(TOP).func.sdc constraints/$(TOP).shift.sdc $(HANDOFF)/$(TOP)/

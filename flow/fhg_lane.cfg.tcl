@@ -72,15 +72,16 @@ set PLACE_DENSITY 0.60
 # the chip's pin, because the fabric and timing-unit budgets assume the fabric's 5.1 ns tree. The
 # top's tree brings clk_core to the lane pin at a fixed arrival (CTS_BLOCK_PIN_ARRIVAL in
 # flow/fhg_top.cfg.tcl, 1.30 ns at the slow corner), so the lane's own target and limit, counted
-# from its pin, are 4.9 and 5.1 ns less that arrival. Change both files together. The lanes' mean
-# is aimed 0.1 ns below 4.9, because the lane's flops spread over 0.27 ns and the first flat timing
-# put the latest lane flop at 5.124 ns with the mean at 4.9.
+# from its pin, are 4.9 and 5.1 ns less that arrival. Change both files together. With the chain
+# sized on placement wires the lanes' flops came out 0.07 ns under the aim, at 4.632 to 4.808 ns
+# (flat_timing_3), so the aim of 4.8 ns that followed the first flat timing's latest flop at
+# 5.124 ns is raised to 4.9 again.
 # The delay sits at the root ahead of any branch: a chain of sg13g2_buf_4 placed beside the
 # clk_core pin, between the pin and the clock mux, sized after the tree is built so that the mean
 # flop arrival reaches the target. clk_rx and clk_tx get no added delay (at most 2.7 ns, skew
 # within 0.5 ns).
 set TOP_PIN_ARRIVAL 1.30
-set CTS_TARGET_INSERTION [expr {4.8 - $TOP_PIN_ARRIVAL}]
+set CTS_TARGET_INSERTION [expr {4.9 - $TOP_PIN_ARRIVAL}]
 set CTS_MAX_INSERTION [expr {5.1 - $TOP_PIN_ARRIVAL}]
 set CTS_ROOT_DELAY_CELL sg13g2_buf_4
 set CTS_ROOT_DELAY_CLOCKS {clk_core}
@@ -94,7 +95,9 @@ set CTS_ROUTE_RESERVE 0.05
 # Hold into the SRAMs needs 0.1 ns in hand to survive extraction.
 set REPAIR_SETUP_MARGIN 0.05
 set REPAIR_HOLD_MARGIN 0.1
+set ROUTED_SETUP_MARGIN 0.0
 set ROUTED_HOLD_MARGIN 0.05
+set ROUTED_SHIFT_HOLD_MARGIN 0.05
 set ROUTED_SLEW_MARGIN 10
 
 # Routing

@@ -75,20 +75,22 @@ set PLACE_DENSITY 0.60
 # flops get their delay on their own branch: a buffer chain from the split to the top's clock
 # mux, sized after the tree is built. clk_cfg reaches no lane, so its chain starts at its mux.
 # The tree's own way to the lane pins took 0.85 to 1.26 ns at the slow corner over several
-# placements of the top, so the fixed arrival lies above that and earlier pins are padded up to it.
-# Flat timing of the routed top put the lanes' flops 0.2 ns later than the placement estimate of
-# the pins plus the lane's own tree, so the pins were padded to 0.2 ns less; the second routed top
-# then put the lanes' flops at a mean of 4.653 ns against 4.8, so the allowance is 0.05 ns.
+# placements of the top, and earlier pins are padded up to a common arrival. Extracted wires, with
+# the technology's via resistance, put the lane pins 0.34 ns and the top's own flops 0.38 ns (clk_cfg
+# 0.12 ns) later than the placement estimates that size the padding and the chains, so both are
+# aimed lower by those allowances. The top's flops are aimed 0.05 ns above 4.9 ns, so that the
+# fabric and timing-unit port registers, which spread 0.13 ns, all stay above 4.8 ns (flat_timing_4).
 set CTS_BLOCK_PIN_ARRIVAL 1.30
-set CTS_BLOCK_PIN_GROWTH 0.05
+set CTS_BLOCK_PIN_GROWTH 0.34
 set CTS_BLOCK_PIN_TOLERANCE 0.06
 set CTS_TARGET_INSERTION 4.9
 set CTS_MAX_INSERTION 5.1
-# Extracted wires put the top's flops later than the placement estimate that sizes the chains,
-# clk_core by 0.29 ns and clk_cfg by 0.07 ns in the first routed top. With that allowance the second
-# put the top's flops at 4.630 to 4.847 ns (mean 4.754), so clk_core's allowance is now 0.12 ns.
-set CTS_ROUTE_GROWTH {clk_core 0.12 clk_cfg 0.07}
+set CTS_ROUTE_GROWTH {clk_core 0.33 clk_cfg 0.12}
 set CTS_ROOT_DELAY_CELL sg13g2_buf_4
+# In shift mode the top's own registers are brought to the lanes' mean clk_scan arrival, the
+# latest lane pin plus the latency that the lane's views give (shift hold stage)
+source [file join $LANE_VIEWS ${LANE}_shift_latency.tcl]
+set CTS_SCAN_BLOCK_LATENCY $FHG_LANE_SCAN_LATENCY
 set CTS_ROOT_DELAY_CLOCKS {clk_core clk_cfg}
 set CTS_REPORT_CLOCKS {clk_core clk_cfg}
 set CTS_CLUSTER_SIZE 8
@@ -102,7 +104,15 @@ set PORT_BUFFER_CELL sg13g2_buf_4
 set ROUTE_GLOBAL_FROM shift_hold
 set REPAIR_SETUP_MARGIN 0.05
 set REPAIR_HOLD_MARGIN 0.1
-set ROUTED_HOLD_MARGIN 0.05
+# The packetizer intake, where the four lanes' uplink slices meet across the die, binds setup, and
+# sign-off's extraction reads it within some 0.05 ns of the flow's, so it is repaired with a margin
+set ROUTED_SETUP_MARGIN 0.1
+# The fabric and timing-unit inputs are timed from the mean clock arrival, which flat timing takes
+# over the lanes' registers too, up to 0.35 ns (fast corner) earlier than the top's own, so hold on the
+# routed top keeps 0.16 ns in hand (flat_timing_4)
+set ROUTED_HOLD_MARGIN 0.16
+# Shift hold needs less in hand: its buffers on the fabric inputs cost functional setup
+set ROUTED_SHIFT_HOLD_MARGIN 0.05
 set ROUTED_SLEW_MARGIN 10
 
 # Routing

@@ -214,6 +214,14 @@ proc worst_by_group {side} {
 
 set maximum [worst_by_group max]
 set minimum [worst_by_group min]
+
+# Write the worst paths of each group for the record
+foreach side {max min} {
+  with_output_to_variable text {report_checks -path_delay $side -group_path_count 5 -digits 3}
+  set channel [open [file join $flat_build ${mode}_${corner}_$side.rpt] w]
+  puts $channel $text
+  close $channel
+}
 foreach {name kinds key} {setup maximum sync hold minimum sync recovery maximum async removal minimum async} {
   set values [set $kinds]
   if {[dict exists $values $key]} {

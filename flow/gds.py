@@ -1,7 +1,5 @@
 # GDS merge
 # Run as: klayout -b -r flow/gds.py -rd def=DEF -rd out=GDS -rd top=NAME -rd lefs="..." -rd gds="..." -rd map=MAP
-import sys
-
 import pya
 
 names = globals()
@@ -33,7 +31,7 @@ design = pya.Layout()
 design.read(def_file, options)
 top = design.cell(top_name)
 if top is None:
-    sys.exit(f"gds: no cell {top_name} in {def_file}")
+    raise RuntimeError(f"gds: no cell {top_name} in {def_file}")
 
 # Refuse cells that no layout gave
 empty = []
@@ -42,7 +40,7 @@ for index in top.each_child_cell():
     if cell.is_empty() and cell.child_cells() == 0:
         empty.append(cell.name)
 if empty:
-    sys.exit(f"gds: {len(empty)} cells have no layout, first {sorted(empty)[:5]}")
+    raise RuntimeError(f"gds: {len(empty)} cells have no layout, first {sorted(empty)[:5]}")
 
 # Keep the design and what it instantiates, nothing else
 for index in list(design.each_top_cell()):

@@ -20,6 +20,71 @@ report_corner_slack $corners
 repair_clock_nets
 estimate_parasitics -placement
 
+# Balance the scan clock across the level and its partitions
+# The buffered net reaches the lane pins over 1.2 ns apart, and the level's own muxes about as
+# early as the nearest pin, while each lane's registers lie CTS_SCAN_BLOCK_LATENCY behind its pin.
+# Ports timed against the mean of all registers then miss hold by the difference. Early pins get
+# buffers up to the latest one, and a chain ahead of the level's own muxes brings its registers
+# to the mean of the lanes' registers.
+if {[info exists CTS_SCAN_BLOCK_LATENCY]} {
+  set pins [lmap iterm [block_pins clk_scan] {string cat [[$iterm getInst] getName] /clk_scan}]
+  set latest [tcl::mathfunc::max {*}[lmap pin $pins {pin_arrival $pin clk_scan slow}]]
+  foreach pin $pins {
+    set iterm [[block] findITerm $pin]
+    set box [$iterm getBBox]
+    set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [expr {[microns [[[$iterm getInst] getBBox] yMax]] + 14.0}]
+    set arrival [pin_arrival $pin clk_scan slow]
+    set step 0.1
+    set stages 0
+    while {$latest - $arrival > $step / 2 && $stages < 20} {
+      set buffer [insert_buffer -buffer_cell $CTS_ROOT_DELAY_CELL -load_pins [get_pins $pin] \
+        -buffer_name clk_scan_pin_delay -net_name clk_scan_pin_delay -location [list [expr {$x + 5.0 * $stages}] $y]]
+      set_dont_touch [get_cells [$buffer getName]]
+      estimate_parasitics -placement
+      set later [pin_arrival $pin clk_scan slow]
+      set step [expr {max($later - $arrival, 0.02)}]
+      set arrival $later
+      incr stages
+    }
+    puts [format "flow: clk_scan at %s %.3f ns after %d buffers" $pin $arrival $stages]
+  }
+
+  # Chain ahead of the scan inputs of the level's own clock muxes
+  set muxes {}
+  foreach inst [[block] getInsts] {
+    if {[string match sg13g2_mux2_* [[$inst getMaster] getName]] && [root_port [$inst findITerm A1]] eq "clk_scan"} {
+      lappend muxes $inst
+    }
+  }
+  set arrivals [lmap pin $pins {pin_arrival $pin clk_scan slow}]
+  set target [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] + $CTS_SCAN_BLOCK_LATENCY}]
+  set loads [lmap inst $muxes {get_pins [$inst getName]/A1}]
+  lassign [[lindex $muxes 0] getLocation] x y
+  set x [microns $x]
+  set y [expr {[microns $y] + 20.0}]
+  set mean [mean_clock_arrival clk_scan slow]
+  set step 0.1
+  set chain {}
+  while {$target - $mean > $step / 2 && [llength $chain] < 40} {
+    set index [llength $chain]
+    set buffer [insert_buffer -buffer_cell $CTS_ROOT_DELAY_CELL -load_pins $loads \
+      -buffer_name clk_scan_delay -net_name clk_scan_delay \
+      -location [list [expr {$x - 20.0 + 5.0 * ($index % 8)}] [expr {$y + 4.0 * ($index / 8)}]]]
+    lappend chain $buffer
+    set loads [get_pins [$buffer getName]/A]
+    estimate_parasitics -placement
+    set later [mean_clock_arrival clk_scan slow]
+    set step [expr {max($later - $mean, 0.02)}]
+    set mean $later
+  }
+  foreach buffer $chain {
+    set_dont_touch [get_cells [$buffer getName]]
+  }
+  puts [format "flow: clk_scan at the level's registers, mean %.3f ns after a chain of %d, lanes' mean %.3f ns" \
+    $mean [llength $chain] $target]
+}
+
 # Repair hold at both corners and legalize
 repair_timing -hold -hold_margin $REPAIR_HOLD_MARGIN
 detailed_placement

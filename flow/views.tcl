@@ -26,6 +26,16 @@ set model [expr {$mode eq "func" ? $level : "${level}_$mode"}]
 write_timing_model -library_name ${model}_$corner -cell_name $level [file join $views ${model}_$corner.lib]
 puts "flow: wrote ${model}_$corner.lib"
 
+# Write the scan clock's mean latency to the registers, from the pin, for the top's shift balance
+if {$corner eq "slow" && $mode eq "shift"} {
+  set latency [mean_clock_arrival clk_scan]
+  set channel [open [file join $views ${level}_shift_latency.tcl] w]
+  puts $channel "# Mean clk_scan latency from the pin to the registers, slow corner, written by flow/views.tcl"
+  puts $channel [format "set %s_SCAN_LATENCY %.3f" [string toupper $level] $latency]
+  close $channel
+  puts [format "flow: clk_scan reaches the registers %.3f ns after the pin at the slow corner" $latency]
+}
+
 # Write the abstract once, with the slow corner
 if {$corner eq "slow" && $mode eq "func"} {
   write_abstract_lef -bloat_occupied_layers [file join $views $level.lef]
