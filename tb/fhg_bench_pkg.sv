@@ -143,6 +143,11 @@ package fhg_bench_pkg;
     static bit phy_restart[NUM_LANES] = '{default: 0};
     static bit phy_junk[NUM_LANES] = '{default: 0};
     static bit phy_hold_marker[NUM_LANES] = '{default: 0};
+    static bit phy_bad_marker[NUM_LANES] = '{default: 0};
+    static int phy_stray_k_word[NUM_LANES] = '{default: -1};
+    static bit core_clock_running = 1;
+    static bit tx_quiet[NUM_LANES] = '{default: 0};
+    static int tx_quiet_prints[NUM_LANES] = '{default: 0};
     static int phy_last_index[NUM_LANES] = '{default: -1};
     static realtime phy_last_time[NUM_LANES] = '{default: 0};
     static realtime tx_last_check_time[NUM_LANES] = '{default: 0};
@@ -538,6 +543,14 @@ package fhg_bench_pkg;
         tx_good_since_time[lane] = -1;
         tx_good_run[lane] = 0;
       end
+    endfunction
+
+    // PHY outputs that must stay 0 while the lane is in reset or disabled
+    static function void tx_check_quiet(input int lane, input logic [15:0] data, input logic k);
+      if (!tx_quiet[lane] || (data === 16'h0000 && k === 1'b0)) return;
+      if (tx_quiet_prints[lane] < 4) fail($sformatf("lane %0d transmits %h k %b while it should be in reset", lane, data, k));
+      else errors++;
+      tx_quiet_prints[lane]++;
     endfunction
 
     static function void tx_settle(input int lane);

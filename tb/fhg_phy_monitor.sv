@@ -55,6 +55,7 @@ module fhg_phy_monitor #(
 
   always @(posedge clk) begin
     int found;
+    Bench::tx_check_quiet(LANE, data, k);
     recent_head = (recent_head + 1) % 65;
     recent[recent_head] = {k, data};
 

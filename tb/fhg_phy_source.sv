@@ -59,6 +59,18 @@ module fhg_phy_source #(
     if (Bench::phy_hold_marker[LANE]) begin
       data <= 16'h50BC;
       k <= 1'b1;
+    end else if (Bench::phy_bad_marker[LANE] && word == 0 && index == 0) begin
+      // replace one hyperframe marker by a K word with other data
+      data <= 16'hBC50;
+      k <= 1'b1;
+      Bench::phy_bad_marker[LANE] = 0;
+      frame_clean = 0;
+    end else if (Bench::phy_stray_k_word[LANE] == word) begin
+      // put one K word with other data into the IQ block
+      data <= 16'h3CBC;
+      k <= 1'b1;
+      Bench::phy_stray_k_word[LANE] = -1;
+      frame_clean = 0;
     end else if (Bench::phy_junk[LANE]) begin
       junk_state = mix32(junk_state + 32'd1);
       data <= junk_state[15:0];

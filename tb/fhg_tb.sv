@@ -206,7 +206,7 @@ module fhg_tb;
   fhg_phy_monitor #(.LANE(2)) u_phy_monitor2 (.clk(bif.clk_tx[2]), .data(phy_tx_data[2]), .k(phy_tx_k[2]));
   fhg_phy_monitor #(.LANE(3)) u_phy_monitor3 (.clk(bif.clk_tx[3]), .data(phy_tx_data[3]), .k(phy_tx_k[3]));
 
-  // clk_core and clk_cfg from one generator, rising edges together
+  // clk_core and clk_cfg from one generator, rising edges together, stopped on request
   initial begin
     real period_ns;
     realtime next_edge;
@@ -217,6 +217,13 @@ module fhg_tb;
     next_edge = 2.0;
     forever begin
       #(next_edge - $realtime);
+
+      // stop both clocks low, before a rising edge of clk_cfg, so that they restart aligned
+      if (!Bench::core_clock_running && bif.clk_cfg == 1'b0) begin
+        while (!Bench::core_clock_running) #(1.0);
+        next_edge = $realtime + period_ns / 2.0;
+        #(next_edge - $realtime);
+      end
       bif.clk_core = 1'b1;
       bif.clk_cfg = ~bif.clk_cfg;
       next_edge = next_edge + period_ns / 2.0;

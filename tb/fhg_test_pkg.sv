@@ -501,6 +501,26 @@ package fhg_test_pkg;
       axi_abort = 0;
     endtask
 
+    // Reset with clk_core and clk_cfg stopped: every reset must assert at once, and after rst_n
+    // rises every lane is disabled, so the PHY outputs stay 0 however long the clocks stay off.
+    task chip_reset_clocks_stopped(input real length_ns, input real stopped_after_ns);
+      core_clock_running = 0;
+      #(2.0 * period_ns + 1.0);
+      vif.rst_n = 1'b0;
+      bench_chip_reset();
+      #(1.0);
+      for (int lane = 0; lane < NUM_LANES; lane++) tx_quiet[lane] = 1;
+      #(length_ns - 1.0);
+      vif.rst_n = 1'b1;
+      #(stopped_after_ns);
+      core_clock_running = 1;
+      @(posedge vif.clk_core);
+      axi_drop();
+      axi_abort = 0;
+      core_cycles(16);
+      for (int lane = 0; lane < NUM_LANES; lane++) tx_quiet[lane] = 0;
+    endtask
+
     // frame pulse, sampled at the next rising edge of clk_core
     task frame_pulse(input logic [63:0] tod, input int pulse_offset);
       int value;
@@ -571,11 +591,23 @@ package fhg_test_pkg;
       axil_write(REG_ROE, {15'd0, vlan, 8'd0, SUBTYPE});
     endtask
 
-    task configure_lane(input int lane, input bit mixed);
+    // Spread map: every container on, fields out of index order at several bit positions within
+    // the 16-bit words, the last one ending at IQ bit 479. No two neighbouring containers fill the
+    // last beat of their packets alike (2W mod 16 bytes), and every ring base is in an even
+    // jitter-buffer word (u_jbuf0).
+    function void spread_map(output int widths[NUM_AXC], output int starts[NUM_AXC]);
+      widths = '{50, 16, 50, 46, 50, 60, 54, 58};
+      starts = '{128, 58, 306, 80, 246, 420, 2, 182};
+    endfunction
+
+    // map 0: eight containers of 60 bits, 1: mixed map, 2: spread map
+    task configure_lane(input int lane, input int map);
       int widths[NUM_AXC];
       int starts[NUM_AXC];
-      if (mixed) begin
+      if (map == 1) begin
         mixed_map(widths, starts);
+      end else if (map == 2) begin
+        spread_map(widths, starts);
       end else begin
         for (int c = 0; c < NUM_AXC; c++) begin
           widths[c] = 60;
@@ -649,7 +681,8 @@ package fhg_test_pkg;
     endtask
 
     // reset, registers, flows, lanes and local time
-    task bring_up(input logic [3:0] lanes, input bit lane2_mixed, input int lt_start, input bit reset_first = 1);
+    // With mixed set, lane 0 takes the spread map and lane 2 the mixed map.
+    task bring_up(input logic [3:0] lanes, input bit mixed, input int lt_start, input bit reset_first = 1);
       logic [31:0] value;
       if (reset_first) begin
         chip_reset(200.0);
@@ -659,7 +692,7 @@ package fhg_test_pkg;
       reg_expect(REG_ID, ID_VALUE, "ID");
       configure_top(0);
       for (int lane = 0; lane < NUM_LANES; lane++) begin
-        configure_lane(lane, lane2_mixed && lane == 2);
+        configure_lane(lane, !mixed ? 0 : (lane == 2) ? 1 : (lane == 0) ? 2 : 0);
         configure_flows(lane);
       end
       flowctx_write(255, 64'd0);
@@ -770,7 +803,6 @@ package fhg_test_pkg;
         send_frame = lmod(pt_frame - dl_lead, 256);
         if (send_frame >= 232 || send_frame <= 6) return 0;
         if (axc == 3 && lmod(pt_frame / 16, 2) == 1) return 0;
-        if (axc == 4) return 0;
       end
 
       // every other packet on axc 0..3, so that slots between packets must play zero
@@ -1227,6 +1259,16 @@ package fhg_test_pkg;
       check_counters(0);
       check_uplink_complete();
 
+      // rst_n under traffic with the core clocks stopped, then traffic again
+      progress("rst_n low for 100 ns with clk_core and clk_cfg stopped, clocks back 2 us after it rises");
+      chip_reset_clocks_stopped(100.0, 2000.0);
+      first_cycle_accesses("rst_n with clk_core stopped", 0);
+      check_lane_reset_values("rst_n with clk_core stopped", 1);
+      bring_up(4'hF, 1, 5 * HYPERFRAME_CYCLES - 300, 0);
+      dl_run = 1;
+      wait_playout_aligned(4'hF, 20.0);
+      wait_uplink_running(4'hF, 15.0);
+
       // once more with uplink packets held in the packetizer, then traffic
       reset_with_uplink_held();
       bring_up(4'hF, 1, 5 * HYPERFRAME_CYCLES - 300, 0);
@@ -1248,6 +1290,28 @@ package fhg_test_pkg;
       core_cycles(100);
       chip_reset(100.0);
       first_cycle_accesses("rst_n with m_axis held back", 0);
+      check_lane_reset_values("rst_n in mid-traffic", 0);
+    endtask
+
+    // Read the lane registers at their reset values while every lane is still disabled. A depth
+    // measured before the reset must be gone, because rst_n also resets each lane's datapath.
+    task check_lane_reset_values(input string label, input bit all_registers);
+      int counters[5] = '{LREG_DROPS_LATE, LREG_DROPS_EARLY, LREG_LENGTH_ERRORS, LREG_UL_OVERRUNS, LREG_TRIMS};
+      progress($sformatf("lane registers at their reset values after %s", label));
+      for (int lane = 0; lane < NUM_LANES; lane++) begin
+        reg_expect(lane_addr(lane, LREG_WINDOW), 32'h0000_3203, $sformatf("lane %0d WINDOW after %s", lane, label));
+        foreach (counters[i]) begin
+          reg_expect(lane_addr(lane, counters[i]), 32'h0, $sformatf("lane %0d counter at %03h after %s", lane, counters[i], label));
+        end
+        for (int c = 0; c < NUM_AXC; c++) begin
+          reg_expect(lane_addr(lane, LREG_DEPTH + 4 * c), 32'h0, $sformatf("lane %0d DEPTH[%0d] after %s", lane, c, label));
+          if (all_registers) begin
+            reg_expect(lane_addr(lane, LREG_MAP + 4 * c), 32'h0, $sformatf("lane %0d MAP[%0d] after %s", lane, c, label));
+            reg_expect(lane_addr(lane, LREG_OFFSET + 4 * c), 32'h0, $sformatf("lane %0d OFFSET[%0d] after %s", lane, c, label));
+            reg_expect(lane_addr(lane, LREG_DROPS + 4 * c), 32'h0, $sformatf("lane %0d DROPS[%0d] after %s", lane, c, label));
+          end
+        end
+      end
     endtask
 
     // uplink flows that deliver a packet every 16 basic frames
@@ -1596,25 +1660,36 @@ package fhg_test_pkg;
       end
     endtask
 
+    // Lane 0 uses every container, each with a target at its depth in one of the hyperframes. Axc 6
+    // gets no packet before the first tick, and axc 4 and 7 none after it, with targets away from
+    // their last depths. A depth is recorded at a packet write and serves the next tick only, so
+    // none of them may be trimmed then. Axc 5 has its loop off and a target 3 below its depth in
+    // the first hyperframe.
     task test_depth();
-      int containers[4] = '{0, 1, 2, 5};
-      int target[4];
-      int measured[4];
-      int offset_before[4];
-      int offset_after[4];
-      bit loop_on[4] = '{1, 1, 1, 0};
+      int target[NUM_AXC];
+      int measured[NUM_AXC];
+      int offset_before[NUM_AXC];
+      int offset_after[NUM_AXC];
+      int last_depth[NUM_AXC];
+      bit loop_on[NUM_AXC] = '{1, 1, 1, 1, 1, 0, 1, 1};
+      bit recorded[NUM_AXC];
+      bit written;
       longint tick;
       int direction;
       int trims;
       watchdog_ns = 330000.0;
       for (int i = 4; i < 8; i++) clock_period[i] = period_ns / (1.0 + 100.0e-6);
       progress("clk_tx runs 100 ppm fast");
-      bring_up(4'hF, 1, 5 * HYPERFRAME_CYCLES - 300);
-      dl_axc_mask[0] = 8'h3F;
+
+      // Start local time one cycle off the other runs, so that the hyperframe ticks fall on the
+      // other clk_core edge of a clk_cfg cycle than theirs.
+      bring_up(4'hF, 1, 5 * HYPERFRAME_CYCLES - 301);
+      dl_axc_mask[0] = 8'hBF;
       dl_axc_mask[1] = 8'h0F;
       dl_axc_mask[2] = 8'h0F;
       dl_axc_mask[3] = 8'h0F;
       dl_depth_filter = 1;
+      progress("lane 0: packets on every container but axc 6");
 
       // offsets of -10 frames on axc 2 and 3 of lanes 1 to 3, so that their depths differ
       for (int lane = 1; lane < NUM_LANES; lane++) begin
@@ -1633,28 +1708,59 @@ package fhg_test_pkg;
         tick = next_tick_cycle();
         wait_cycle(tick - 12 * 32);
         trims = 0;
-        for (int i = 0; i < 4; i++) begin
-          read_depth(containers[i], measured[i]);
-          read_offset(0, containers[i], offset_before[i]);
+
+        // read the depths after the last packet write of the hyperframe and set the targets
+        for (int c = 0; c < NUM_AXC; c++) begin
+          read_depth(c, measured[c]);
+          offset_before[c] = model.offset[0][c];
+          recorded[c] = dl_axc_mask[0][c];
+          written = 1;
           if (round == 0) begin
-            target[i] = (i == 0) ? measured[i] - 2 : (i == 1) ? measured[i] + 1 : measured[i];
-            axil_write(lane_addr(0, LREG_DEPTH + 4 * containers[i]), {23'd0, loop_on[i], 1'b0, 7'(target[i])});
+            target[c] = (c == 0) ? measured[c] - 2 : (c == 1) ? measured[c] + 1 : (c == 5) ? measured[c] - 3 : (c == 6) ? 20 : measured[c];
+          end else if (c == 4 || c == 7) begin
+            if (measured[c] != last_depth[c]) fail($sformatf("axc %0d depth moved from %0d to %0d with no packet written", c, last_depth[c], measured[c]));
+            target[c] = (c == 4) ? measured[c] - 2 : measured[c] + 2;
+          end else if (c == 5 || c == 6) begin
+            loop_on[c] = 1;
+            target[c] = measured[c];
+          end else begin
+            written = 0;
           end
-          progress($sformatf("axc %0d: depth %0d, target %0d, offset %0d, loop %0d", containers[i], measured[i], target[i],
-                             offset_before[i], loop_on[i]));
-          if (measured[i] < 30 || measured[i] > 50) fail($sformatf("axc %0d depth %0d is far from the packets' lead", containers[i], measured[i]));
+          if (written) axil_write(lane_addr(0, LREG_DEPTH + 4 * c), {23'd0, loop_on[c], 1'b0, 7'(target[c])});
+          if (recorded[c]) begin
+            progress($sformatf("axc %0d: depth %0d, target %0d, offset %0d, loop %0d", c, measured[c], target[c],
+                               offset_before[c], loop_on[c]));
+            if (measured[c] < 30 || measured[c] > 50) fail($sformatf("axc %0d depth %0d is far from the packets' lead", c, measured[c]));
+          end else begin
+            progress($sformatf("axc %0d: depth %0d, target %0d, offset %0d, loop %0d, no packet since the last tick", c,
+                               measured[c], target[c], offset_before[c], loop_on[c]));
+          end
+          if (round == 0 && c == 6 && measured[c] != 0) fail($sformatf("axc 6 depth reads %0d with no packet since the lane's reset", measured[c]));
         end
         if (core_cycle >= tick) fail("depth registers read too late for the hyperframe tick");
         wait_cycle(tick + 4 * 32);
-        for (int i = 0; i < 4; i++) begin
-          read_offset(0, containers[i], offset_after[i]);
-          direction = !loop_on[i] ? 0 : (measured[i] > target[i]) ? -1 : (measured[i] < target[i]) ? 1 : 0;
-          if (offset_after[i] != imax(-32, imin(31, offset_before[i] + direction))) begin
-            fail($sformatf("axc %0d offset %0d after the tick, expected %0d (depth %0d, target %0d)", containers[i],
-                           offset_after[i], offset_before[i] + direction, measured[i], target[i]));
+
+        // stop the packets of axc 4 and 7 and start those of axc 6 before the next group is queued
+        if (round == 0) begin
+          dl_axc_mask[0][4] = 1'b0;
+          dl_axc_mask[0][6] = 1'b1;
+          dl_axc_mask[0][7] = 1'b0;
+          last_depth = measured;
+          progress("lane 0: packets on axc 6 from now on, none on axc 4 and 7, loops of axc 5 and 6 on at the next targets");
+        end
+
+        // check the trims and the targets
+        for (int c = 0; c < NUM_AXC; c++) begin
+          read_offset(0, c, offset_after[c]);
+          direction = (!loop_on[c] || !recorded[c]) ? 0 : (measured[c] > target[c]) ? -1 : (measured[c] < target[c]) ? 1 : 0;
+          if (offset_after[c] != imax(-32, imin(31, offset_before[c] + direction))) begin
+            fail($sformatf("axc %0d offset %0d after the tick, expected %0d (depth %0d, target %0d, loop %0d)", c,
+                           offset_after[c], offset_before[c] + direction, measured[c], target[c], loop_on[c]));
           end
-          if (offset_after[i] != offset_before[i]) trims++;
-          model.offset[0][containers[i]] = offset_after[i];
+          if (offset_after[c] != offset_before[c]) trims++;
+          model.offset[0][c] = offset_after[c];
+          reg_expect(lane_addr(0, LREG_DEPTH + 4 * c), {23'd0, loop_on[c], 1'b0, 7'(target[c])},
+                     $sformatf("lane 0 DEPTH[%0d]", c), 32'h0000_017F);
         end
         trims_lo[0] += trims;
         trims_hi[0] += trims;
@@ -1976,11 +2082,35 @@ package fhg_test_pkg;
       #(300.0);
       phy_relock(4'b1000, 0.0);
       wait_uplink_running(4'hF, 10.0);
+      bad_marker(0);
 
       wait_us(3.0);
       check_lane_status(4'hF, 4'h0, 4'hF);
       check_counters(0);
       check_uplink_complete();
+    endtask
+
+    // A K word with other data in the marker's place is no marker, so the framer hunts again, and
+    // a K word with other data inside a basic frame must not end the hunt. Then a real marker
+    // comes at the next basic frame.
+    task bad_marker(input int lane);
+      logic [3:0] link;
+      link = 4'hF;
+      link[lane] = 1'b0;
+      progress($sformatf("lane %0d: K word with data BC50 in place of the next hyperframe marker", lane));
+      phy_bad_marker[lane] = 1;
+      for (int i = 0; i < 10000 && phy_bad_marker[lane]; i++) @(posedge vif.clk_core);
+      if (phy_bad_marker[lane]) fail($sformatf("lane %0d: no hyperframe marker within 10000 cycles", lane));
+      ul_disturb(lane);
+      wait_us(0.5);
+      check_lane_status(link, 4'h0, 4'hF);
+      progress($sformatf("lane %0d: K word with data 3CBC in IQ word 9 while the framer hunts", lane));
+      phy_stray_k_word[lane] = 9;
+      wait_us(1.0);
+      check_lane_status(link, 4'h0, 4'hF);
+      phy_relock(4'b0001 << lane, 0.0);
+      wait_uplink_running(4'hF, 10.0);
+      check_lane_status(4'hF, 4'h0, 4'hF);
     endtask
 
     task run();
