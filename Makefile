@@ -255,6 +255,13 @@ signoff:
 	done; \
 	exit $$status
 
+# Reduced pictures of the routed levels for the documents
+.PHONY: doc-images
+doc-images: gds-lane gds-top
+	@convert $(LANE_BUILD)/routed.png -resize 600x -colors 64 doc/images/lane_routed.png
+	@convert $(TOP_BUILD)/routed.png -resize 1000x -colors 64 doc/images/top_routed.png
+	@echo "doc-images: doc/images/lane_routed.png doc/images/top_routed.png"
+
 # Hand-off views of both levels: GDS, abstract, timing models, netlists, parasitics and constraints
 HANDOFF := build/handoff
 handoff: gds-lane views-lane gds-top

@@ -6,7 +6,7 @@ The plan was reviewed against the requirements before design work began, by
 working concrete cases through it and recomputing its budgets. D1 to D10 are the
 findings of that review. S1 to S6 come from a second review of the changed
 architecture. C1 to C3 are faults found once the RTL existed. Every fix is part
-of the Chinook-FHG specification. O1 to O3 are open.
+of the Chinook-FHG specification. O1 to O5 are open.
 
 .. list-table::
    :header-rows: 1
@@ -136,7 +136,7 @@ of the Chinook-FHG specification. O1 to O3 are open.
      - A 128-bit ``dl`` stream and 16 beats of staging, two packets of 120
        bytes. A group of 32 packets sent lane by lane still enters in about
        480 of its 512 cycles, so the margin is small.
-     - ``test=burst``, longest wait 488 cycles
+     - ``test=burst``, longest wait 500 cycles
    * - S5
      - The late and early check ignored the playout offset, so an accepted
        packet could land on slots already played or about to be played.
@@ -169,10 +169,10 @@ of the Chinook-FHG specification. O1 to O3 are open.
        the top's way to the lane pins added, the top's first tree put every
        ``clk_core`` flop at about 5.7 ns, over the 5.1 ns limit.
      - high
-     - The top delivers ``clk_core`` to the lane pins at *D* and the lane's
-       target is 4.9 − *D*, so every flop lands near 4.9 ns from the chip pin.
-       No lane built to that target is recorded in runs/ yet.
-     - runs/ (``top_cts_1``), and the top's next clock tree run
+     - The top delivers ``clk_core`` to the lane pins at *D* = 1.30 ns and
+       the lane's target is 4.9 − *D*, so every flop lands near 4.9 ns from
+       the chip pin: 4.704 to 5.090 ns in flat timing.
+     - runs/ (``top_cts_1``, ``flat_timing_4``)
    * - O1
      - A jitter-buffer word can hold bits of two neighbouring slots or
        containers. The writer (port A, ``clk_core``) and playout (port B,
@@ -197,3 +197,23 @@ of the Chinook-FHG specification. O1 to O3 are open.
      - medium
      - Open. The let-offs are named in the Tools document, section Notes.
      - Equivalence check in CI
+   * - O4
+     - Four mutants of the lane's draw and three of its control draw survive
+       the bench: playout's odd-word select held at 1, a ring-base bit held
+       at 1 while MAP is written, the datapath reset synchronizer's second
+       stage without its reset, the rx clock mux's scan input inverted, and
+       the sequencer's open and release counts. The ring bases are derived
+       again after every MAP write and the lane cannot be enabled before, and
+       the reset stage only delays a reset whose domain is then held, so the
+       ring-base and reset mutants may not be visible at the ports.
+     - low
+     - Open. Scan-mode clocking is not simulated by the bench.
+     - Sign-off mutant check (26 of 30 and 17 of 20 caught)
+   * - O5
+     - The top's routed report, which times the lanes by their shift-mode
+       models, reads scan-shift hold at −0.04 ns where flat timing with the
+       lanes' netlists reads +0.035 ns (fast). The shift models are less
+       exact than flat timing at the lanes' scan pins.
+     - low
+     - Open. Flat timing is taken as the measure.
+     - ``make flat-timing``

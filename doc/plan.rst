@@ -250,7 +250,7 @@ offset.
 
 The depth loop records ``depth[c]`` = (first + 16 − tx slot) mod 68 at each
 packet write. At each ``lt_hf_tick``, for each container with its loop enabled
-and a recorded depth, it lowers ``offset[c]`` by one frame when the depth is
+and a depth recorded since the previous tick, it lowers ``offset[c]`` by one frame when the depth is
 above the target and raises it when below, within −32 to 31. ``TRIMS`` counts
 the trims.
 
@@ -277,7 +277,7 @@ depacketizer holds ``s_axis`` at the third. If the fabric sends one lane's 8
 packets back to back, one arrives every 9 cycles against 15 to 16 to write it,
 and the lane's packets enter at the writer's pace. A group of 32 packets sent
 lane by lane therefore takes about 4 × 120 = 480 of its 512 cycles, and
-``test=burst`` measured at most 488. Nothing is dropped, but the margin is
+``test=burst`` measured at most 500. Nothing is dropped, but the margin is
 small. A group interleaved across lanes, as in ``test=workload``, lets the four
 writers work at once.
 
@@ -839,7 +839,11 @@ Verification
 The testbench drives all four PHY lanes, the fabric, the timing unit and the
 AXI4-Lite port and checks the outputs against a reference model. It drives
 every synchronous input 1 ns after the clock edge. It has twelve runs, listed
-in ``tests/cases/bench_runs.txt``, and all twelve pass on the RTL.
+in ``tests/cases/bench_runs.txt``, and all twelve pass on the RTL. In the
+``los``, ``resets``, ``disable``, ``window``, ``depth`` and ``regs`` runs, lane
+0 carries eight containers in an order other than their index, with varied
+widths and start bits, so that packets end with different fills of their last
+beat.
 
 .. list-table::
    :header-rows: 1
@@ -859,7 +863,9 @@ in ``tests/cases/bench_runs.txt``, and all twelve pass on the RTL.
    * - ``test=resets``
      - Each reset alone in mid-traffic and at its minimum length, all
        together, from a random state, and an access in the first cycle after
-       each reset
+       each reset. A chip reset with ``clk_core`` and ``clk_cfg`` stopped
+       holds the PHY outputs at 0, and every lane register reads its reset
+       value after each reset
    * - ``test=disable``
      - Lane disable and enable in mid-traffic at several phases, with packets
        on both streams
@@ -869,12 +875,17 @@ in ``tests/cases/bench_runs.txt``, and all twelve pass on the RTL.
      - Each lane's 8 downlink packets back to back in lane order, with
        ``m_axis`` back-pressure
    * - ``test=depth``
-     - Depth loop with ``clk_tx`` 100 ppm fast, and slots without a packet
+     - Depth loop with ``clk_tx`` 100 ppm fast, and slots without a packet.
+       All eight containers of lane 0 loop, one with its loop off, one
+       without packets, and two starved after the first tick, which must not
+       be trimmed and keep their last depth
    * - ``test=regs``
      - Register map and the collisions listed in the interface document
    * - ``test=los``
      - Loss of lock during packets in both directions, and ``phy_los`` pulses
-       of 3 ns and 0.4 ns
+       of 3 ns and 0.4 ns. A K word other than the marker at a hyperframe
+       start drops ``link_up``, and a stray K word in the IQ block while
+       hunting is not taken as a marker
 
 .. list-table:: Results measured on the RTL
    :header-rows: 1
@@ -888,7 +899,7 @@ in ``tests/cases/bench_runs.txt``, and all twelve pass on the RTL.
        way
      - 1843 Mbit/s
    * - ``test=burst``
-     - Longest wait from queueing a packet to its last beat, 488 cycles
+     - Longest wait from queueing a packet to its last beat, 500 cycles
      - 512 cycles
    * - ``test=restart +lane=0``
      - Uplink resumed 37.29 us and playout 35.87 us after word lock
@@ -909,10 +920,9 @@ as open rows in the Chinook-FHG design review.
 Limitations
 ===========
 
-* The lanes recorded in runs/ were built to 4.9 ns from their own ``clk_core``
-  pin (mean 4.868 ns at the slow corner when routed). With the top's way to the
-  lane pins added, the top's first clock tree put every ``clk_core`` flop at
-  about 5.7 ns, over the 5.1 ns limit (``top_cts_1``). The top's tree, routing
-  and sign-off need a lane built to 4.9 − *D*.
+* Each lane is built to 4.9 ns less the arrival at its ``clk_core`` pin that
+  the top's tree delivers (1.30 ns at the slow corner). Flat timing of the
+  routed top puts every ``clk_core`` flop at 4.704 to 5.090 ns
+  (``flat_timing_4``), 0.010 ns under the 5.1 ns limit at the latest.
 * A lane holds at most 8 containers, so a CPRI link that carries more than 8
   AxC cannot be mapped one flow per AxC.

@@ -23,6 +23,9 @@ lane_route_6        2026-12-23  lane   detailed route  0.31    0.000     0.06   
 `flat_timing_1`_    2026-12-23  flat   detailed route  −1.584  —         −1.896    —         —      —
 `flat_timing_2`_    2026-12-23  flat   detailed route  0.021   —         −0.531    —         —      —
 `flat_timing_3`_    2026-12-23  flat   detailed route  0.003   —         −0.557    —         —      —
+lane_route_7        2026-12-23  lane   detailed route  0.36    0.000     0.10      3         0      not taken
+top_route_2         2026-12-23  top    detailed route  0.10    0.000     −0.04     5         0      not taken
+`flat_timing_4`_    2026-12-23  flat   detailed route  0.097   —         0.023     —         —      —
 ==================  ==========  =====  ==============  ======  ========  ========  ========  =====  ===========
 
 lane_route_3 is the run after the fix of lane_route_2, and lane_route_5 the run after the fix of
@@ -33,6 +36,10 @@ top and top_cts_2 the second, with the clock chains aimed lower by what routing 
 overflow of both counts the gcell edges over the adjusted capacity, none over the real one.
 flat_timing_1 is the flat timing of the second with its four lanes, in both modes at the slow and
 fast corners.
+lane_route_7 and top_route_2 are the layouts described in flat_timing_4, the first extracted with
+the technology's via resistance; top_route_2's hold is the flow's own shift-mode report on the
+lanes' shift models, where flat timing reads +0.035 ns (fast). Sign-off read top_route_2 at
++0.122 ns setup and +0.161 ns hold.
 
 .. _lane_route_1: lane_route_1.rst
 .. _lane_route_2: lane_route_2.rst
@@ -44,3 +51,9 @@ fast corners.
 .. _flat_timing_1: flat_timing_1.rst
 .. _flat_timing_2: flat_timing_2.rst
 .. _flat_timing_3: flat_timing_3.rst
+.. _flat_timing_4: flat_timing_4.rst
+
+Besides the layout runs, runs/ records the whole sign-off runs (signoff_lane_1, signoff_top_1,
+signoff_lane_2, signoff_top_2), the bench's first full pass (bench_1) and the lane's container
+count at its first synthesis (lane_synth_num_axc). ``runs/signoff.csv`` holds the figures that
+the sign-off command wrote in its recorded runs.

@@ -1,0 +1,32 @@
+name,figure,value
+fhg_lane,bench_fabric_in_load_pct,56.2
+fhg_lane,bench_fabric_out_load_pct,56.2
+fhg_lane,bench_lane_iq_mbps,1843.2
+fhg_lane,cell_area_um2,1.01485e+06
+fhg_lane,core_area_um2,2.42026e+06
+fhg_lane,die_area_um2,2.45998e+06
+fhg_lane,excepted_endpoints,266
+fhg_lane,exceptions,22
+fhg_lane,hold_slack_ns,0.095857
+fhg_lane,max_delays_ns,8.138
+fhg_lane,period_ns,8.138
+fhg_lane,power_mw,65.967
+fhg_lane,setup_slack_ns,0.376973
+fhg_lane,synth_cells,47103
+fhg_lane,timed_endpoints,43850
+fhg_lane,wire_length_um,3.31052e+06
+fhg_top,bench_fabric_in_load_pct,56.2
+fhg_top,bench_fabric_out_load_pct,56.2
+fhg_top,bench_lane_iq_mbps,1843.2
+fhg_top,cell_area_um2,802177
+fhg_top,core_area_um2,1.32619e+07
+fhg_top,die_area_um2,1.33875e+07
+fhg_top,excepted_endpoints,64
+fhg_top,exceptions,14
+fhg_top,hold_slack_ns,0.161225
+fhg_top,max_delays_ns,8.138
+fhg_top,period_ns,8.138
+fhg_top,setup_slack_ns,0.121692
+fhg_top,synth_cells,27891
+fhg_top,timed_endpoints,32352
+fhg_top,wire_length_um,6.41688e+06
