@@ -26,7 +26,7 @@ set_load 0.010 [get_ports *]
 source /opt/signoff/sdc.tcl
 
 # Every data port, a quarter of the scan period outside
-set shift_inputs [get_ports -filter "direction == input" {s_axis_* m_axis_* s_axil_* tu_* phy*_rx_* scan_in*}]
+set shift_inputs [get_ports -filter "direction == input" {s_axis_* m_axis_* s_axil_* tu_* phy*_rx_* phy*_los scan_in*}]
 set shift_outputs [get_ports -filter "direction == output" {s_axis_* m_axis_* s_axil_* phy*_tx_* scan_out*}]
 set scan_clock [at_mean_arrival clk_scan]
 set_input_delay {*}$scan_clock -max 8.138 $shift_inputs
@@ -41,8 +41,3 @@ set_input_delay 0.0 -clock clk_scan [get_ports rst_n]
 set_max_delay 8.138 -ignore_clock_latency -from [get_ports rst_n]
 # The bound stands in for timing against a clock, so there is no hold check to keep.
 set_false_path -hold -from [get_ports rst_n]
-# Loss of lock is asynchronous to the scan clock as to the functional ones, and reaches only each
-# lane's reset and bit synchronizers, so it is bounded like rst_n.
-set_input_delay 0.0 -clock clk_scan [get_ports phy*_los]
-set_max_delay 8.138 -ignore_clock_latency -from [get_ports phy*_los]
-set_false_path -hold -from [get_ports phy*_los]

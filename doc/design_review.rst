@@ -171,7 +171,7 @@ of the Chinook-FHG specification. O1 to O5 are open.
      - high
      - The top delivers ``clk_core`` to the lane pins at *D* = 1.30 ns and
        the lane's target is 4.9 − *D*, so every flop lands near 4.9 ns from
-       the chip pin: 4.704 to 5.090 ns in flat timing.
+       the chip pin: 4.597 to 4.935 ns in flat timing.
      - runs/ (``top_cts_1``, ``flat_timing_4``)
    * - O1
      - A jitter-buffer word can hold bits of two neighbouring slots or
@@ -211,8 +211,8 @@ of the Chinook-FHG specification. O1 to O5 are open.
      - Sign-off mutant check (26 of 30 and 17 of 20 caught)
    * - O5
      - The top's routed report, which times the lanes by their shift-mode
-       models, reads scan-shift hold at −0.04 ns where flat timing with the
-       lanes' netlists reads +0.035 ns (fast). The shift models are less
+       models, reads scan-shift hold at −0.02 ns where flat timing with the
+       lanes' netlists reads +0.042 ns (fast). The shift models are less
        exact than flat timing at the lanes' scan pins.
      - low
      - Open. Flat timing is taken as the measure.

@@ -922,7 +922,8 @@ Limitations
 
 * Each lane is built to 4.9 ns less the arrival at its ``clk_core`` pin that
   the top's tree delivers (1.30 ns at the slow corner). Flat timing of the
-  routed top puts every ``clk_core`` flop at 4.704 to 5.090 ns
-  (``flat_timing_4``), 0.010 ns under the 5.1 ns limit at the latest.
+  routed top puts every ``clk_core`` flop at 4.597 to 4.935 ns
+  (``flat_timing_4``), and 15 of the 651 fabric and timing-unit port
+  registers between 4.775 and 4.800 ns, under their 4.8 ns bound.
 * A lane holds at most 8 containers, so a CPRI link that carries more than 8
   AxC cannot be mapped one flow per AxC.

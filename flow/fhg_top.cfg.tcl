@@ -76,10 +76,11 @@ set PLACE_DENSITY 0.60
 # mux, sized after the tree is built. clk_cfg reaches no lane, so its chain starts at its mux.
 # The tree's own way to the lane pins took 0.85 to 1.26 ns at the slow corner over several
 # placements of the top, and earlier pins are padded up to a common arrival. Extracted wires, with
-# the technology's via resistance, put the lane pins 0.34 ns and the top's own flops 0.38 ns (clk_cfg
-# 0.12 ns) later than the placement estimates that size the padding and the chains, so both are
-# aimed lower by those allowances. The top's flops are aimed 0.05 ns above 4.9 ns, so that the
-# fabric and timing-unit port registers, which spread 0.13 ns, all stay above 4.8 ns (flat_timing_4).
+# the technology's via resistance, put the lane pins 0.34 ns and the top's own flops 0.30 to 0.38 ns
+# (clk_cfg 0.12 ns) later than the placement estimates that size the padding and the chains, so
+# both are aimed lower by allowances. The chain moves in steps of 0.123 ns, and the routed trunk
+# ahead of the split moved by up to 0.15 ns between layouts of the same settings, so the top's
+# flops cannot be held to their 0.2 ns window by the chain alone (flat_timing_4).
 set CTS_BLOCK_PIN_ARRIVAL 1.30
 set CTS_BLOCK_PIN_GROWTH 0.34
 set CTS_BLOCK_PIN_TOLERANCE 0.06

@@ -164,6 +164,18 @@ foreach line [split $lane_sdc \n] {
   }
 }
 puts "flat: $exceptions clock exceptions of the lane applied to the four instances"
+
+# The lane's asynchronous inputs have no hold relation to any clock in its own constraints; the
+# same cut is applied through each instance's pin, since the top's constraints may time the port
+set cuts 0
+foreach line [split $lane_sdc \n] {
+  if {![regexp {^set_false_path -hold -from \[get_ports (\S+)\]} $line -> port]} continue
+  foreach lane $lanes {
+    set_false_path -hold -through [get_pins $lane/$port]
+    incr cuts
+  }
+}
+puts "flat: $cuts hold cuts of the lane's asynchronous inputs applied to the four instances"
 set_propagated_clock [all_clocks]
 
 # Read each level's parasitics, the lanes' under their instance paths

@@ -48,34 +48,47 @@ Fixes
   the lanes' mean (latest pins plus the lane's own latency, which ``flow/views.tcl`` now writes
   out: 1.862 ns). The result: lane pins 1.807 to 2.125 ns, top registers 3.793 ns against the
   lanes' 3.790 ns, a chain of 15 buffers.
-- ``phy*_los`` is bounded by set_max_delay with hold cut in ``constraints/fhg_top.shift.sdc``.
-- The lane's tree aims at 4.9 ns again (4.8 before), and the top's flops at 4.95 ns.
+- Flat timing applies the lane's own hold cut on ``phy_los`` (set_false_path -hold from the port
+  in the lane's constraints) through each instance's pin, as it already applied the lane's clock
+  exceptions. Bounding ``phy*_los`` in the top's shift constraints instead passed flat timing, but
+  those exceptions match no path in the synthesized top, and its early sign-off failed on them.
+- The lane's tree aims at 4.9 ns again (4.8 before), and the top's allowances follow the
+  corrected extraction.
 - Routed hold keeps 0.16 ns in hand at the top (0.05 before), scan-shift hold 0.05 ns, and setup
   is repaired once more after the hold buffers, with 0.1 ns in hand.
 
 Results
 -------
 
-``make flat-timing`` on the final layouts, each mode and corner in a session of its own:
+``make flat-timing`` on the final layouts, each mode and corner in a session of its own. The
+middle column is the layout with loss of lock bounded in the top's shift constraints; the last is
+the final one, rebuilt after that constraint was taken back:
 
-===================================  =====================  =====================
-Figure (slow corner unless named)    flat_timing_3          flat_timing_4
-===================================  =====================  =====================
-func setup WNS (ns)                  0.003                  0.097
-func hold WNS, fast (ns)             −0.039                 0.023
-shift hold WNS, slow / fast (ns)     −0.557 / −0.226        0.217 / 0.035
-shift removal WNS, slow / fast (ns)  −0.143 / −0.077        1.132 / 0.415
-clk_core min / mean / max (ns)       4.632 / 4.786 / 5.059  4.704 / 4.881 / 5.090
-clk_core skew (ns)                   0.427                  0.387
-clk_cfg max (ns)                     5.038                  4.970
-fabric and timing-unit registers     4.906 to 5.059         4.924 to 5.061
-clk_rx / clk_tx max (ns)             1.471 / 1.422          1.504 / 1.431
-verdict                              FAIL, 5 misses         PASS
-===================================  =====================  =====================
+===================================  ===============  ===============  ===============
+Figure (slow corner unless named)    flat_timing_3    intermediate     flat_timing_4
+===================================  ===============  ===============  ===============
+func setup WNS (ns)                  0.003            0.097            0.106
+func hold WNS, fast (ns)             −0.039           0.023            0.054
+shift hold WNS, slow / fast (ns)     −0.557 / −0.226  0.217 / 0.035    0.222 / 0.042
+shift removal WNS, slow / fast (ns)  −0.143 / −0.077  1.132 / 0.415    1.132 / 0.415
+clk_core min / mean / max (ns)       4.632 / 4.786    4.704 / 4.881    4.597 / 4.769
+                                     / 5.059          / 5.090          / 4.935
+clk_core skew (ns)                   0.427            0.387            0.338
+clk_cfg max (ns)                     5.038            4.970            4.951
+fabric and timing-unit registers     4.906 to 5.059   4.924 to 5.061   4.775 to 4.914
+clk_rx / clk_tx max (ns)             1.471 / 1.422    1.504 / 1.431    1.504 / 1.431
+verdict                              FAIL, 5 misses   PASS             FAIL, 2 misses
+===================================  ===============  ===============  ===============
 
-Sign-off's slack check on the same top layout (``--only slack,electrical,clocks``): setup
-+0.122 ns, hold +0.161 ns, electrical and clocks pass. The flow's own routed report reads
-+0.10 ns. The lane: setup +0.377 ns, hold +0.096 ns.
+The final layout's misses: 15 of the 651 fabric and timing-unit port registers sit between 4.775
+and 4.800 ns, under the window of 4.8 to 5.1 ns. Its clock chain came out one stage (0.123 ns)
+shorter than the intermediate's, and the routed trunk ahead of the split 0.10 ns faster. A chain
+one stage longer, tried next, put the top's flops at 5.030 to 5.228 ns, since the trunk then came
+out 0.15 ns slower, so the window is not met by the chain's length alone.
+
+Sign-off's slack check on the final top layout (``--only slack,electrical,clocks,sdc,exceptions``):
+setup +0.110 ns, hold +0.174 ns, and the other checks pass. The lane: setup +0.377 ns, hold
++0.096 ns.
 
 Runs on the way, each judged by flat timing or sign-off's slack check: the first balanced layout
 with the old extraction passed every slack figure but read -0.077 ns setup at sign-off; with the
@@ -85,5 +98,4 @@ them but missed hold at the fabric inputs by 0.054 ns (fast), and a hold margin 
 0.020 ns; 0.16 ns met it, but its shift-mode buffers on m_axis_tready cost 0.0003 ns of
 functional setup at sign-off, until shift hold got a margin of its own.
 
-Not checked: the typical corner in flat timing. clk_core's latest flop is 0.010 ns under the
-5.1 ns limit.
+Not checked: the typical corner in flat timing. Open: the port register window above.

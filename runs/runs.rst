@@ -24,8 +24,8 @@ lane_route_6        2026-12-23  lane   detailed route  0.31    0.000     0.06   
 `flat_timing_2`_    2026-12-23  flat   detailed route  0.021   —         −0.531    —         —      —
 `flat_timing_3`_    2026-12-23  flat   detailed route  0.003   —         −0.557    —         —      —
 lane_route_7        2026-12-23  lane   detailed route  0.36    0.000     0.10      3         0      not taken
-top_route_2         2026-12-23  top    detailed route  0.10    0.000     −0.04     5         0      not taken
-`flat_timing_4`_    2026-12-23  flat   detailed route  0.097   —         0.023     —         —      —
+top_route_2         2026-12-23  top    detailed route  0.09    0.000     −0.02     1         0      not taken
+`flat_timing_4`_    2026-12-23  flat   detailed route  0.106   —         0.042     —         —      —
 ==================  ==========  =====  ==============  ======  ========  ========  ========  =====  ===========
 
 lane_route_3 is the run after the fix of lane_route_2, and lane_route_5 the run after the fix of
@@ -38,8 +38,8 @@ flat_timing_1 is the flat timing of the second with its four lanes, in both mode
 fast corners.
 lane_route_7 and top_route_2 are the layouts described in flat_timing_4, the first extracted with
 the technology's via resistance; top_route_2's hold is the flow's own shift-mode report on the
-lanes' shift models, where flat timing reads +0.035 ns (fast). Sign-off read top_route_2 at
-+0.122 ns setup and +0.161 ns hold.
+lanes' shift models, where flat timing reads +0.042 ns (fast). Sign-off read top_route_2 at
++0.110 ns setup and +0.174 ns hold.
 
 .. _lane_route_1: lane_route_1.rst
 .. _lane_route_2: lane_route_2.rst
