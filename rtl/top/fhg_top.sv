@@ -133,6 +133,10 @@ module fhg_top (
   logic [15:0]  ul_axc;
   logic [95:0]  ul_time;
 
+  logic [3:0]   near_ul_valid;
+  logic [3:0]   near_ul_ready;
+  logic [695:0] near_ul_bundle;
+
   logic [3:0]   lane_ul_valid;
   logic [3:0]   lane_ul_ready;
   logic [511:0] lane_ul_data;
@@ -561,7 +565,7 @@ module fhg_top (
   end
 
   // Register each lane's uplink stream beside the lane. The slice's ready comes from a flop, so the
-  // lane's ul_ready is short, and the long wires to the packetizer start and end at flops.
+  // lane's ul_ready is short.
   logic [3:0] slice_in_ready;
   logic [3:0] running_q;
   logic [3:0] entering;
@@ -609,6 +613,22 @@ module fhg_top (
       .in_valid  (lane_ul_valid[lane] && (running_q[lane] || entering[lane])),
       .in_ready  (slice_in_ready[lane]),
       .in_data   ({lane_ul_data[128*lane +: 128], lane_ul_keep[16*lane +: 16], lane_ul_last[lane], lane_ul_first[lane], lane_ul_axc[4*lane +: 4], lane_ul_time[24*lane +: 24]}),
+      .out_valid (near_ul_valid[lane]),
+      .out_ready (near_ul_ready[lane]),
+      .out_data  (near_ul_bundle[174*lane +: 174])
+    );
+
+    // Register the stream again beside the packet engines. The four lanes' streams meet at the
+    // packetizer's intake from across the die, and with the lanes at their placed size that path
+    // came within 0.1 ns of its setup on the routed top, so the wires now end at these flops.
+    top_axis_slice #(
+      .WIDTH (174)
+    ) u_ul_stage (
+      .clk       (core_clock),
+      .rst_n     (core_rst_n),
+      .in_valid  (near_ul_valid[lane]),
+      .in_ready  (near_ul_ready[lane]),
+      .in_data   (near_ul_bundle[174*lane +: 174]),
       .out_valid (ul_valid[lane]),
       .out_ready (ul_ready[lane]),
       .out_data  ({ul_data[128*lane +: 128], ul_keep[16*lane +: 16], ul_last[lane], ul_first[lane], ul_axc[4*lane +: 4], ul_time[24*lane +: 24]})
