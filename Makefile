@@ -90,13 +90,15 @@ $(eval $(call report_rules,$(TOP)))
 
 # final_rules LEVEL,OTHER INPUTS,LEFS,GDS: detailed route, GDS and the routed timing of each corner
 define final_rules
-build/$(1)/final.sha: build/$(1)/route_global.odb FORCE
-	@$$(call stamp,$$@,build/$(1)/route_global.odb flow/route_detail.tcl $(2) $$(FLOW_COMMON))
+$$(eval $$(call stage_rule,$(1),route_detail,route_global.odb,$(2)))
+$$(eval $$(call stage_rule,$(1),clock_trim,route_detail.odb,$(2)))
+build/$(1)/final.sha: build/$(1)/clock_trim.odb FORCE
+	@$$(call stamp,$$@,build/$(1)/clock_trim.odb flow/shift_repair.tcl $(2) $$(FLOW_COMMON))
 build/$(1)/final.odb build/$(1)/final.def build/$(1)/final.v &: build/$(1)/final.sha
-	@echo "route_detail $(1)"; start=$$$$(date +%s); \
-	$$(call run_stage,$(1),flow/route_detail.tcl,route_detail) ; \
+	@echo "shift_repair $(1)"; start=$$$$(date +%s); \
+	$$(call run_stage,$(1),flow/shift_repair.tcl,shift_repair) ; \
 	touch build/$(1)/final.odb build/$(1)/final.def build/$(1)/final.v; \
-	echo "route_detail $(1): $$$$(( $$$$(date +%s) - start )) s"
+	echo "shift_repair $(1): $$$$(( $$$$(date +%s) - start )) s"
 build/$(1)/gds.sha: build/$(1)/final.def $(4) FORCE
 	@$$(call stamp,$$@,build/$(1)/final.def flow/gds.py $(3) $(4) $$(LAYER_MAP))
 build/$(1)/final.gds: build/$(1)/gds.sha

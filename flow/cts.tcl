@@ -98,20 +98,37 @@ proc pad_block_pins {clock} {
     set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
     set y [expr {[microns [[[$iterm getInst] getBBox] yMax]] + 10.0}]
     set stages 0
-    set step 0.1
     set arrival [pin_arrival $pin $clock slow]
+    puts [format "flow: %s reaches %s at %.3f ns before padding" $clock $pin $arrival]
+    set step 0.1
     while {$target - $arrival > $step / 2 && $stages < 10} {
       set buffer [insert_buffer -buffer_cell $::CTS_ROOT_DELAY_CELL -load_pins [get_pins $pin] \
         -buffer_name ${clock}_pin_delay -net_name ${clock}_pin_delay -location [list [expr {$x + 5.0 * $stages}] $y]]
-      set_dont_touch [get_cells [$buffer getName]]
       estimate_parasitics -placement
+      incr stages
+
+      # Try other sizes for a last stage that overshoots
       set later [pin_arrival $pin $clock slow]
       set step [expr {max($later - $arrival, 0.02)}]
+      if {$later > $target} {
+        set best $::CTS_ROOT_DELAY_CELL
+        set best_error [expr {abs($later - $target)}]
+        foreach cell $::CTS_BLOCK_PIN_TRIM_CELLS {
+          replace_cell [$buffer getName] $cell
+          set error [expr {abs([pin_arrival $pin $clock slow] - $target)}]
+          if {$error < $best_error} {
+            set best $cell
+            set best_error $error
+          }
+        }
+        replace_cell [$buffer getName] $best
+        set later [pin_arrival $pin $clock slow]
+      }
+      set_dont_touch [get_cells [$buffer getName]]
       set arrival $later
-      incr stages
     }
     if {$stages} {
-      puts [format "flow: %s at %s delayed by %d %s to %.3f ns" $clock $pin $stages $::CTS_ROOT_DELAY_CELL $arrival]
+      puts [format "flow: %s at %s delayed by %d buffers to %.3f ns" $clock $pin $stages $arrival]
     }
   }
 }

@@ -8,9 +8,12 @@ lappend ADDITIONAL_LEFS $kit/sg13g2_sram/lef/$SRAM_MASTER.lef
 lappend ADDITIONAL_LIBS $kit/sg13g2_sram/lib/${SRAM_MASTER}_$SRAM_CORNER.lib
 
 # Floorplan
-# The core follows the synthesized cell area, the three SRAMs included, at 52% utilization and 3:2.
-# It is never narrower than the jitter-buffer row: two SRAMs and a 60 um channel between them.
+# The core holds the cells as placed and the three SRAMs at 52% utilization, at 3:2. It is never
+# narrower than the jitter-buffer row: two SRAMs and a 60 um channel between them. Scan flops, taps,
+# port buffers and repair grew the synthesized cell area of 807,439 um2 to 982,082 um2 as placed
+# (lane_route_7), a factor of 1.216.
 set CORE_UTILIZATION 52
+set PLACE_GROWTH 1.216
 set CORE_ASPECT_WIDTH 1.5
 set CORE_MARGIN 5.0
 set PLACE_SITE CoreSite
@@ -70,17 +73,18 @@ set PLACE_DENSITY 0.60
 # Clock tree plan (clock tree stage)
 # clk_core is built to about 4.9 ns of insertion at every flop, never above 5.1 ns, counted from
 # the chip's pin, because the fabric and timing-unit budgets assume the fabric's 5.1 ns tree. The
-# top's tree brings clk_core to the lane pin at a fixed arrival (CTS_BLOCK_PIN_ARRIVAL in
-# flow/fhg_top.cfg.tcl, 1.30 ns at the slow corner), so the lane's own target and limit, counted
-# from its pin, are 4.9 and 5.1 ns less that arrival. Change both files together. With the chain
-# sized on placement wires the lanes' flops came out 0.07 ns under the aim, at 4.632 to 4.808 ns
-# (flat_timing_3), so the aim of 4.8 ns that followed the first flat timing's latest flop at
-# 5.124 ns is raised to 4.9 again.
+# top's tree brings clk_core to the lane pin at a fixed arrival D (CTS_BLOCK_PIN_ARRIVAL in
+# flow/fhg_top.cfg.tcl), so the lane's own target and limit, counted from its pin, are 4.9 and
+# 5.1 ns less D. Change both files together. On the top laid out around the lane at its placed
+# size, the tree reached the four lane pins at 0.88 to 0.92 ns before padding in one placement and
+# 0.98 to 1.10 ns in the next. Padding can only add delay, so the pins are aimed at 1.12 ns before
+# routing, above the latest seen. Routed, the lanes' flops then came out 1.29 ns later than in the
+# lane alone (flat_timing_6), so D is 1.29 ns at the slow corner.
 # The delay sits at the root ahead of any branch: a chain of sg13g2_buf_4 placed beside the
 # clk_core pin, between the pin and the clock mux, sized after the tree is built so that the mean
 # flop arrival reaches the target. clk_rx and clk_tx get no added delay (at most 2.7 ns, skew
 # within 0.5 ns).
-set TOP_PIN_ARRIVAL 1.30
+set TOP_PIN_ARRIVAL 1.29
 set CTS_TARGET_INSERTION [expr {4.9 - $TOP_PIN_ARRIVAL}]
 set CTS_MAX_INSERTION [expr {5.1 - $TOP_PIN_ARRIVAL}]
 set CTS_ROOT_DELAY_CELL sg13g2_buf_4
@@ -118,5 +122,5 @@ set ROUTE_THREADS 4
 set FILL_CELLS {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # Floorplan check limits
-set CHECK_UTILIZATION {48 72}
+set CHECK_UTILIZATION {51 53}
 set CHECK_CLOCK_PIN_TOLERANCE 20.0

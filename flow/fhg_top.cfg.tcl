@@ -74,16 +74,17 @@ set PLACE_DENSITY 0.60
 # lane's own targets are 4.9 and 5.1 ns less that arrival (flow/fhg_lane.cfg.tcl). The top's own
 # flops get their delay on their own branch: a buffer chain from the split to the top's clock
 # mux, sized after the tree is built. clk_cfg reaches no lane, so its chain starts at its mux.
-# The tree's own way to the lane pins took 0.85 to 1.26 ns at the slow corner over several
-# placements of the top, and earlier pins are padded up to a common arrival. Extracted wires, with
-# the technology's via resistance, put the lane pins 0.34 ns and the top's own flops 0.30 to 0.38 ns
-# (clk_cfg 0.12 ns) later than the placement estimates that size the padding and the chains, so
-# both are aimed lower by allowances. The chain moves in steps of 0.123 ns, and the routed trunk
-# ahead of the split moved by up to 0.15 ns between layouts of the same settings, so the top's
-# flops cannot be held to their 0.2 ns window by the chain alone (flat_timing_4).
-set CTS_BLOCK_PIN_ARRIVAL 1.30
-set CTS_BLOCK_PIN_GROWTH 0.34
+# The tree's own way to the lane pins took 0.88 to 1.10 ns at the slow corner on placement
+# wires over two placements, and earlier pins are padded up to a common arrival above that, with a
+# smaller buffer as the last step where a whole one overshoots. Extracted wires, with the
+# technology's via resistance, put the lane pins 0.07 to 0.17 ns later than the placement
+# estimates that size the padding (flat_timing_5, flat_timing_6), so the padding aims lower by
+# the larger allowance. The top's own flops are trimmed into the port register window on the
+# routed database (clock trim stage).
+set CTS_BLOCK_PIN_ARRIVAL 1.29
+set CTS_BLOCK_PIN_GROWTH 0.17
 set CTS_BLOCK_PIN_TOLERANCE 0.06
+set CTS_BLOCK_PIN_TRIM_CELLS {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_8}
 set CTS_TARGET_INSERTION 4.9
 set CTS_MAX_INSERTION 5.1
 set CTS_ROUTE_GROWTH {clk_core 0.33 clk_cfg 0.12}
@@ -93,6 +94,19 @@ set CTS_ROOT_DELAY_CELL sg13g2_buf_4
 source [file join $LANE_VIEWS ${LANE}_shift_latency.tcl]
 set CTS_SCAN_BLOCK_LATENCY $FHG_LANE_SCAN_LATENCY
 set CTS_ROOT_DELAY_CLOCKS {clk_core clk_cfg}
+
+# Clock trim on the routed top (clock trim stage)
+# The fabric and timing-unit port registers must sit within 4.8 to 5.1 ns, a window of 0.3 ns,
+# against a chain that moves in steps of 0.123 ns and a routed trunk that moved by up to 0.15 ns
+# between layouts. On the routed database, with extracted arrivals, cells of the chain are swapped
+# for slower or faster ones until the registers' centre meets the window's.
+set CLOCK_TRIM_CLOCK clk_core
+set CLOCK_TRIM_INPUTS {s_axis_* m_axis_* tu_*}
+set CLOCK_TRIM_OUTPUTS {s_axis_* m_axis_*}
+set CLOCK_TRIM_WINDOW {4.8 5.1}
+set CLOCK_TRIM_CELLS {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_dlygate4sd1_1}
+set CLOCK_TRIM_ROUNDS 6
+set CLOCK_TRIM_TOLERANCE 0.01
 set CTS_REPORT_CLOCKS {clk_core clk_cfg}
 set CTS_CLUSTER_SIZE 8
 set CTS_MAX_SKEW 0.25

@@ -6,18 +6,22 @@ read_verilog [file join $build 1_synth.v]
 link_design $TOP
 read_constraints [file join $root constraints $level.func.sdc]
 
-# Sum the synthesized area, macros included
+# Sum the synthesized area of the cells and of the macros
 set cell_area 0.0
+set macro_area 0.0
 set macros {}
 foreach inst [[block] getInsts] {
   set master [$inst getMaster]
-  set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
   if {[$master isBlock]} {
     lappend macros $inst
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
   }
 }
 set macros [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $macros]
-puts [format "flow: cell area %.0f um2, %d macros" $cell_area [llength $macros]]
+puts [format "flow: cell area %.0f um2, macro area %.0f um2, %d macros" $cell_area $macro_area [llength $macros]]
 set site_width 0.48
 set row_height 3.78
 
@@ -34,8 +38,11 @@ if {$FLOORPLAN_KIND eq "partition"} {
     lappend [dict get $MACRO_ROWS $clock row] $inst
   }
 
-  # Size the core at the target utilization and aspect, never narrower than the lower row
-  set core_area [expr {$cell_area * 100.0 / $CORE_UTILIZATION}]
+  # Size the core at the target utilization as placed and the aspect, never narrower than the lower row
+  # Scan flops, taps, port buffers and repair grow the synthesized cell area by PLACE_GROWTH.
+  set placed_area [expr {$cell_area * $PLACE_GROWTH + $macro_area}]
+  set core_area [expr {$placed_area * 100.0 / $CORE_UTILIZATION}]
+  puts [format "flow: cells and macros as placed about %.0f um2" $placed_area]
   set core_width [expr {sqrt($core_area * $CORE_ASPECT_WIDTH)}]
   set min_width $MACRO_CHANNEL
   foreach inst $lower {
@@ -84,8 +91,8 @@ initialize_floorplan -site $PLACE_SITE \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $CORE_MARGIN $CORE_MARGIN [expr {$CORE_MARGIN + $core_width}] [expr {$CORE_MARGIN + $core_height}]]
 source [file join $platform make_tracks.tcl]
-puts [format "flow: die %.2f x %.2f um, core %.2f x %.2f um, utilization %.1f%%" \
-  $die_width $die_height $core_width $core_height [expr {100.0 * $cell_area / ($core_width * $core_height)}]]
+puts [format "flow: die %.2f x %.2f um, core %.2f x %.2f um, synthesized utilization %.1f%%" \
+  $die_width $die_height $core_width $core_height [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 set core [[block] getCoreArea]
 set core_lx [microns [$core xMin]]

@@ -39,10 +39,13 @@ repair_timing -setup -setup_margin $ROUTED_SETUP_MARGIN
 repair_design -slew_margin $ROUTED_SLEW_MARGIN -cap_margin $ROUTED_SLEW_MARGIN
 
 # Repair hold on the scan paths in shift mode too
-unset_case_analysis [get_ports clk_scan]
-read_sdc [file join $root constraints $level.shift.sdc]
-report_corner_slack $corners
-repair_timing -hold -hold_margin $ROUTED_SHIFT_HOLD_MARGIN
+# A level with partitions does this on their shift-mode models, in a stage of its own.
+if {![info exists LANE_MODEL]} {
+  unset_case_analysis [get_ports clk_scan]
+  read_sdc [file join $root constraints $level.shift.sdc]
+  report_corner_slack $corners
+  repair_timing -hold -hold_margin $ROUTED_SHIFT_HOLD_MARGIN
+}
 detailed_placement
 check_placement -verbose
 global_route -end_incremental
@@ -52,9 +55,7 @@ detailed_route -output_drc $drc_report -verbose 1
 check_antennas
 
 # Save the routed design before extraction, which drops the router's patches
-save_stage final
-write_def [file join $build final.def]
-write_verilog [file join $build final.v]
+save_stage route_detail
 
 # Report slack on the extracted wires of each corner, in shift mode
 extract_routed
