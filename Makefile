@@ -205,6 +205,11 @@ flat-timing:
 	@mkdir -p build/flat
 	@$(call run_script,$(TOP),build/flat,flow/flat_timing.tcl,build/flat/flat_timing.log)
 
+# The lane's abstract alone in an empty outline, every signal pin routed to a port of its own
+.PHONY: abstract-check
+abstract-check: views-lane
+	@$(call run_stage,$(LANE),flow/abstract_check.tcl,abstract_check) && grep -E "^abstract" $(LANE_BUILD)/abstract_check.log
+
 # Scan shift through every chain of a routed netlist, and no unknown control output of the top RTL
 # after reset. The scan shift reads the routed netlists as they stand and builds nothing, so route
 # its level first.
