@@ -7,7 +7,8 @@ package fhg_model_pkg;
   localparam int NUM_LANES = 4;
   localparam int NUM_AXC = 8;
   localparam int FLOWS_PER_LANE = 16;
-  localparam int JB_LEAD_MIN = 3;
+  localparam int WINDOW_LO_RESET = 3;
+  localparam int JB_LEAD_MIN = 5;
   localparam int JB_LEAD_MAX = 50;
   localparam int LT_MODULUS = 9830400;
   localparam int FRAME_MODULUS = 307200;
@@ -171,7 +172,7 @@ package fhg_model_pkg;
     function new();
       for (int lane = 0; lane < NUM_LANES; lane++) begin
         lane_count[lane] = new();
-        win_lo[lane] = JB_LEAD_MIN;
+        win_lo[lane] = WINDOW_LO_RESET;
         win_hi[lane] = JB_LEAD_MAX;
         for (int c = 0; c < NUM_AXC; c++) begin
           width[lane][c] = 0;
@@ -217,7 +218,7 @@ package fhg_model_pkg;
 
     function void reset_registers();
       for (int lane = 0; lane < NUM_LANES; lane++) begin
-        win_lo[lane] = JB_LEAD_MIN;
+        win_lo[lane] = WINDOW_LO_RESET;
         win_hi[lane] = JB_LEAD_MAX;
         for (int c = 0; c < NUM_AXC; c++) begin
           width[lane][c] = 0;

@@ -119,11 +119,11 @@ module fhg_model_selftest;
     // window with the offset folded in
     model.offset[1][2] = -6;
     model.offset[1][3] = 20;
-    expect_value("lo_eff offset -6", model.window_lo(1, 2), 9);
+    expect_value("lo_eff offset -6", model.window_lo(1, 2), 11);
     expect_value("hi_eff offset 20", model.window_hi(1, 3), 30);
     expect_value("hi_eff offset 0", model.window_hi(1, 0), 50);
-    expect_value("d 8 late", model.classify(1, 2, 8), DL_LATE);
-    expect_value("d 9 accepted", model.classify(1, 2, 9), DL_ACCEPT);
+    expect_value("d 10 late", model.classify(1, 2, 10), DL_LATE);
+    expect_value("d 11 accepted", model.classify(1, 2, 11), DL_ACCEPT);
     expect_value("d 30 accepted", model.classify(1, 3, 30), DL_ACCEPT);
     expect_value("d 31 early", model.classify(1, 3, 31), DL_EARLY);
     expect_value("d 50 accepted", model.classify(1, 0, 50), DL_ACCEPT);

@@ -305,18 +305,18 @@ module lane_demapper #(
     end
   end
 
-  // Checks wait one edge after reset because $past reads 0 before the first edge,
-  // so a power-up state is never judged
+  // Checks skip the first clock edge of a run, where the sign-off simulator still reads a reset
+  // synchronizer that powered up high before its reset has cleared it ($past(1'b1) is 0 there)
   // the walk of one frame ends before the next frame is loaded
   property walk_done_before_load;
-    @(posedge clk_rx) disable iff (!rx_rst_n) $past(rx_rst_n) |->
+    @(posedge clk_rx) disable iff (!rx_rst_n) $past(1'b1) |->
       frame_load |-> !walk_active && !(stall && s1_valid);
   endproperty
   assert property (walk_done_before_load);
 
   // a second word is never pending while another arrives
   property one_second_word;
-    @(posedge clk_rx) disable iff (!rx_rst_n) $past(rx_rst_n) |->
+    @(posedge clk_rx) disable iff (!rx_rst_n) $past(1'b1) |->
       second_pending |-> !s4_valid;
   endproperty
   assert property (one_second_word);

@@ -61,10 +61,12 @@ module lane_dl_ingress #(
   end
 
   // fold the offset into the window, one cycle behind a change
+  // The first slot stays at least 5 frames ahead. At 3 the writer's first word, which also holds
+  // the end of the slot before, was written one clk_tx edge before playout read that slot.
   function automatic logic signed [7:0] lower_bound(input logic signed [7:0] window,
                                                     input logic signed [7:0] shift);
     logic signed [8:0] limit;
-    limit = 9'sd3 - 9'(shift);
+    limit = 9'sd5 - 9'(shift);
     if (9'(window) > limit) begin
       return window;
     end
@@ -84,7 +86,7 @@ module lane_dl_ingress #(
   always_ff @(posedge clk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin
       for (int c = 0; c < 16; c++) begin
-        lo_eff[c] <= 8'sd3;
+        lo_eff[c] <= 8'sd5;
         hi_eff[c] <= 8'sd50;
       end
     end else begin
@@ -423,19 +425,19 @@ module lane_dl_ingress #(
     end
   end
 
+  // Checks skip the first clock edge of a run, where the sign-off simulator still reads a reset
+  // synchronizer that powered up high before its reset has cleared it ($past(1'b1) is 0 there)
   // check the queue order
-  // Checks wait one edge after reset because $past reads 0 before the first edge,
-  // so a power-up state is never judged
-  a_queue_order: assert property (@(posedge clk_core) disable iff (!core_rst_n) $past(core_rst_n) |->
+  a_queue_order: assert property (@(posedge clk_core) disable iff (!core_rst_n) $past(1'b1) |->
     4'(queue_done - queue_read) <= 4'(queue_write - queue_read))
     else $error("downlink packet done before it was opened");
 
-  a_queue_room: assert property (@(posedge clk_core) disable iff (!core_rst_n) $past(core_rst_n) |->
+  a_queue_room: assert property (@(posedge clk_core) disable iff (!core_rst_n) $past(1'b1) |->
     4'(queue_write - queue_read) <= 4'(QUEUE_DEPTH))
     else $error("downlink packet queue overflow");
 
   // check the decision latency
-  a_check_one_cycle: assert property (@(posedge clk_core) disable iff (!core_rst_n) $past(core_rst_n) |->
+  a_check_one_cycle: assert property (@(posedge clk_core) disable iff (!core_rst_n) $past(1'b1) |->
     s1_check |-> (2'(s1_late) + 2'(s1_early) + 2'(s1_first) == 2'd1))
     else $error("presentation-time decision missing one cycle after the first beat");
 

@@ -410,9 +410,9 @@ module lane_dl_writer #(
                                          : 8'(tx_slot) + 8'd68 - 8'(lt_slot);
   assign tx_aligned = (slot_gap <= 8'd1) || (slot_gap == 8'd67);
 
-  // Checks wait one edge after reset because $past reads 0 before the first edge,
-  // so a power-up state is never judged
-  a_write_off_read_slot: assert property (@(posedge clk_core) disable iff (!core_rst_n) $past(core_rst_n) |->
+  // Checks skip the first clock edge of a run, where the sign-off simulator still reads a reset
+  // synchronizer that powered up high before its reset has cleared it ($past(1'b1) is 0 there)
+  a_write_off_read_slot: assert property (@(posedge clk_core) disable iff (!core_rst_n) $past(1'b1) |->
     write_active && tx_aligned |-> (read_ahead >= 8'd16))
     else $error("jitter-buffer write to the slot being read");
 

@@ -202,7 +202,7 @@ module lane_downlink #(
 
   // playout
   logic [8:0]  read_addr;
-  logic        read_enable;
+  logic [1:0]  read_enable;
   logic [31:0] read_data0;
   logic [31:0] read_data1;
 
@@ -240,9 +240,9 @@ module lane_downlink #(
     .a_bm   (write_mask[31:0]),
     .a_dout (unused_dout0),
     .b_clk  (clk_tx),
-    .b_men  (read_enable),
+    .b_men  (read_enable[0]),
     .b_wen  (1'b0),
-    .b_ren  (read_enable),
+    .b_ren  (read_enable[0]),
     .b_addr (read_addr),
     .b_din  (32'd0),
     .b_bm   (32'd0),
@@ -259,9 +259,9 @@ module lane_downlink #(
     .a_bm   (write_mask[63:32]),
     .a_dout (unused_dout1),
     .b_clk  (clk_tx),
-    .b_men  (read_enable),
+    .b_men  (read_enable[1]),
     .b_wen  (1'b0),
-    .b_ren  (read_enable),
+    .b_ren  (read_enable[1]),
     .b_addr (read_addr),
     .b_din  (32'd0),
     .b_bm   (32'd0),

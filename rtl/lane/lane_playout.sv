@@ -12,7 +12,7 @@ module lane_playout #(
   input  logic                  hf_toggle,
   input  logic [6:0]            hf_slot,
   output logic [8:0]            mem_addr,
-  output logic                  mem_read,
+  output logic [1:0]            mem_read,
   input  logic [31:0]           mem_data0,
   input  logic [31:0]           mem_data1,
   output logic [6:0]            slot_gray,
@@ -28,21 +28,26 @@ module lane_playout #(
   localparam logic [4:0] LOAD_WORD = 5'd4;
   localparam logic [6:0] CODE_BIAS = 7'd30;
 
-  // configuration tables, padded to 16 entries
+  // configuration tables and slot flags, padded to 16 entries
   // Configuration is written only while the lane is disabled and clk_tx logic is in reset.
-  logic [5:0]  width_table [16];
-  logic [8:0]  start_table [16];
-  logic [14:0] base_table [16];
+  // The read schedule visits all 16 container numbers in every frame, so the rows past
+  // NUM_AXC must read as zero.
+  logic [5:0]       width_table [16];
+  logic [8:0]       start_table [16];
+  logic [14:0]      base_table [16];
+  logic [SLOTS-1:0] valid_table [16];
 
   for (genvar c = 0; c < 16; c++) begin : g_table
     if (c < NUM_AXC) begin : g_used
       assign width_table[c] = cfg_width[c*6 +: 6];
       assign start_table[c] = cfg_start[c*9 +: 9];
       assign base_table[c] = cfg_jb_base[c*15 +: 15];
+      assign valid_table[c] = slot_valid[c*SLOTS +: SLOTS];
     end else begin : g_unused
       assign width_table[c] = 6'd0;
       assign start_table[c] = 9'd0;
       assign base_table[c] = 15'd0;
+      assign valid_table[c] = '0;
     end
   end
 
@@ -158,7 +163,7 @@ module lane_playout #(
   logic [59:0]  read_aligned;
   logic [59:0]  width_mask;
 
-  assign valid_row = 128'(slot_valid[a_axc*SLOTS +: SLOTS]);
+  assign valid_row = 128'(valid_table[a_axc]);
   assign field_bit = b_base + 15'(b_offset);
   assign read_pair = {d_high, d_low};
   assign read_aligned = 60'(read_pair >> d_shift);
@@ -181,7 +186,7 @@ module lane_playout #(
       b_offset <= 12'd0;
       b_valid <= 1'b0;
       mem_addr <= 9'd0;
-      mem_read <= 1'b0;
+      mem_read <= 2'b00;
       c_shift <= 6'd0;
       c_width <= 6'd0;
       c_start <= 9'd0;
@@ -201,7 +206,10 @@ module lane_playout #(
         a_start <= start_table[select_axc];
         a_base <= base_table[select_axc];
         mem_addr <= field_bit[14:6];
-        mem_read <= b_width != 6'd0;
+        // Enable a macro only for a 32-bit word that holds the field. The other word of the pair can
+        // belong to a slot that the writer fills in the same cycle, and reading it collided there.
+        mem_read[0] <= (b_width != 6'd0) && (field_bit[5:0] < 6'd32);
+        mem_read[1] <= (b_width != 6'd0) && (7'(field_bit[5:0]) + 7'(b_width) > 7'd32);
         c_shift <= field_bit[5:0];
         c_width <= b_width;
         c_start <= b_start;
@@ -220,6 +228,8 @@ module lane_playout #(
         // flags of the slot being read change only when it is at least two frames away
         b_valid <= valid_row[read_slot];
         mem_addr <= mem_addr + 9'd1;
+        mem_read[0] <= (c_width != 6'd0) && (7'(c_shift) + 7'(c_width) > 7'd64);
+        mem_read[1] <= (c_width != 6'd0) && (7'(c_shift) + 7'(c_width) > 7'd96);
         f_part <= 90'(e_field) << e_start[4:0];
         f_word <= e_start[8:5];
       end
@@ -328,13 +338,13 @@ module lane_playout #(
     end
   end
 
-  // Checks wait one edge after reset because $past reads 0 before the first edge,
-  // so a power-up state is never judged
-  a_gray_one_bit: assert property (@(posedge clk_tx) disable iff (!tx_rst_n) $past(tx_rst_n) |->
+  // Checks skip the first clock edge of a run, where the sign-off simulator still reads a reset
+  // synchronizer that powered up high before its reset has cleared it ($past(1'b1) is 0 there)
+  a_gray_one_bit: assert property (@(posedge clk_tx) disable iff (!tx_rst_n) $past(1'b1) |->
     gray_live && (gray_step != 7'd0) && (realign_history == 3'd0) |-> ((gray_step & (gray_step - 7'd1)) == 7'd0))
     else $error("transmit slot code changed in more than one bit");
 
-  a_strobe_latency: assert property (@(posedge clk_tx) disable iff (!tx_rst_n) $past(tx_rst_n) |->
+  a_strobe_latency: assert property (@(posedge clk_tx) disable iff (!tx_rst_n) $past(1'b1) |->
     strobe_pending && (realign_history == 3'd0) |-> (strobe_age <= 3'd6))
     else $error("first word later than 6 cycles after the frame strobe");
 

@@ -265,7 +265,9 @@ module lane_regs #(
   // share one incrementer between the container drop counters, one drop a cycle at most
   // The selected counter is registered first to keep the wide mux and the incrementer in
   // separate cycles. A drop of the same container in the next cycle takes the bypass, and a
-  // drop in the cycle of a clearing write is dropped with the count.
+  // drop in the cycle of a clearing write is dropped with the count. Container numbers from
+  // NUM_AXC to 15 have no counter, and their drops count only in the lane totals.
+  logic        drop_mapped;
   logic        drop_event;
   axc_index_t  drop_index;
   logic        drop_cleared;
@@ -275,7 +277,8 @@ module lane_regs #(
   logic [31:0] drop_counted;
   logic [31:0] drop_selected;
 
-  assign drop_event    = ev_drop_late || ev_drop_early;
+  assign drop_mapped   = (32'(ev_drop_axc) < NUM_AXC);
+  assign drop_event    = (ev_drop_late || ev_drop_early) && drop_mapped;
   assign drop_index    = axc_index_t'(ev_drop_axc);
   assign drop_cleared  = write_drops && (table_index == drop_index);
   assign drop_counted  = count_event(drop_pending_value, 1'b0, 1'b1);
@@ -352,11 +355,11 @@ module lane_regs #(
     end
   end
 
-  // Checks wait one edge after reset because $past reads 0 before the first edge,
-  // so a power-up state is never judged
+  // Checks skip the first clock edge of a run, where the sign-off simulator still reads a reset
+  // synchronizer that powered up high before its reset has cleared it ($past(1'b1) is 0 there)
   // a write and a trim of one offset never both apply
   property offset_write_wins;
-    @(posedge clk) disable iff (!rst_n) $past(rst_n) |->
+    @(posedge clk) disable iff (!rst_n) $past(1'b1) |->
       write_offset |=> (offset_value[$past(table_index)] == $past(offset_written));
   endproperty
   assert property (offset_write_wins);

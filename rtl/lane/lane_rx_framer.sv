@@ -75,24 +75,24 @@ module lane_rx_framer (
     end
   end
 
-  // Checks wait one edge after reset because $past reads 0 before the first edge,
-  // so a power-up state is never judged
+  // Checks skip the first clock edge of a run, where the sign-off simulator still reads a reset
+  // synchronizer that powered up high before its reset has cleared it ($past(1'b1) is 0 there)
   // SYNC starts on a marker, counts every word and confirms only at the next marker position,
   // so CONFIRMED always follows two markers 8,192 words apart
   property sync_starts_on_marker;
-    @(posedge clk_rx) disable iff (!rx_rst_n) $past(rx_rst_n) |->
+    @(posedge clk_rx) disable iff (!rx_rst_n) $past(1'b1) |->
       (state == SYNC) && ($past(state) == HUNT) |-> $past(marker) && (next_position == 13'd1);
   endproperty
   assert property (sync_starts_on_marker);
 
   property sync_counts_words;
-    @(posedge clk_rx) disable iff (!rx_rst_n) $past(rx_rst_n) |->
+    @(posedge clk_rx) disable iff (!rx_rst_n) $past(1'b1) |->
       (state == SYNC) && ($past(state) == SYNC) |-> (next_position == $past(next_position) + 13'd1);
   endproperty
   assert property (sync_counts_words);
 
   property confirm_on_second_marker;
-    @(posedge clk_rx) disable iff (!rx_rst_n) $past(rx_rst_n) |->
+    @(posedge clk_rx) disable iff (!rx_rst_n) $past(1'b1) |->
       (state == CONFIRMED) && ($past(state) == SYNC) |-> $past(marker) && ($past(next_position) == 13'd0);
   endproperty
   assert property (confirm_on_second_marker);

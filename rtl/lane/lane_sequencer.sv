@@ -109,18 +109,18 @@ module lane_sequencer (
 
   assign active = (state != OFF);
 
-  // Checks wait one edge after reset because $past reads 0 before the first edge,
-  // so a power-up state is never judged
+  // Checks skip the first clock edge of a run, where the sign-off simulator still reads a reset
+  // synchronizer that powered up high before its reset has cleared it ($past(1'b1) is 0 there)
   // resets are released only with the gate open
   property release_needs_gate;
-    @(posedge clk) disable iff (!rst_n) $past(rst_n) |->
+    @(posedge clk) disable iff (!rst_n) $past(1'b1) |->
       release_n |-> gate_en;
   endproperty
   assert property (release_needs_gate);
 
   // the gate closes only after the resets have been held
   property gate_closes_after_reset;
-    @(posedge clk) disable iff (!rst_n) $past(rst_n) |->
+    @(posedge clk) disable iff (!rst_n) $past(1'b1) |->
       (state == STOP) && (wait_count == STOP_CYCLES) |-> !release_n && $past(!release_n, 3);
   endproperty
   assert property (gate_closes_after_reset);

@@ -336,30 +336,30 @@ module lane_ul_reader #(
     end
   end
 
-  // Checks wait one edge after reset because $past reads 0 before the first edge,
-  // so a power-up state is never judged
+  // Checks skip the first clock edge of a run, where the sign-off simulator still reads a reset
+  // synchronizer that powered up high before its reset has cleared it ($past(1'b1) is 0 there)
   property handoff_needs_whole_packet;
-    @(posedge clk_core) disable iff (!link_rst_n) $past(link_rst_n) |->
+    @(posedge clk_core) disable iff (!link_rst_n) $past(1'b1) |->
       fill_done |-> (words_staged + 5'd1 == fill_words);
   endproperty
   assert property (handoff_needs_whole_packet);
 
   property valid_rises_from_pending;
-    @(posedge clk_core) disable iff (!core_rst_n) $past(core_rst_n) |->
+    @(posedge clk_core) disable iff (!core_rst_n) $past(1'b1) |->
       $rose(ul_valid) |-> $past(offer_pending);
   endproperty
   assert property (valid_rises_from_pending);
 
   // a started packet keeps valid until its last beat
   property started_packet_stays_valid;
-    @(posedge clk_core) disable iff (!core_rst_n) $past(core_rst_n) |->
+    @(posedge clk_core) disable iff (!core_rst_n) $past(1'b1) |->
       packet_started |-> ul_valid;
   endproperty
   assert property (started_packet_stays_valid);
 
   // the fill writes only beats that the offer side has finished with
   property fill_writes_free_beats;
-    @(posedge clk_core) disable iff (!link_rst_n || !core_rst_n) ($past(link_rst_n) && $past(core_rst_n)) |->
+    @(posedge clk_core) disable iff (!link_rst_n) $past(1'b1) |->
       tag_c_valid |-> !ul_valid || (tag_c_word[4:2] <= out_index) || (tag_c_word[4:2] > out_last_index);
   endproperty
   assert property (fill_writes_free_beats);

@@ -16,8 +16,8 @@ module fhg_top (
   input  logic         rst_n,
   input  logic         test_mode,
   input  logic         scan_en,
-  input  logic [87:0]  scan_in,
-  output logic [87:0]  scan_out,
+  input  logic [91:0]  scan_in,
+  output logic [91:0]  scan_out,
 
   // fabric downlink
   input  logic [127:0] s_axis_tdata,
@@ -361,14 +361,14 @@ module fhg_top (
     .scan_out       (lane_scan_out[75:57])
   );
 
-  // Tie the top's own scan outputs low, because the flow stitches chains 76 to 87
+  // Tie the top's own scan outputs low, because the flow stitches chains 76 to 91
   // after placement and rewires them then
-  assign scan_out = {12'd0, lane_scan_out};
+  assign scan_out = {16'd0, lane_scan_out};
 
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [11:0] top_scan_in;
+  logic [15:0] top_scan_in;
   /* verilator lint_on UNUSEDSIGNAL */
-  assign top_scan_in = scan_in[87:76];
+  assign top_scan_in = scan_in[91:76];
 
   // decode registers and count events
 

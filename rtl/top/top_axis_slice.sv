@@ -49,14 +49,14 @@ module top_axis_slice #(
     end
   end
 
+  // Checks skip the first clock edge of a run, where the sign-off simulator still reads a reset
+  // synchronizer that powered up high before its reset has cleared it ($past(1'b1) is 0 there)
   // check the output handshake
-  // Checks wait one edge after reset because $past reads 0 before the first edge,
-  // so a power-up state is never judged
-  assert property (@(posedge clk) disable iff (!rst_n) $past(rst_n) |->
+  assert property (@(posedge clk) disable iff (!rst_n) $past(1'b1) |->
     out_valid && !out_ready |=> out_valid && $stable(out_data))
     else $error("slice output changed while stalled");
 
-  assert property (@(posedge clk) disable iff (!rst_n) $past(rst_n) |->
+  assert property (@(posedge clk) disable iff (!rst_n) $past(1'b1) |->
     skid_valid |-> !in_ready)
     else $error("slice ready while its skid entry is full");
 

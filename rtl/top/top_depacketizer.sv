@@ -404,25 +404,25 @@ module top_depacketizer (
     end
   end
 
-  // Checks wait one edge after reset because $past reads 0 before the first edge,
-  // so a power-up state is never judged
-  assert property (@(posedge clk) disable iff (!rst_n) $past(rst_n) |->
+  // Checks skip the first clock edge of a run, where the sign-off simulator still reads a reset
+  // synchronizer that powered up high before its reset has cleared it ($past(1'b1) is 0 there)
+  assert property (@(posedge clk) disable iff (!rst_n) $past(1'b1) |->
     $onehot0(dl_valid))
     else $error("dl_valid raised for two lanes");
 
-  assert property (@(posedge clk) disable iff (!rst_n) $past(rst_n) |->
+  assert property (@(posedge clk) disable iff (!rst_n) $past(1'b1) |->
     dl_in_packet && (dl_valid != 4'b0000) |-> dl_valid[dl_packet_lane])
     else $error("dl packet interrupted by another lane");
 
-  assert property (@(posedge clk) disable iff (!rst_n) $past(rst_n) |->
+  assert property (@(posedge clk) disable iff (!rst_n) $past(1'b1) |->
     ctx_rvalid == (stage_event[3] && stage_ok[3]))
     else $error("flow lookup out of step with the parser");
 
-  assert property (@(posedge clk) disable iff (!rst_n) $past(rst_n) |->
+  assert property (@(posedge clk) disable iff (!rst_n) $past(1'b1) |->
     decision_count <= open_packets)
     else $error("more decisions than open packets");
 
-  assert property (@(posedge clk) disable iff (!rst_n) $past(rst_n) |->
+  assert property (@(posedge clk) disable iff (!rst_n) $past(1'b1) |->
     flush_pending |-> decision_held == 1'b0 && held_forward)
     else $error("tail beat without a forwarded packet");
 

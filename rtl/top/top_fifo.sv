@@ -46,6 +46,14 @@ module top_fifo #(
     end
   end
 
+  // Checks skip the first clock edge of a run, where the sign-off simulator still reads a reset
+  // synchronizer that powered up high before its reset has cleared it ($past(1'b1) is 0 there)
+  // A DEPTH below 2^INDEX_BITS leaves index values without an entry. Both pointers wrap at
+  // LAST_INDEX, so they never reach them.
+  assert property (@(posedge clk) disable iff (!rst_n) $past(1'b1) |->
+    (32'(write_index) < DEPTH) && (32'(read_index) < DEPTH))
+    else $error("FIFO index past the last entry");
+
   // select the oldest entry; the index never passes the last one
   always_comb begin
     head = entry[0];
@@ -59,13 +67,11 @@ module top_fifo #(
   assign head_valid = (count != '0);
 
   // check against overflow and underflow
-  // Checks wait one edge after reset because $past reads 0 before the first edge,
-  // so a power-up state is never judged
-  assert property (@(posedge clk) disable iff (!rst_n) $past(rst_n) |->
+  assert property (@(posedge clk) disable iff (!rst_n) $past(1'b1) |->
     push |-> (count != COUNT_BITS'(DEPTH)) || pop)
     else $error("push into a full FIFO");
 
-  assert property (@(posedge clk) disable iff (!rst_n) $past(rst_n) |->
+  assert property (@(posedge clk) disable iff (!rst_n) $past(1'b1) |->
     pop |-> head_valid)
     else $error("pop from an empty FIFO");
 

@@ -111,14 +111,14 @@ module top_flowctx_arb (
   assign packet_rvalid = packet_rvalid_q;
   assign reg_rvalid    = reg_rvalid_q;
 
+  // Checks skip the first clock edge of a run, where the sign-off simulator still reads a reset
+  // synchronizer that powered up high before its reset has cleared it ($past(1'b1) is 0 there)
   // check the port rules
-  // Checks wait one edge after reset because $past reads 0 before the first edge,
-  // so a power-up state is never judged
-  assert property (@(posedge clk) disable iff (!rst_n) $past(rst_n) |->
+  assert property (@(posedge clk) disable iff (!rst_n) $past(1'b1) |->
     $onehot0({lookup_gnt, packet_gnt, reg_gnt}))
     else $error("two grants on the flow context port");
 
-  assert property (@(posedge clk) disable iff (!rst_n) $past(rst_n) |->
+  assert property (@(posedge clk) disable iff (!rst_n) $past(1'b1) |->
     reg_gnt |-> !packet_busy)
     else $error("register access inside a packetizer read-modify-write");
 

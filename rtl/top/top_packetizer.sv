@@ -536,8 +536,6 @@ module top_packetizer (
   assign {m_axis_tlast, m_axis_tkeep, m_axis_tdata} = slice_out;
 
   // check the stream rules
-  // Checks wait one edge after reset because $past reads 0 before the first edge,
-  // so a power-up state is never judged
 
   logic m_in_packet;
 
@@ -549,43 +547,45 @@ module top_packetizer (
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) $past(rst_n) |->
+  // Checks skip the first clock edge of a run, where the sign-off simulator still reads a reset
+  // synchronizer that powered up high before its reset has cleared it ($past(1'b1) is 0 there)
+  assert property (@(posedge clk) disable iff (!rst_n) $past(1'b1) |->
     m_in_packet |-> m_axis_tvalid)
     else $error("m_axis tvalid fell inside a packet");
 
-  assert property (@(posedge clk) disable iff (!rst_n) $past(rst_n) |->
+  assert property (@(posedge clk) disable iff (!rst_n) $past(1'b1) |->
     shift_valid && !slice_ready && out_active |=> shift_valid)
     else $error("shifter idle inside a packet");
 
-  assert property (@(posedge clk) disable iff (!rst_n) $past(rst_n) |->
+  assert property (@(posedge clk) disable iff (!rst_n) $past(1'b1) |->
     beat_pop |-> beat_valid && (beat_lane == out_lane))
     else $error("packet beat taken from another lane or missing");
 
-  assert property (@(posedge clk) disable iff (!rst_n) $past(rst_n) |->
+  assert property (@(posedge clk) disable iff (!rst_n) $past(1'b1) |->
     shift_load && out_active && (out_index == out_final) |-> lane_done || (beat_pop && beat_last))
     else $error("packet ended before its last lane beat");
 
-  assert property (@(posedge clk) disable iff (!rst_n) $past(rst_n) |->
+  assert property (@(posedge clk) disable iff (!rst_n) $past(1'b1) |->
     beat_pop && beat_last |-> (out_index == out_final) || (out_index + 4'd1 == out_final))
     else $error("lane beats do not match the packet length");
 
-  assert property (@(posedge clk) disable iff (!rst_n) $past(rst_n) |->
+  assert property (@(posedge clk) disable iff (!rst_n) $past(1'b1) |->
     (beat_count <= beats_used) && (meta_count <= meta_reserved))
     else $error("beat or descriptor count above its reservation");
 
-  assert property (@(posedge clk) disable iff (!rst_n) $past(rst_n) |->
+  assert property (@(posedge clk) disable iff (!rst_n) $past(1'b1) |->
     $onehot0(ul_ready))
     else $error("ul_ready raised for two lanes");
 
-  assert property (@(posedge clk) disable iff (!rst_n) $past(rst_n) |->
+  assert property (@(posedge clk) disable iff (!rst_n) $past(1'b1) |->
     fire |-> (ul_first[intake_lane] == intake_first))
     else $error("ul_first does not mark the first beat");
 
-  assert property (@(posedge clk) disable iff (!rst_n) $past(rst_n) |->
+  assert property (@(posedge clk) disable iff (!rst_n) $past(1'b1) |->
     (claim_lost & ~claimed) == 4'b0000)
     else $error("claim lost on a lane that is not claimed");
 
-  assert property (@(posedge clk) disable iff (!rst_n) $past(rst_n) |->
+  assert property (@(posedge clk) disable iff (!rst_n) $past(1'b1) |->
     fire && !fire_last |=> ul_valid[intake_lane])
     else $error("lane dropped ul_valid inside a packet");
 

@@ -433,18 +433,18 @@ module top_regfile (
     end
   end
 
+  // Checks skip the first clock edge of a run, where the sign-off simulator still reads a reset
+  // synchronizer that powered up high before its reset has cleared it ($past(1'b1) is 0 there)
   // check the bus rules
-  // Checks wait one edge after reset because $past reads 0 before the first edge,
-  // so a power-up state is never judged
-  assert property (@(posedge clk_cfg) disable iff (!cfg_rst_n) $past(cfg_rst_n) |->
+  assert property (@(posedge clk_cfg) disable iff (!cfg_rst_n) $past(1'b1) |->
     s_axil_rvalid && !s_axil_rready |=> s_axil_rvalid && $stable(s_axil_rdata))
     else $error("read response changed while stalled");
 
-  assert property (@(posedge clk_cfg) disable iff (!cfg_rst_n) $past(cfg_rst_n) |->
+  assert property (@(posedge clk_cfg) disable iff (!cfg_rst_n) $past(1'b1) |->
     !(s_axil_bvalid && s_axil_rvalid))
     else $error("write and read responses at once");
 
-  assert property (@(posedge clk_core) disable iff (!core_rst_n) $past(core_rst_n) |->
+  assert property (@(posedge clk_core) disable iff (!core_rst_n) $past(1'b1) |->
     (reg_ack & ~(lane_waiting ? (4'b0001 << lane_select) : 4'b0000)) == 4'b0000)
     else $error("lane register ack without a request");
 

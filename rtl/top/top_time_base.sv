@@ -126,10 +126,10 @@ module top_time_base (
     end
   end
 
+  // Checks skip the first clock edge of a run, where the sign-off simulator still reads a reset
+  // synchronizer that powered up high before its reset has cleared it ($past(1'b1) is 0 there)
   // check the ranges
-  // Checks wait one edge after reset because $past reads 0 before the first edge,
-  // so a power-up state is never judged
-  assert property (@(posedge clk) disable iff (!rst_n) $past(rst_n) |->
+  assert property (@(posedge clk) disable iff (!rst_n) $past(1'b1) |->
     ({1'b0, lt} < TIME_MODULUS) && (slot <= SLOT_LAST))
     else $error("local time or slot count out of range");
 
