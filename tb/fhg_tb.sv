@@ -9,8 +9,8 @@ module fhg_tb;
 
   fhg_bench_if bif ();
 
-  logic [87:0] scan_in;
-  wire [87:0] scan_out;
+  logic [91:0] scan_in;
+  wire [91:0] scan_out;
   wire [15:0] phy_rx_data[4];
   wire phy_rx_k[4];
   wire [15:0] phy_tx_data[4];

@@ -112,6 +112,9 @@ package fhg_test_pkg;
       forever begin
         @(posedge vif.clk_core);
         taken = (vif.s_axis_tvalid === 1'b1) && (vif.s_axis_tready === 1'b1);
+        // Move on shortly after the edge, so that a packet queued at the edge is taken up at that
+        // edge whichever process the simulator wakes first
+        #(0.1);
         if (flush) begin
           queue.delete();
           current = null;
@@ -1041,6 +1044,7 @@ package fhg_test_pkg;
       realtime ul_resume;
       realtime tx_resume;
       int markers;
+      real phase_before;
       real stop_after_us[3] = '{12.0, 25.0, 38.0};
       watchdog_ns = 330000.0;
       if (lane < 0 || lane > 3) begin
@@ -1055,6 +1059,7 @@ package fhg_test_pkg;
       first_marker = marker_time[lane];
       stop_at = (lane < 3) ? first_marker + stop_after_us[lane] * 1000.0 : first_marker + hyperframe_ns - 21000.0;
       if (stop_at < $realtime + 1000.0) stop_at = $realtime + 1000.0;
+      measure_tx_phase(lane, phase_before);
       #(stop_at - $realtime);
 
       // loss of lock, then both PHY clocks stop
@@ -1072,6 +1077,10 @@ package fhg_test_pkg;
       clock_running[lane] = 1;
       clock_running[4 + lane] = 1;
       progress($sformatf("lane %0d: clocks restarted", lane));
+
+      // restart clk_tx on the other side of the clk_core edge, so that the jitter buffer's two
+      // ports meet at both phases in this run
+      shift_tx_clock(lane, (phase_before < period_ns / 2.0) ? period_ns - 0.3 : 0.3);
 
       // word lock, for lane 3 just after a K28.5
       if (lane < 3) begin
@@ -1388,13 +1397,131 @@ package fhg_test_pkg;
       set_lanes(mask);
       phy_relock(4'b0100, 0.0);
 
+      enable_timing(3);
+
       wait_uplink_running(4'hF, 15.0);
       reenabled = 4'hF;
       wait_playout_aligned(reenabled, 80.0);
+      dl_axc_mask[3] = 8'hFF;
       wait_us(2.0);
       check_lane_status(4'hF, 4'h0, 4'hF);
       check_counters(0);
       check_uplink_complete();
+    endtask
+
+    // Clear or set one lane's LANE_ENABLE bit and, for an offset of 0 or more, offer one downlink
+    // packet for that lane offset cycles later. Returns whether the top passed the packet on, and
+    // the cycle of its first beat counted from the write.
+    task toggle_with_packet(input int lane, input bit enable, input int offset, output bit taken,
+                            output longint first_offset);
+      FhgDlPacket packet;
+      logic [31:0] discards_before;
+      logic [31:0] discards_after;
+      logic [3:0] mask;
+      longint base;
+      mask = 4'hF;
+      mask[lane] = enable;
+      for (int i = 0; i < 4000 && !fabric_idle(); i++) @(posedge vif.clk_core);
+      axil_read(REG_DL_DISCARDS, discards_before);
+      packet = dl_make(lane, 0, frame_now() + 25, DL_NORMAL, 0, 17);
+      @(posedge vif.clk_cfg);
+      base = core_cycle;
+      fork
+        axil_write(REG_LANE_ENABLE, 32'(mask), 4'hF, 1);
+      join_none
+      taken = 0;
+      first_offset = -1;
+      if (offset >= 0) begin
+        core_cycles(offset);
+        if (!source.start_now(packet)) fail("fabric source busy at a lane enable or disable");
+        dl_sent++;
+        for (int i = 0; i < 2000 && !packet.done; i++) @(posedge vif.clk_core);
+        if (!packet.done) fail($sformatf("downlink packet %0d cycles after LANE_ENABLE = %b never taken", offset, mask));
+        core_cycles(64);
+      end
+      while (write_busy) bus_edge();
+      if (offset >= 0) begin
+        axil_read(REG_DL_DISCARDS, discards_after);
+        taken = (discards_after == discards_before);
+        first_offset = packet.first_cycle - base;
+      end
+      core_cycles(enable ? 32 : 96);
+    endtask
+
+    // Find the first beat offset at which the top's verdict on a packet changes after a disable or
+    // an enable. Both verdicts must be seen on either side of the change.
+    task find_running_edge(input int lane, input bit enable, output longint change_offset);
+      int low;
+      int high;
+      int middle;
+      bit taken;
+      longint first_offset;
+      bit discarded;
+      longint last_before;
+      longint first_after;
+      bit dummy_taken;
+      longint dummy_offset;
+      last_before = -1000;
+      first_after = 1000;
+      low = 0;
+      high = 48;
+      while (low <= high) begin
+        middle = (low + high) / 2;
+        if (enable) toggle_with_packet(lane, 0, -1, dummy_taken, dummy_offset);
+        toggle_with_packet(lane, enable, middle, taken, first_offset);
+        if (!enable) toggle_with_packet(lane, 1, -1, dummy_taken, dummy_offset);
+        discarded = !taken;
+        // after a disable the later packets are discarded, after an enable the earlier ones
+        if (discarded != enable) begin
+          if (first_offset < first_after) first_after = first_offset;
+          high = middle - 1;
+        end else begin
+          if (first_offset > last_before) last_before = first_offset;
+          low = middle + 1;
+        end
+      end
+      progress($sformatf("lane %0d %s: packets with a first beat up to cycle %0d %s, from cycle %0d %s", lane,
+                         enable ? "enable" : "disable", last_before, enable ? "discarded" : "taken", first_after,
+                         enable ? "taken" : "discarded"));
+      if (first_after != last_before + 1) begin
+        fail($sformatf("lane %0d %s: no single cycle in which the verdict on a downlink packet changes (%0d, %0d)", lane,
+                       enable ? "enable" : "disable", last_before, first_after));
+      end
+      change_offset = first_after;
+    endtask
+
+    // Running falls in the cycle after the lane sees its LANE_ENABLE bit cleared. On enable the gate
+    // opens in that cycle, the resets release 2 cycles later and running rises 3 cycles after that,
+    // so the top starts passing packets on 5 cycles later than it stops after a disable.
+    task enable_timing(input int lane);
+      longint disable_edge;
+      longint enable_edge;
+      progress($sformatf("lane %0d: running edges against LANE_ENABLE writes", lane));
+      dl_run = 0;
+      for (int i = 0; i < 20000 && !fabric_idle(); i++) @(posedge vif.clk_core);
+      lane_enable_unsure[lane] = 1;
+      tx_mode[lane] = TX_OFF;
+      ul_disturb(lane);
+      for (int c = 0; c < NUM_AXC; c++) ul_expected[lane][c] = 0;
+      find_running_edge(lane, 0, disable_edge);
+      find_running_edge(lane, 1, enable_edge);
+      progress($sformatf("lane %0d: running rises %0d cycles later after an enable than it falls after a disable",
+                         lane, enable_edge - disable_edge));
+      if (enable_edge - disable_edge != 5) begin
+        fail($sformatf("lane %0d: running rises %0d cycles later after an enable than it falls after a disable, expected 5",
+                       lane, enable_edge - disable_edge));
+      end
+
+      // Leave the lane enabled with the bench's view clean again. Its downlink stays off until
+      // playout has realigned, because packets taken before the first realignment after an enable
+      // can lose their slot flags to the unaligned transmit slot.
+      lane_enabled[lane] = 1;
+      lane_enable_unsure[lane] = 0;
+      set_lanes(4'hF & ~(4'b0001 << lane));
+      set_lanes(4'hF);
+      phy_relock(4'b0001 << lane, 0.0);
+      dl_axc_mask[lane] = 8'h00;
+      dl_run = 1;
     endtask
 
     // Wait for tready as well as an empty source: a packet still inside the top, waiting for its
@@ -1475,7 +1602,7 @@ package fhg_test_pkg;
       axil_write(lane_addr(1, LREG_WINDOW), 32'h0000_2805);
       for (int i = 0; i < 6; i++) write_offset(1, 2 + i, offsets[i]);
 
-      // reset window on lane 3 with offsets on axc 4..7, so the lead bounds of 3 and 50 decide
+      // reset window on lane 3 with offsets on axc 4..7, so the lead bounds of 5 and 50 decide
       for (int i = 0; i < 4; i++) write_offset(3, 4 + i, default_offsets[i]);
       core_cycles(16);
       progress("presentation window: lo 5, hi 40 on lane 1, reset window on lane 3, with offsets");
@@ -1523,9 +1650,43 @@ package fhg_test_pkg;
       check_local_time();
       reg_expect(REG_TOD_LO, 32'h0000_0000 | 32'(vif.tu_tod[2:0]), "TOD_LO after the frame pulse");
       reg_expect(REG_TOD_HI, 32'h0000_0002, "TOD_HI after the frame pulse");
+
+      // lower-bound packets with an offset folded in, on lane 3 (clk_tx rises just before
+      // clk_core) and lane 2 (just after)
+      write_offset(2, 6, -4);
+      core_cycles(16);
+      lower_bound_sweep(3, 4, 5);
+      lower_bound_sweep(2, 6, 5);
       wait_us(8.0);
       check_counters(1);
       check_uplink_complete();
+    endtask
+
+    // Send a packet at the lower window bound in each cycle of the basic frame, alone and behind a
+    // full packet of another container that holds the writer, so that at some phase the writer's
+    // first word meets playout's read of the slot before it.
+    task lower_bound_sweep(input int lane, input int axc, input int filler_axc);
+      int lo;
+      lo = model.window_lo(lane, axc);
+      for (int behind = 0; behind < 2; behind++) begin
+        progress($sformatf("lane %0d axc %0d: packets at the lower bound of %0d frames in each cycle of the basic frame%s", lane, axc, lo,
+                           behind ? $sformatf(", behind a packet of axc %0d", filler_axc) : ""));
+        for (int phase = 0; phase < 32; phase++) begin
+          FhgDlPacket packet;
+          for (int i = 0; i < 40000; i++) begin
+            @(posedge vif.clk_core);
+            if (fabric_idle() && lmod(lt_abs(core_cycle) + 1, 32) == phase) break;
+          end
+          if (behind) begin
+            packet = dl_make(lane, filler_axc, frame_now() + 20, DL_NORMAL, 0, 17);
+            source.queue.push_back(packet);
+            dl_sent++;
+          end
+          packet = dl_make(lane, axc, frame_now() + lo, DL_NORMAL, 0, 17);
+          source.queue.push_back(packet);
+          dl_sent++;
+        end
+      end
     endtask
 
     // each lane's packets back to back, with m_axis back-pressure
@@ -1536,7 +1697,7 @@ package fhg_test_pkg;
     // while the fabric carries them in 32 x 9 = 288 beats (56% load). The scheduler queues a group
     // dl_lead = 30 frames ahead of its first presentation frame, so the first packet is checked at
     // a lead of about 30 frames, inside the upper bound of 50, and the last one, 480 cycles or
-    // 15 frames later, at a lead of about 15 frames, 12 frames above the lower bound of 3. A lead of
+    // 15 frames later, at a lead of about 15 frames, 10 frames above the lower bound of 5. A lead of
     // 30 frames (7.8 us) is the middle of the jitter buffer's safe range. With the load within
     // these figures a late drop is a design fault, even where s_axis was held to cause it. A group
     // that takes longer than its own period of 512 cycles to enter leaves a backlog that grows by
@@ -2024,6 +2185,53 @@ package fhg_test_pkg;
       end
       reg_expect(REG_LANE_STATUS, 32'h0, "LANE_STATUS at the end of test mode", 32'h0000_0FFF);
       progress("test mode registers checked");
+      rx_capture_edge(0);
+    endtask
+
+    // In test mode the receive domain runs on clk_scan and must capture on its rising edge. Lane 0
+    // gets junk words and one marker that stands at the pins only around a rising edge of clk_scan,
+    // so its framer finds the marker only when it samples there.
+    task rx_capture_edge(input int lane);
+      realtime scan_rise;
+      realtime next_source;
+      realtime next_rise;
+      realtime lead;
+      bit placed;
+      logic [3:0] mask;
+      mask = 4'b0001 << lane;
+      phy_junk[lane] = 1;
+      axil_write(REG_LANE_ENABLE, 32'(mask));
+      repeat (200) @(posedge vif.clk_scan);
+      reg_expect(REG_LANE_STATUS, {20'd0, mask, 4'h0, 4'h0}, $sformatf("LANE_STATUS in test mode with lane %0d on junk words", lane),
+                 32'h0000_0FFF);
+
+      // the word sent at a source edge reaches the pins 1 ns later and stays one source period
+      @(posedge vif.clk_scan);
+      scan_rise = $realtime;
+      placed = 0;
+      for (int i = 0; i < 400 && !placed; i++) begin
+        @(negedge vif.clk_rx[lane]);
+        next_source = $realtime + clock_period[lane] / 2.0;
+        next_rise = scan_rise;
+        while (next_rise < next_source) next_rise += 32.552;
+        lead = next_rise - (next_source + 1.0);
+        if (lead > 2.0 && lead < clock_period[lane] - 2.0) begin
+          phy_hold_marker[lane] = 1;
+          @(posedge vif.clk_rx[lane]);
+          #(0.1);
+          phy_hold_marker[lane] = 0;
+          placed = 1;
+          progress($sformatf("lane %0d: one marker at the pins from %0.3f to %0.3f ns, clk_scan rises at %0.3f ns", lane,
+                             next_source + 1.0, next_source + 1.0 + clock_period[lane], next_rise));
+        end
+      end
+      if (!placed) fail($sformatf("lane %0d: no source word found around a rising edge of clk_scan", lane));
+      repeat (200) @(posedge vif.clk_scan);
+      reg_expect(REG_LANE_STATUS, {20'd0, mask, 4'h0, mask}, $sformatf("LANE_STATUS in test mode after a marker on lane %0d around a rising clk_scan edge", lane),
+                 32'h0000_0FFF);
+      phy_junk[lane] = 0;
+      axil_write(REG_LANE_ENABLE, 32'h0);
+      repeat (64) @(posedge vif.clk_scan);
     endtask
 
     // loss of lock
@@ -2113,7 +2321,40 @@ package fhg_test_pkg;
       check_lane_status(4'hF, 4'h0, 4'hF);
     endtask
 
+    // time from a clk_core rising edge to the next rising edge of a lane's clk_tx
+    task measure_tx_phase(input int lane, output real phase_ns);
+      realtime core_edge;
+      @(posedge vif.clk_core);
+      core_edge = $realtime;
+      @(posedge vif.clk_tx[lane]);
+      phase_ns = $realtime - core_edge;
+      progress($sformatf("lane %0d: clk_tx rises %0.3f ns after clk_core", lane, phase_ns));
+    endtask
+
+    // Move a lane's clk_tx rising edges to phase_ns after a clk_core rising edge by stretching one
+    // clk_tx cycle, while the chip reset still holds the lanes or right after the lane's clocks
+    // have restarted.
+    task shift_tx_clock(input int lane, input real phase_ns);
+      realtime core_edge;
+      real shift;
+      @(posedge vif.clk_core);
+      core_edge = $realtime;
+      @(posedge vif.clk_tx[lane]);
+      shift = phase_ns - ($realtime - core_edge);
+      while (shift < 0.0) shift += period_ns;
+      while (shift >= period_ns) shift -= period_ns;
+      clock_period[4 + lane] = period_ns + shift;
+      @(posedge vif.clk_tx[lane]);
+      clock_period[4 + lane] = period_ns;
+      @(posedge vif.clk_tx[lane]);
+      @(posedge vif.clk_core);
+      core_edge = $realtime;
+      @(posedge vif.clk_tx[lane]);
+      progress($sformatf("lane %0d: clk_tx rises %0.3f ns after clk_core", lane, $realtime - core_edge));
+    endtask
+
     task run();
+      real tx_phase_ns;
       $timeformat(-9, 0, "", 0);
       bench_init();
       fork
@@ -2128,6 +2369,9 @@ package fhg_test_pkg;
       void'($value$plusargs("period_ns=%f", period_ns));
       for (int i = 0; i < 8; i++) clock_period[i] = period_ns;
       progress($sformatf("test %s lane %0d, clk_core period %0.3f ns", test_name, test_lane, period_ns));
+      if ($value$plusargs("tx_phase_ns=%f", tx_phase_ns)) begin
+        for (int lane = 0; lane < NUM_LANES; lane++) shift_tx_clock(lane, tx_phase_ns);
+      end
       fork
         begin
           #(watchdog_ns);

@@ -60,7 +60,7 @@ module xcheck_tb;
   logic [15:0]  m_axis_tkeep;
   logic         m_axis_tlast;
   logic         m_axis_tvalid;
-  logic [87:0]  scan_out;
+  logic [91:0]  scan_out;
   logic [15:0]  phy_tx_data [4];
   logic [3:0]   phy_tx_k;
 
@@ -79,7 +79,7 @@ module xcheck_tb;
     .rst_n          (rst_n),
     .test_mode      (1'b0),
     .scan_en        (1'b0),
-    .scan_in        (88'd0),
+    .scan_in        (92'd0),
     .scan_out       (scan_out),
     .s_axis_tdata   (128'd0),
     .s_axis_tkeep   (16'd0),
