@@ -72,7 +72,7 @@ foreach lane {0 1 2 3} {
 # In functional mode they carry no test data and the tester samples them only while shifting, so
 # they get 2.0 ns outside, the delay of a pin wired straight to the tester.
 set scan_budget 2.0
-# Lane n chain k is index 19n+k (core 0-11, rx 12-15, tx 16-18); 76-86 are the top's core chains and 87 its cfg chain.
+# Lane n chain k is index 19n+k (core 0-11, rx 12-15, tx 16-18); 76-90 are the top's core chains and 91 its cfg chain.
 foreach lane {0 1 2 3} {
   set rx_clock [at_mean_arrival clk_rx$lane]
   set tx_clock [at_mean_arrival clk_tx$lane]
@@ -91,8 +91,8 @@ foreach lane {0 1 2 3} {
     set_output_delay {*}$clock -min 0.0 [get_ports "scan_out\[$index\]"]
   }
 }
-for {set index 76} {$index < 88} {incr index} {
-  if {$index < 87} {
+for {set index 76} {$index < 92} {incr index} {
+  if {$index < 91} {
     set clock $core_clock
   } else {
     set clock $cfg_clock

@@ -45,79 +45,108 @@ if {![llength $port_pins]} {
   error "flow: no port registers found for the clock trim"
 }
 
-proc port_spread {} {
-  set times [lmap pin $::port_pins {pin_arrival $pin $::CLOCK_TRIM_CLOCK slow}]
+proc spread {pins clock} {
+  set times [lmap pin $pins {pin_arrival $pin $clock slow}]
   return [list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
 }
-lassign [port_spread] low high
-puts [format "flow: %d port registers at %.3f to %.3f ns, window %s ns" [llength $port_pins] $low $high $CLOCK_TRIM_WINDOW]
 
-# Find the root delay chain, which every register behind the clock mux shares
-set chain {}
-foreach inst [[block] getInsts] {
-  if {[string match "${CLOCK_TRIM_CLOCK}_delay*" [$inst getName]]} {
-    lappend chain $inst
-  }
-}
-if {![llength $chain]} {
-  error "flow: no root delay chain of $CLOCK_TRIM_CLOCK"
-}
-set chain [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $chain]
-
-# Choose the swaps that centre the port registers in the window
-# Every register behind the chain moves by the same delay, so one register's arrival measures a
-# swap. Each round takes the single swap that brings the centre nearest the aim, until none helps.
-lassign $CLOCK_TRIM_WINDOW window_low window_high
-set aim [expr {($window_low + $window_high) / 2.0}]
-set probe [lindex $port_pins 0]
-set offset [expr {($low + $high) / 2.0 - [pin_arrival $probe $CLOCK_TRIM_CLOCK slow]}]
-proc centre {} {
-  return [expr {[pin_arrival $::probe $::CLOCK_TRIM_CLOCK slow] + $::offset}]
-}
-foreach inst $chain {
-  unset_dont_touch [get_cells [$inst getName]]
-}
-set swaps {}
-set current [centre]
-puts [format "flow: port register centre %.3f ns, aim %.3f ns" $current $aim]
-for {set round 0} {$round < $CLOCK_TRIM_ROUNDS && abs($current - $aim) > $CLOCK_TRIM_TOLERANCE} {incr round} {
-  set best {}
-  set best_error [expr {abs($current - $aim)}]
-  foreach inst $chain {
-    set name [$inst getName]
-    set original [[$inst getMaster] getName]
-    foreach cell $CLOCK_TRIM_CELLS {
-      if {$cell eq $original} continue
-      replace_cell $name $cell
-      set error [expr {abs([centre] - $aim)}]
-      if {$error < $best_error - 0.001} {
-        set best [list $name $cell $original]
-        set best_error $error
-      }
-      replace_cell $name $original
+# Flops of a clock, SRAMs and clock gates left out
+proc clock_flops {clock} {
+  set pins {}
+  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+    if {[string match "sg13g2_*df*" [get_property [get_cells -of_objects $pin] ref_name]]} {
+      lappend pins [get_full_name $pin]
     }
   }
-  if {![llength $best]} {
-    break
+  return $pins
+}
+
+# Centre a clock's registers on an aim by its root delay chain
+# Every register behind the chain moves by the same delay, so one register's arrival measures a
+# change. Whole buffers come out of the chain first where it is too long, then each round takes
+# the single swap of a chain cell that brings the centre nearest the aim, until none helps.
+proc trim_clock {clock pins aim} {
+  set chain {}
+  foreach inst [[block] getInsts] {
+    if {[string match "${clock}_delay*" [$inst getName]]} {
+      lappend chain $inst
+    }
   }
-  lassign $best name cell original
-  replace_cell $name $cell
-  lappend swaps $best
-  set current [centre]
-  puts [format "flow: %s from %s to %s, centre %.3f ns" $name $original $cell $current]
+  if {[llength $chain] < 2} {
+    error "flow: no root delay chain of $clock"
+  }
+  set chain [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $chain]
+  foreach inst $chain {
+    unset_dont_touch [get_cells [$inst getName]]
+  }
+  lassign [spread $pins $clock] low high
+  set probe [lindex $pins 0]
+  set offset [expr {($low + $high) / 2.0 - [pin_arrival $probe $clock slow]}]
+  set centre [expr {($low + $high) / 2.0}]
+  puts [format "flow: %s, %d registers at %.3f to %.3f ns, centre %.3f ns, aim %.3f ns" \
+    $clock [llength $pins] $low $high $centre $aim]
+
+  # Take whole buffers out of the middle of the chain
+  set stages [expr {min(round(($centre - $aim) / $::CLOCK_TRIM_STAGE), [llength $chain] - 2)}]
+  if {$stages > 0} {
+    set first [expr {([llength $chain] - $stages) / 2}]
+    set names [lmap inst [lrange $chain $first [expr {$first + $stages - 1}]] {$inst getName}]
+    if {[llength $names] != $stages} {
+      error "flow: chain of $clock has no $stages buffers to take out"
+    }
+    remove_buffers {*}$names
+    set chain [concat [lrange $chain 0 [expr {$first - 1}]] [lrange $chain [expr {$first + $stages}] end]]
+    set centre [expr {[pin_arrival $probe $clock slow] + $offset}]
+    puts [format "flow: %s, %d buffers taken out of the chain, centre %.3f ns" $clock $stages $centre]
+  }
+
+  # Swap chain cells for the last step
+  for {set round 0} {$round < $::CLOCK_TRIM_ROUNDS && abs($centre - $aim) > $::CLOCK_TRIM_TOLERANCE} {incr round} {
+    set best {}
+    set best_error [expr {abs($centre - $aim)}]
+    foreach inst $chain {
+      set name [$inst getName]
+      set original [[$inst getMaster] getName]
+      foreach cell $::CLOCK_TRIM_CELLS {
+        if {$cell eq $original} continue
+        replace_cell $name $cell
+        set error [expr {abs([pin_arrival $probe $clock slow] + $offset - $aim)}]
+        if {$error < $best_error - 0.001} {
+          set best [list $name $cell $original]
+          set best_error $error
+        }
+        replace_cell $name $original
+      }
+    }
+    if {![llength $best]} {
+      break
+    }
+    lassign $best name cell original
+    replace_cell $name $cell
+    set centre [expr {[pin_arrival $probe $clock slow] + $offset}]
+    puts [format "flow: %s from %s to %s, centre %.3f ns" $name $original $cell $centre]
+  }
+  foreach inst $chain {
+    set_dont_touch [get_cells [$inst getName]]
+  }
+  lassign [spread $pins $clock] low high
+  puts [format "flow: %s registers now at %.3f to %.3f ns" $clock $low $high]
 }
-foreach inst $chain {
-  set_dont_touch [get_cells [$inst getName]]
+
+# Trim each clock on the routed database, the cells freed for the changes
+global_route -start_incremental
+remove_fillers
+lassign $CLOCK_TRIM_WINDOW window_low window_high
+trim_clock $CLOCK_TRIM_CLOCK $port_pins [expr {($window_low + $window_high) / 2.0}]
+foreach clock $CLOCK_TRIM_OTHERS {
+  trim_clock $clock [clock_flops $clock] $CLOCK_TRIM_AIM
 }
-lassign [port_spread] low high
-puts [format "flow: %d swaps, port registers at %.3f to %.3f ns" [llength $swaps] $low $high]
+lassign [spread $port_pins $CLOCK_TRIM_CLOCK] low high
 if {$low < $window_low || $high > $window_high} {
   puts "flow: the port registers still leave the window"
 }
 
 # Repair the paths that the move changed, and route what changed
-global_route -start_incremental
-remove_fillers
 repair_timing -setup -setup_margin $ROUTED_SETUP_MARGIN
 repair_timing -hold -hold_margin $ROUTED_HOLD_MARGIN
 detailed_placement
@@ -133,6 +162,10 @@ save_stage clock_trim
 
 # Report the port registers and slack on the new extraction
 extract_corners
-lassign [port_spread] low high
+lassign [spread $port_pins $CLOCK_TRIM_CLOCK] low high
 puts [format "flow: after the trim, port registers at %.3f to %.3f ns" $low $high]
+foreach clock $CLOCK_TRIM_OTHERS {
+  lassign [spread [clock_flops $clock] $clock] low high
+  puts [format "flow: after the trim, %s registers at %.3f to %.3f ns" $clock $low $high]
+}
 report_corner_slack $corners

@@ -33,7 +33,9 @@ set IO_EXCLUDE {right:*}
 set FABRIC_SPAN 640.0
 set PINS_FABRIC_WEST {s_axis_*}
 set PINS_FABRIC_EAST {m_axis_*}
-set PINS_BESIDE_FABRIC {clk_core clk_cfg clk_scan rst_n test_mode scan_en scan_in[76] scan_in[77] scan_in[78] scan_in[79] scan_in[80] scan_in[81] scan_in[82] scan_in[83] scan_in[84] scan_in[85] scan_in[86] scan_in[87] scan_out[76] scan_out[77] scan_out[78] scan_out[79] scan_out[80] scan_out[81] scan_out[82] scan_out[83] scan_out[84] scan_out[85] scan_out[86] scan_out[87]}
+set PINS_BESIDE_FABRIC [concat {clk_core clk_cfg clk_scan rst_n test_mode scan_en} \
+  [lmap index {76 77 78 79 80 81 82 83 84 85 86 87 88 89 90 91} {string cat scan_in\[$index\]}] \
+  [lmap index {76 77 78 79 80 81 82 83 84 85 86 87 88 89 90 91} {string cat scan_out\[$index\]}]]
 set PINS_WEST {s_axil_* tu_*}
 
 # Routing layers
@@ -55,8 +57,8 @@ set PDN_M5_OFFSET 10.0
 
 # Scan chains of the top's own flops; the lanes' chains pass through to their ports
 set SCAN_DOMAINS {
-  clk_core {76 77 78 79 80 81 82 83 84 85 86}
-  clk_cfg  {87}
+  clk_core {76 77 78 79 80 81 82 83 84 85 86 87 88 89 90}
+  clk_cfg  {91}
 }
 set SCAN_MAX_LENGTH 600
 set SCAN_SYNC_FIRST_STAGE {*.stage1$*}
@@ -105,11 +107,15 @@ set CLOCK_TRIM_INPUTS {s_axis_* m_axis_* tu_*}
 set CLOCK_TRIM_OUTPUTS {s_axis_* m_axis_*}
 set CLOCK_TRIM_WINDOW {4.8 5.1}
 set CLOCK_TRIM_CELLS {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_dlygate4sd1_1}
-set CLOCK_TRIM_ROUNDS 6
+set CLOCK_TRIM_STAGE 0.12
+set CLOCK_TRIM_ROUNDS 8
 set CLOCK_TRIM_TOLERANCE 0.01
+# clk_cfg has no window of its own, and its flops are centred on the 4.9 ns aim
+set CLOCK_TRIM_OTHERS {clk_cfg}
+set CLOCK_TRIM_AIM 4.9
 set CTS_REPORT_CLOCKS {clk_core clk_cfg}
 set CTS_CLUSTER_SIZE 8
-set CTS_MAX_SKEW 0.25
+set CTS_MAX_SKEW 0.15
 set CTS_ROUTE_RESERVE 0.2
 set PORT_BUFFER_CELL sg13g2_buf_4
 

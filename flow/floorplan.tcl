@@ -211,18 +211,29 @@ if {$FLOORPLAN_KIND eq "partition"} {
   }
 
   # Put each port that reaches a lane directly below or above that lane's own pin
+  # A lane's scan pin under the fabric span and the controls beside it goes to the lane's part of
+  # the north edge outside that span, so that the two sets of pins never meet.
+  set fabric_west [expr {$middle - $FABRIC_SPAN / 2.0}]
+  set span_west [expr {$fabric_west - 80.0 - 20.0}]
+  set span_east [expr {$fabric_east + 20.0}]
   set placed {}
   foreach inst $lanes {
+    set moved {}
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$iterm isSpecial]} continue
       foreach bterm [$net getBTerms] {
         set name [$bterm getName]
-        if {$name in $placed} continue
+        if {$name in $placed || $name in $PINS_BESIDE_FABRIC} continue
         set box [$iterm getBBox]
         set x [expr {round([microns [expr {([$box xMin] + [$box xMax]) / 2}]] / 0.42) * 0.42}]
         if {[string match scan_* $name]} {
           set y $die_height
+          if {$x > $span_west && $x < $span_east} {
+            lappend moved $name
+            lappend placed $name
+            continue
+          }
         } elseif {[string match phy* $name] || [string match clk_rx* $name] || [string match clk_tx* $name]} {
           set y 0
         } else {
@@ -232,11 +243,21 @@ if {$FLOORPLAN_KIND eq "partition"} {
         lappend placed $name
       }
     }
+    if {[llength $moved]} {
+      set lane_west [microns [[$inst getBBox] xMin]]
+      set lane_east [microns [[$inst getBBox] xMax]]
+      if {$span_west - $lane_west >= $lane_east - $span_east} {
+        set region "$lane_west-$span_west"
+      } else {
+        set region "$span_east-$lane_east"
+      }
+      set_io_pin_constraint -pin_names $moved -region top:$region
+      puts "flow: [llength $moved] scan ports of [$inst getName] moved clear of the fabric span, to $region um"
+    }
   }
   puts "flow: [llength $placed] ports placed at their lanes' pins"
 
   # Put the fabric port at the middle of the north edge, the controls beside it and the register and timing ports on the west edge
-  set fabric_west [expr {$middle - $FABRIC_SPAN / 2.0}]
   set_io_pin_constraint -pin_names [lmap port [get_ports $PINS_FABRIC_WEST] {get_full_name $port}] -region top:$fabric_west-$middle
   set_io_pin_constraint -pin_names [lmap port [get_ports $PINS_FABRIC_EAST] {get_full_name $port}] -region top:$middle-$fabric_east
   set_io_pin_constraint -pin_names [lmap port [get_ports $PINS_BESIDE_FABRIC] {get_full_name $port}] -region top:[expr {$fabric_west - 80}]-$fabric_west
