@@ -108,7 +108,7 @@ reason = "mapping table and derived bases are written only while the lane is dis
 scheme = "other"
 from = ["u_downlink.u_slot_valid.slot_valid"]
 modes = ["func"]
-reason = "a slot's flags are set at least three frames before clk_tx reads them and cleared only after the slot is played; test=depth checks the played IQ"
+reason = "a slot's flags are set at least five frames before clk_tx reads them and cleared only after the slot is played; test=depth checks the played IQ"
 
 # Scan ports in functional mode carry no test data: a plain tester pin's 2.0 ns outside
 [[timing.port]]
