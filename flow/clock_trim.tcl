@@ -137,9 +137,9 @@ proc trim_clock {clock pins aim} {
 global_route -start_incremental
 remove_fillers
 lassign $CLOCK_TRIM_WINDOW window_low window_high
-trim_clock $CLOCK_TRIM_CLOCK $port_pins [expr {($window_low + $window_high) / 2.0}]
+trim_clock $CLOCK_TRIM_CLOCK $port_pins [expr {($window_low + $window_high) / 2.0 - $CLOCK_TRIM_ROUTE_GROWTH}]
 foreach clock $CLOCK_TRIM_OTHERS {
-  trim_clock $clock [clock_flops $clock] $CLOCK_TRIM_AIM
+  trim_clock $clock [clock_flops $clock] [expr {$CLOCK_TRIM_AIM - $CLOCK_TRIM_ROUTE_GROWTH}]
 }
 lassign [spread $port_pins $CLOCK_TRIM_CLOCK] low high
 if {$low < $window_low || $high > $window_high} {

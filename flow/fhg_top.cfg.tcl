@@ -110,12 +110,14 @@ set CLOCK_TRIM_CELLS {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2
 set CLOCK_TRIM_STAGE 0.12
 set CLOCK_TRIM_ROUNDS 8
 set CLOCK_TRIM_TOLERANCE 0.01
+# The router's pass after the trim moved the port registers 0.015 to 0.035 ns later in three runs
+set CLOCK_TRIM_ROUTE_GROWTH 0.025
 # clk_cfg has no window of its own, and its flops are centred on the 4.9 ns aim
 set CLOCK_TRIM_OTHERS {clk_cfg}
 set CLOCK_TRIM_AIM 4.9
 set CTS_REPORT_CLOCKS {clk_core clk_cfg}
 set CTS_CLUSTER_SIZE 8
-set CTS_MAX_SKEW 0.15
+set CTS_MAX_SKEW 0.25
 set CTS_ROUTE_RESERVE 0.2
 set PORT_BUFFER_CELL sg13g2_buf_4
 

@@ -38,6 +38,14 @@ proc extract_corners {} {
 extract_corners
 report_corner_slack $corners
 
+# Hold the PHY outputs to their functional budget while their shift hold is repaired
+# This session sees no functional constraint, and a first repair put 2.5 ns of delay cells on
+# the PHY outputs, which broke their functional setup by 0.6 ns. Their shift setup is bounded here
+# to the functional budget (3.3 ns outside, less 0.05 ns in hand), counted from the clock edge
+# without latency as the PHY's budget is, so hold buffers stop short of it.
+set phy_required [expr {8.138 - 0.244 - 3.3 - 0.05}]
+set_output_delay -clock clk_scan -max [expr {32.552 - 0.977 - $phy_required}] [get_ports phy*_tx_*]
+
 # Repair shift hold and route what changed
 global_route -start_incremental
 remove_fillers
