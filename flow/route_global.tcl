@@ -21,6 +21,23 @@ foreach layer_name [routing_layers {*}$TRACK_LAYERS] {
     -y_offset [expr {fmod([microns [$core yMin]], $TRACK_Y_PITCH)}]
 }
 
+# Keep Metal1 off the SRAMs' pin edges
+# The router ran a 0.16 um Metal1 wire along a jitter buffer's pin edge, 0.19 um from the macro's
+# own Metal1, and the kit's deck wants 0.22 um beside a line wider than 0.15 um (M1.e), a rule
+# that the technology LEF does not carry. The pins are on Metal2 and above, so a Metal1 strip
+# over each pin edge costs no access.
+set metal1 [[[ord::get_db] getTech] findLayer Metal1]
+foreach inst [[block] getInsts] {
+  if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} continue
+  set box [$inst getBBox]
+  if {[$inst getOrient] eq "MX"} {
+    set edge [$box yMax]
+  } else {
+    set edge [$box yMin]
+  }
+  odb::dbObstruction_create [block] $metal1 [$box xMin] [expr {$edge - [dbu 0.6]}] [$box xMax] [expr {$edge + [dbu 0.6]}]
+}
+
 # Protect the partitions' pins with antenna diodes
 # A partition's abstract states no antenna values, so a net across its edge can break the rule in
 # the GDS while check_antennas passes. A diode goes beside each partition input and beside each
