@@ -25,10 +25,11 @@ foreach layer_name [routing_layers {*}$TRACK_LAYERS] {
 # The router ran a 0.16 um Metal1 wire along a jitter buffer's pin edge, 0.19 um from the macro's
 # own Metal1, and the kit's deck wants 0.22 um beside a line wider than 0.15 um (M1.e), a rule
 # that the technology LEF does not carry. The pins are on Metal2 and above, so a Metal1 strip
-# over each pin edge costs no access.
+# over each pin edge costs no access. The top's flow context SRAM is left as it was: its routed
+# top passed the deck, and a strip there moved the top's tree to a worse layout.
 set metal1 [[[ord::get_db] getTech] findLayer Metal1]
 foreach inst [[block] getInsts] {
-  if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} continue
+  if {$FLOORPLAN_KIND ne "partition" || ![string match RM_IHPSG13_* [[$inst getMaster] getName]]} continue
   set box [$inst getBBox]
   if {[$inst getOrient] eq "MX"} {
     set edge [$box yMax]
