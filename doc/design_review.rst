@@ -5,8 +5,9 @@ Chinook-FHG design review
 The plan was reviewed against the requirements before design work began, by
 working concrete cases through it and recomputing its budgets. D1 to D10 are the
 findings of that review. S1 to S6 come from a second review of the changed
-architecture. C1 to C3 are faults found once the RTL existed. Every fix is part
-of the Chinook-FHG specification. O1 to O5 are open.
+architecture. C1 to C12 are faults found once the RTL and the layouts existed.
+Every fix is part of the Chinook-FHG specification. O1 to O3 and O5 are closed
+by the rows they name, and O4 and O6 to O9 are open.
 
 .. list-table::
    :header-rows: 1
@@ -169,51 +170,183 @@ of the Chinook-FHG specification. O1 to O5 are open.
        the top's way to the lane pins added, the top's first tree put every
        ``clk_core`` flop at about 5.7 ns, over the 5.1 ns limit.
      - high
-     - The top delivers ``clk_core`` to the lane pins at *D* = 1.30 ns and
+     - The top delivers ``clk_core`` to the lane pins at *D* = 1.29 ns and
        the lane's target is 4.9 − *D*, so every flop lands near 4.9 ns from
-       the chip pin: 4.597 to 4.935 ns in flat timing.
-     - runs/ (``top_cts_1``, ``flat_timing_4``)
+       the chip pin (see C5 for the top's own flops).
+     - runs/ (``top_cts_1``, ``flat_timing_5``)
+   * - C4
+     - The lane's core was sized from the synthesized cell area before scan, so
+       the placed lane sat at 59.3% and the routed one at 60.7%, against the
+       specification's 52% as placed.
+     - medium
+     - The core is sized from the cell area as placed: the synthesized area
+       times 1.216, the growth of the last placed lane, plus the SRAMs, over
+       0.52. The die is 2,045.7 × 1,367.0 um, and the placed lane checks at
+       52.0% (53.3% routed). The floorplan check holds it to 51% to 53%.
+     - Floorplan check in CI, ``lane_route_8``
+   * - C5
+     - 15 of 651 fabric and timing-unit port registers sat at 4.775 to
+       4.800 ns, under their 4.8 ns bound. The top's clock chain moves in
+       0.123 ns steps against a 0.3 ns window, and its routed trunk moved by
+       up to 0.8 ns between layouts, so sizing it on placement wires cannot
+       hold the window.
+     - medium
+     - A clock trim stage on the routed database, from extracted arrivals,
+       takes whole buffers out of the chain where it is too long and swaps
+       chain cells for faster or slower buffers or a delay cell, centring the
+       port registers in the window and the ``clk_cfg`` flops on 4.9 ns.
+     - ``make flat-timing`` (``flat_timing_5``)
+   * - C6
+     - A jitter-buffer word can hold bits of two neighbouring slots. A packet
+       at the lower window bound (lead plus offset of 3 frames) wrote its
+       first word, which also holds the last bits of the slot before, one
+       ``clk_tx`` edge before playout read that slot: 11 collisions in
+       ``test=window``. The macro's result in that case is undefined.
+     - high
+     - The lower bound is 5 frames, and playout enables each macro only for
+       the 32-bit words that hold its field. The specification gives the bound
+       and the two cases it does not cover (gaps inside a packet on
+       ``s_axis``, and the cycle after an offset changes). The sweep at the
+       bound does not send container 0 with *W* below 32, the case with the
+       least room (12 cycles).
+     - Port check in the two-port SRAM wrapper in every bench run (0
+       collisions, closest 212.9 ns), ``test=window`` at two ``clk_tx``
+       phases, ``bench_2``
+   * - C7
+     - The uplink reader's check that ``ul_valid`` rises only from a pending
+       offer fired at a lane enable in runs from a random initial state.
+     - medium
+     - The RTL was right and the check was not. The datapath reset
+       synchronizer powered up released, so the reset never fell, and the
+       simulator applies an asynchronous reset only on an edge; the flops kept
+       their power-up values until the gated clock's first edge, where
+       ``$rose`` compared against no earlier sample. Every assertion is now
+       disabled only while its own domain's synchronized reset is asserted,
+       and skips only the first edge of a run.
+     - ``test=workload``, ``test=resets``, ``test=disable`` from random starts
+       in both simulators, ``bench_2``
+   * - C8
+     - Playout's slot-valid read indexed past the table for container numbers
+       8 to 15, which its read schedule visits every frame, and a drop for
+       container 8 to 15 was counted in ``DROPS[c−8]``. Equivalence treated
+       the reference's x values from such indexes as don't-care.
+     - medium
+     - Both results are defined in the RTL (rows past ``NUM_AXC`` read as
+       zero, and such drops count in the lane totals only). The FIFO's
+       pointers, which cannot pass its depth, have an assertion. The
+       equivalence job leaves the reference's x values free and passes in
+       9 s. The bench sends no packet to containers 8 to 15, so the drop fix
+       is covered by equivalence only.
+     - Equivalence check in CI, bench assertions
+   * - C9
+     - Seven mutants of the lane's draw survived the bench.
+     - low
+     - Three are now caught: the sequencer's open and release counts by the
+       enable and disable timing in ``test=disable``, and the rx clock mux's
+       inverted scan input by a test-mode capture edge in ``test=regs``. The
+       odd-word select held at 1 cannot change a port: a k-induction proof
+       shows that the select equals its own copy loaded every cycle, because
+       stage B loads only on even words and a realignment lands on word 5. The
+       ring-base bit held during a MAP write cannot either: the base walk that
+       every MAP write restarts rewrites it before the lane can leave OFF. The
+       datapath reset synchronizer's second stage without its reset shows only
+       if a depth trim or a length error falls in the one cycle by which the
+       reset comes late on a disable, and no test places an event there.
+     - Sign-off mutant check (27 of 30 and 19 of 20 on the lane,
+       ``signoff_lane_4``)
+   * - C10
+     - With the lanes at their placed size, the packetizer's intake, where the
+       four lanes' uplink slices meet, read +0.092 ns of setup on the first
+       routed top, inside 0.1 ns of failing.
+     - medium
+     - A second register slice per lane beside the packet engines ends the
+       long wires at flops, and the four-way mux works from them.
+     - ``top_route_3``
+   * - C11
+     - With that stage the top's eleven core chains held 772 to 773
+       flops, over the 600 of the specification.
+     - low
+     - The top has 92 scan ports: fifteen core chains of 566 to 567 flops and
+       one ``clk_cfg`` chain of 336.
+     - Scan shift check on the routed top
+   * - C12
+     - On the wider top, lane 1's and lane 2's scan pins fell among the fabric
+       pins at the middle of the north edge, and the router left two Metal3
+       spacing markers between them.
+     - medium
+     - A lane's scan pins under the fabric span go to the lane's part of the
+       north edge outside it, and ``scan_en`` stands beside the fabric.
+     - Router's DRC report, sign-off ``drc`` (``signoff_top_3``)
    * - O1
-     - A jitter-buffer word can hold bits of two neighbouring slots or
-       containers. The writer (port A, ``clk_core``) and playout (port B,
-       ``clk_tx``) can then reach the same word in one cycle, and what the
-       macro returns on the read in that case is not known.
-     - medium
-     - Open. Not checked by any run or model.
-     - None
+     - Jitter-buffer word collisions between the writer and playout.
+     - —
+     - Closed by C6.
+     - C6
    * - O2
-     - In simulator runs from a random initial state, several RTL assertions
-       fire during reset because they are not disabled while it is asserted.
-       The uplink reader's check that ``ul_valid`` rises only from a pending
-       offer fired once at a lane enable.
-     - medium
-     - Open. The firing at lane enable is not yet diagnosed.
-     - ``test=workload`` and ``test=resets`` from a random initial state
+     - Assertions firing during reset and at a lane enable from a random
+       initial state.
+     - —
+     - Closed by C7.
+     - C7
    * - O3
-     - The equivalence check of the placed lane netlist treats the x values
-       of the reference (from out-of-range indexes) as don't-care, and starts
-       the registers without a reset from values it chooses after reset. A
-       difference that shows only through either is not found.
-     - medium
-     - Open. The let-offs are named in the Tools document, section Notes.
-     - Equivalence check in CI
+     - Equivalence resting on x values from out-of-range indexes as
+       don't-care.
+     - —
+     - Closed by C8. The let-off for registers without a reset, which start
+       from values chosen after reset, is no longer needed by the job and
+       stays in it.
+     - C8
    * - O4
-     - Four mutants of the lane's draw and three of its control draw survive
-       the bench: playout's odd-word select held at 1, a ring-base bit held
-       at 1 while MAP is written, the datapath reset synchronizer's second
-       stage without its reset, the rx clock mux's scan input inverted, and
-       the sequencer's open and release counts. The ring bases are derived
-       again after every MAP write and the lane cannot be enabled before, and
-       the reset stage only delays a reset whose domain is then held, so the
-       ring-base and reset mutants may not be visible at the ports.
+     - Mutants that survive the bench.
      - low
-     - Open. Scan-mode clocking is not simulated by the bench.
-     - Sign-off mutant check (26 of 30 and 17 of 20 caught)
+     - Three of the seven caught; the other four stand with their reasons in
+       C9. Three survivors on the top's draw (the uplink reader's frame count
+       bit 3, the depacketizer's quiet count reloaded on every beat, and its
+       countdown) are not tested either; the first moves the lag at which an
+       overrun packet is given up, which the specification does not give.
+     - C9
    * - O5
-     - The top's routed report, which times the lanes by their shift-mode
-       models, reads scan-shift hold at −0.02 ns where flat timing with the
-       lanes' netlists reads +0.042 ns (fast). The shift models are less
-       exact than flat timing at the lanes' scan pins.
+     - The top's routed report on the lanes' shift models read scan-shift hold
+       at −0.02 ns where flat timing read +0.042 ns.
+     - —
+     - Closed. The routing session repaired shift hold with the lanes'
+       functional models loaded, and read +0.17 ns where the shift models and
+       flat timing both read −0.04 ns. A shift repair stage now works on the
+       shift models, and flat timing passes shift hold.
+     - ``make flat-timing``
+   * - O6
+     - After a lane is disabled and enabled again, downlink packets taken
+       before playout's first realignment can play as zeros: the slot flags
+       appear to be cleared by the transmit slot while it is still unaligned.
+       Seen in a probe that kept lane 3 disabled for 24 us.
+     - medium
+     - Open. Not fixed or diagnosed further; ``test=disable`` keeps lane 3's
+       downlink off until playout has realigned.
+     - None
+   * - O8
+     - On the top around the wider lanes, the top's own tree spreads its flops
+       over 0.64 ns after routing (0.25 ns before), and the fabric ports are
+       timed from the mean arrival over all registers. Flat timing misses
+       functional setup and hold at ``m_axis`` by 0.062 and 0.009 ns and
+       scan-shift hold at ``s_axis_tlast`` by 0.453 ns, and sign-off finds
+       1.009 ns of ``clk_scan`` skew at the port registers, the ``clk_cfg``
+       registers coming out about 1 ns early in shift mode.
+     - high
+     - Open. A tighter tree moved the lane pins past their aim. The next steps
+       are a shift-mode chain of its own for the ``clk_cfg`` mux and a tree
+       built to balance the fabric port registers.
+     - ``flat_timing_5``, ``signoff_top_3``
+   * - O9
+     - Placement repair replaced the port buffers of five fabric inputs with
+       wire-length buffers, which a later repair took out again, so those
+       ports meet logic directly.
+     - medium
+     - Open. No stage puts a buffer back on such a port.
+     - ``signoff_top_3`` (electrical)
+   * - O7
+     - The sign-off command times a hardened lane by one Liberty in every mode,
+       so the top's shift-mode slack leaves out the lanes' scan paths.
      - low
-     - Open. Flat timing is taken as the measure.
+     - Open, a limit of the command (``signoff/pending``). Flat timing in shift
+       mode stands in.
      - ``make flat-timing``

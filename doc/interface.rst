@@ -256,7 +256,7 @@ early when it lies outside the window and otherwise as a length error.
 A downlink packet is accepted when its frame difference *d* lies in the
 container's effective window. *d* is the packet's frame number less the current
 one, taken modulo 307,200 in the range −153,600 to 153,599. The effective window
-runs from max(``win_lo``, 3 − ``offset[c]``) to min(``win_hi``,
+runs from max(``win_lo``, 5 − ``offset[c]``) to min(``win_hi``,
 50 − ``offset[c]``). A packet below it is late and one above it is early. Both
 are dropped and counted in ``DROPS_LATE`` or ``DROPS_EARLY`` and in
 ``DROPS[c]``. An accepted packet plays its first BF in slot
@@ -569,12 +569,15 @@ Requests that meet
    * - Loss of lock during a downlink packet
      - No effect. The packet is checked, written and played, and the lane keeps
        transmitting.
-   * - Downlink writer and playout on one jitter-buffer slot
-     - They never meet, because the effective window keeps a packet's slots 3
-       to 65 frames ahead of the slot count. A 32-bit word can still hold bits
-       of two neighbouring slots or containers, and the write of one and the
-       read of the other can then reach the same word of a macro in one cycle.
-       The macro's result in that case has not been checked.
+   * - Downlink writer and playout on one jitter-buffer word
+     - They never meet within a clock period, because the effective window
+       keeps a packet's slots 5 to 65 frames ahead of the slot count and
+       playout reads only the words that hold its field. This holds while
+       ``clk_tx`` runs at the ``clk_core`` frequency and a packet's beats
+       arrive on ``s_axis`` without gaps. A packet checked in the cycle after
+       an ``OFFSET[c]`` write or a trim, or one whose beats arrive with gaps,
+       can meet playout on a word, and the IQ played from that word is then
+       undefined.
    * - ``PULSE_OFFSET`` written between pulses
      - The new value is used from the next pulse.
    * - Two or more lanes with a packet ready

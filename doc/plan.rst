@@ -200,14 +200,14 @@ number (``dl_time[23:5]``) and the current one (``lt_time[23:5]``), together
 with *d* ± 307,200, and keeps the candidate inside the window. The packet is
 accepted when ``win_lo_eff[c]`` ≤ *d* ≤ ``win_hi_eff[c]``, where
 
-* ``win_lo_eff[c]`` = max(``win_lo``, 3 − ``offset[c]``)
+* ``win_lo_eff[c]`` = max(``win_lo``, 5 − ``offset[c]``)
 * ``win_hi_eff[c]`` = min(``win_hi``, 50 − ``offset[c]``)
 
 are registers recomputed one cycle after an offset or the window changes. The
-bounds keep *d* + ``offset[c]`` between 3 and 50. The first slot of a packet is
-then at least 3 frames ahead of the slot count, which leaves the writer time to
-finish before playout reads the slot. The last slot (first + 15) is at most 65
-frames ahead, two slots short of the slot just played. An upper bound of 52,
+bounds keep *d* + ``offset[c]`` between 5 and 50. The first slot of a packet is
+then at least 5 frames ahead of the slot count, far enough that the writer and
+playout never meet on a word (see below). The last slot (first + 15) is at most
+65 frames ahead, two slots short of the slot just played. An upper bound of 52,
 as first planned, put the last slot 67 frames ahead, on the slot just played.
 A packet below the window is dropped as late and one above it as early. Its
 beats are taken and discarded, so a dropped packet does not reach a buffer.
@@ -234,6 +234,28 @@ container it reads the container's field of slot play + 1 from port B in a
 two-cycle window (at most two 64-bit reads), uses zero if the slot's flag is
 clear, and places the field at its start bit. At the strobe the prepared block
 moves to the output register.
+
+The lower bound of 5 keeps the writer and playout more than a clock period
+apart on every word of a macro. The writer writes a packet's first word at most
+14 cycles after the check when the packet is alone, and at most 19 cycles after
+when it waits behind a full packet, so by cycle 50 counted from the start of the
+check frame. Playout reads slot *s* in the 16 cycles that start two cycles
+before frame *s* − 1. The first word of slot first can hold bits of slots
+first − 1 and, with *W* below 32, first − 2. At *d* + ``offset[c]`` = 5
+playout reads the earlier of these from cycle 62 on, 12 cycles after the latest
+first write. Playout enables each macro only for the 32-bit words
+that hold the field, so the other word of a pair, which can belong to a slot
+that the writer fills in the same cycle, is not read. The bound assumes that
+``clk_tx`` runs at the frequency of ``clk_core`` and that a packet's beats
+arrive without gaps. With the lower bound of 3 that was first planned, the
+first word of a packet at the bound was written one ``clk_tx`` edge before
+playout read the slot before it.
+
+Two cases are not bounded. Gaps between the beats of a packet on ``s_axis``
+delay its last beat and therefore its first write by as much as the gaps last.
+In the cycle after an offset changes, by a trim or a register write, the
+effective window still holds the old offset while the slot is taken with the new
+one, so a packet checked in that cycle can land one frame outside either bound.
 
 The play slot crosses to ``clk_core`` in a Gray code that is cyclic over 68
 values, the reflected code of play slot + 30. Successive codes, 67 to 0
@@ -277,7 +299,7 @@ depacketizer holds ``s_axis`` at the third. If the fabric sends one lane's 8
 packets back to back, one arrives every 9 cycles against 15 to 16 to write it,
 and the lane's packets enter at the writer's pace. A group of 32 packets sent
 lane by lane therefore takes about 4 × 120 = 480 of its 512 cycles, and
-``test=burst`` measured at most 500. Nothing is dropped, but the margin is
+``test=burst`` measured at most 499. Nothing is dropped, but the margin is
 small. A group interleaved across lanes, as in ``test=workload``, lets the four
 writers work at once.
 
@@ -657,13 +679,19 @@ the input budget. The limit of 5.1 ns keeps the outputs at their 2.594 ns. The
 The insertion is split between the levels. The top's tree first brings
 ``clk_core`` to the four lane pins, balanced at an arrival *D*, and then gives
 its own flops their delay on their own branch. *D* is one value shared by both
-levels' flow settings. The top's own way to the lane pins came out between 0.85
-and 1.26 ns from one placement to the next, so *D* is fixed at 1.30 ns and
-earlier pins are padded up to it. The lane builds its tree from its own
-``clk_core`` pin to a mean of 4.8 − *D* = 3.5 ns, 0.1 ns under the 4.9 ns aim
-because the lane's flops spread over about 0.27 ns, with a limit of 5.1 − *D*.
-Every flop, in the top or in a lane, then lands between about 4.6 and 5.0 ns
-from the chip pin (see the flat timing records in runs/).
+levels' flow settings. Before routing, the top's own way to the lane pins came
+out between 0.88 and 1.10 ns from one placement to the next, so the pins are
+padded up to a common 1.12 ns, and routing adds about 0.17 ns, which makes *D*
+1.29 ns at the slow corner. The lane builds its tree from its own ``clk_core``
+pin to a mean of 4.9 − *D* = 3.61 ns, with a limit of 5.1 − *D*. The top's own
+flops get their delay from a chain ahead of the top's clock mux. Its length is
+set on placement estimates, and the routed trunk moves by a few tenths of a
+nanosecond between layouts, so on the routed database the chain is trimmed:
+whole buffers come out where it is too long, and chain cells are swapped for
+faster or slower buffers or a delay cell until the fabric and timing-unit port
+registers centre in their window, 4.8 to 5.1 ns, and the ``clk_cfg`` flops on
+4.9 ns. Flat timing then puts every flop, in the top or in a lane, between about
+4.44 and 5.08 ns from the chip pin (``flat_timing_5``).
 ``clk_cfg`` reaches no lane, and its delay starts at its mux.
 
 The PHY abuts the block, so its budgets count from the clock at the pin and
@@ -689,19 +717,24 @@ Floorplan
 Lane
 ----
 
-The lane is a 3:2 rectangle, wider than tall, at 52% utilization. Utilization
-counts the standard cells and the three macros against the core area. The
-outline follows from the synthesized cell area *A*:
+The lane is a 3:2 rectangle, wider than tall, at 52% utilization as placed.
+Utilization counts the standard cells after scan insertion and placement
+repair, and the three macros, against the core area. Scan flops, tap cells,
+port buffers and repair grow the synthesized cell area *A* by a factor *g*,
+taken from the last placed lane before this outline: 807,439 um² synthesized
+and 982,082 um² placed, so *g* = 1.216. The outline follows:
 
-* core area = (*A* + 3 × 150,650 um²) / 0.52, where 150,650 um² is one two-port
-  macro (685.49 × 219.77 um)
+* core area = (*g* × *A* + 3 × 150,650 um²) / 0.52, where 150,650 um² is one
+  two-port macro (685.49 × 219.77 um)
 * width = √(1.5 × core area), height = 2/3 × width
 
-The first synthesis gave a core of 1,906.6 × 1,273.9 um after rounding to sites
-and rows, and with a 5 um margin a die of 1,916.6 × 1,283.9 um, at 51.9%
-utilization. That puts *A* at about 809,000 um². Utilization rose to 59.3%
-after the scan swap and repair and to 60.7% when routed. The lower macro row,
-two macros and a 60 um channel (1,431 um), no longer limits the width.
+With *A* = 807,323 um² the core is 2,033.8 × 1,357.0 um after rounding to sites
+and rows, and with a 5 um margin the die is 2,043.8 × 1,367.0 um (2.79 mm²,
+against the limit of 2.86 mm²). The placed lane is at 52.0% and the routed one
+at 53.3%, and the floorplan check holds the placed lane to 51% to 53%. The first
+outline, sized from *A* alone, was 1,916.6 × 1,283.9 um, and its lane placed at
+59.3% and routed at 60.7%. The lower macro row, two
+macros and a 60 um channel (1,431 um), does not limit the width.
 
 .. list-table::
    :header-rows: 1
@@ -720,17 +753,17 @@ two macros and a 60 um channel (1,431 um), no longer limits the width.
    * - Upper macro row, 219.77 um and a 40 um halo on each side
      - ``u_rxbuf`` at the west core edge, R0 (pins down, facing the jitter
        buffers' pins)
-   * - North region, about 464 um
+   * - North region, about 548 um
      - Core-side units, ``lane_regs``, stream and register-bus flops under the
        north pins, ``clk_core`` pin at the middle
 
 The regions up to the top of ``u_rxbuf``'s halo stack to 60 + 3 × 40 + 2 ×
-219.77 + 150 + 40 = 809.5 um, which leaves 464 um of the 1,273.9 um core for
+219.77 + 150 + 40 = 809.5 um, which leaves 548 um of the 1,357.0 um core for
 the north region. Only orientations R0 and MX are used, so macro pins stay on
 horizontal edges. Each two-port macro brings its two clocks to the one pin
 edge, which faces the central band. The north edge carries 510 pins (176 for
 the ``ul`` stream, 175 for ``dl``, 79 for the register bus, 38 for scan, 33 for
-local time and 9 others), an average pitch of about 3.8 um. The south edge
+local time and 9 others), an average pitch of about 4.0 um. The south edge
 carries 37.
 
 Top
@@ -738,10 +771,10 @@ Top
 
 The four lanes stand in a row 20 um above the south edge, 20 um from the west
 and east edges, with 40 um channels between them. The top's width is therefore
-2 × 20 + 4 × 1,916.6 + 3 × 40 = 7,826.4 um, about 7,830 um. Its height is the
+2 × 20 + 4 × 2,043.8 + 3 × 40 = 8,335.0 um. Its height is the
 20 um below the lanes, the lane height, the 400 um packet-engine band and the
-margin, 20 + 1,283.9 + 400 + 5 = 1,708.9 um; the floorplan rounds the die to
-7,824.4 × 1,711.0 um. The band is 400 um and not 300 um, because every wire
+margin, 20 + 1,367.0 + 400 + 5 = 1,792.0 um; the floorplan rounds the die to
+8,335.1 × 1,794.2 um. The band is 400 um and not 300 um, because every wire
 between the lanes and the engines runs along it: at 300 um, 1,443 nets had to
 cross 1,109 tracks in global routing. The first
 plan assumed lanes of 1,500 × 1,000 um and a top of 6,200 × 1,350 um, and the
@@ -797,7 +830,7 @@ Flops become scan flops after the floorplan. Chains are stitched by location
 after the first global placement, and each chain stays inside one partition and
 one of five domains: top core, top cfg, lane core, lane rx and lane tx. A chain
 holds at most 600 flops. The chain counts were fixed after the first synthesis
-and give every lane 19 chains and the top 88 in all.
+and give every lane 19 chains and the top 92 in all.
 
 .. list-table::
    :header-rows: 1
@@ -818,17 +851,19 @@ and give every lane 19 chains and the top 88 in all.
      - 16 to 18
      - 19 *n* + 16 to 19 *n* + 18
      - 477
-   * - Top core, 11
+   * - Top core, 15
      -
-     - 76 to 86
-     - 582 to 583
+     - 76 to 90
+     - 566 to 567
    * - Top cfg, 1
      -
-     - 87
+     - 91
      - 336
 
 The lengths are those of the routed levels. The top first had nine core chains,
-and the scan shift check found them 676 to 677 flops long, so it has eleven.
+and the scan shift check found them 676 to 677 flops long, so it had eleven.
+The register stage that was added beside the packet engines for the uplink
+intake made those 772 to 773 flops long, so it has fifteen.
 The reset synchronizers' flops stay out of the chains: their reset request
 comes from a scan flop, whose bits cleared them while a chain shifted. The RTL ties the ``scan_out`` ports to 0, and the flow connects
 the chains to them.
@@ -845,6 +880,13 @@ in ``tests/cases/bench_runs.txt``, and all twelve pass on the RTL. In the
 widths and start bits, so that packets end with different fills of their last
 beat.
 
+The two-port SRAM wrapper carries a simulation check, left out of synthesis,
+that fails a run when port B reads a word within one clock period of a port A
+write to that word, on either side. At the end of every run it prints each
+macro's writes, reads and closest approach of a write and a read of one word.
+On lanes 1 and 3 ``clk_tx`` rises just before ``clk_core``, and on lanes 0 and 2
+just after.
+
 .. list-table::
    :header-rows: 1
    :widths: 25 75
@@ -858,7 +900,8 @@ beat.
    * - ``test=restart +lane=0`` to ``+lane=3`` (four runs)
      - One lane's ``clk_rx`` and ``clk_tx`` stop for 20 us at full load, at a
        different phase of the hyperframe for each of lanes 0 to 2, and with
-       word lock just after a K28.5 for lane 3. The other lanes show no sample
+       word lock just after a K28.5 for lane 3. ``clk_tx`` restarts on the
+       other side of the ``clk_core`` edge. The other lanes show no sample
        error or drop, and the lane resumes within 133 us of word lock.
    * - ``test=resets``
      - Each reset alone in mid-traffic and at its minimum length, all
@@ -870,7 +913,9 @@ beat.
      - Lane disable and enable in mid-traffic at several phases, with packets
        on both streams
    * - ``test=window``
-     - Presentation window, offsets, frame pulse and local-time wrap
+     - Presentation window, offsets, frame pulse and local-time wrap. Packets
+       at the lower bound, with an offset folded in, in every cycle of a BF,
+       alone and behind a full packet, on lanes 3 and 2
    * - ``test=burst``
      - Each lane's 8 downlink packets back to back in lane order, with
        ``m_axis`` back-pressure
@@ -878,7 +923,8 @@ beat.
      - Depth loop with ``clk_tx`` 100 ppm fast, and slots without a packet.
        All eight containers of lane 0 loop, one with its loop off, one
        without packets, and two starved after the first tick, which must not
-       be trimmed and keep their last depth
+       be trimmed and keep their last depth. The drift puts lane 0's two
+       trims on either side of the ``clk_core`` edge
    * - ``test=regs``
      - Register map and the collisions listed in the interface document
    * - ``test=los``
@@ -899,19 +945,19 @@ beat.
        way
      - 1843 Mbit/s
    * - ``test=burst``
-     - Longest wait from queueing a packet to its last beat, 500 cycles
+     - Longest wait from queueing a packet to its last beat, 499 cycles
      - 512 cycles
    * - ``test=restart +lane=0``
-     - Uplink resumed 37.29 us and playout 35.87 us after word lock
+     - Uplink resumed 37.27 us and playout 35.84 us after word lock
      - 133 us
    * - ``test=restart +lane=1``
-     - Uplink 24.55 us, playout 21.82 us
+     - Uplink 24.52 us, playout 21.77 us
      - 133 us
    * - ``test=restart +lane=2``
-     - Uplink 11.54 us, playout 7.52 us
+     - Uplink 11.51 us, playout 7.48 us
      - 133 us
    * - ``test=restart +lane=3``
-     - Uplink 71.54 us, playout 66.20 us
+     - Uplink 71.55 us, playout 66.20 us
      - 133 us
 
 The restart figures are measured by ``test=restart`` on the RTL. Known weaknesses of the design and of its checks stand
@@ -921,9 +967,11 @@ Limitations
 ===========
 
 * Each lane is built to 4.9 ns less the arrival at its ``clk_core`` pin that
-  the top's tree delivers (1.30 ns at the slow corner). Flat timing of the
-  routed top puts every ``clk_core`` flop at 4.597 to 4.935 ns
-  (``flat_timing_4``), and 15 of the 651 fabric and timing-unit port
-  registers between 4.775 and 4.800 ns, under their 4.8 ns bound.
+  the top's tree delivers (1.29 ns at the slow corner). Flat timing of the
+  routed top puts every ``clk_core`` flop at 4.439 to 5.075 ns and the 651
+  fabric and timing-unit port registers at 4.827 to 5.030 ns
+  (``flat_timing_5``). The top's own tree spreads its flops over 0.64 ns after
+  routing, and flat timing misses setup and hold at the fabric port by up to
+  0.062 ns (functional) and 0.453 ns (scan shift).
 * A lane holds at most 8 containers, so a CPRI link that carries more than 8
   AxC cannot be mapped one flow per AxC.

@@ -26,6 +26,9 @@ lane_route_6        2026-12-23  lane   detailed route  0.31    0.000     0.06   
 lane_route_7        2026-12-23  lane   detailed route  0.36    0.000     0.10      3         0      not taken
 top_route_2         2026-12-23  top    detailed route  0.09    0.000     −0.02     1         0      not taken
 `flat_timing_4`_    2026-12-23  flat   detailed route  0.106   —         0.042     —         —      —
+`lane_route_8`_     2026-12-23  lane   detailed route  0.26    0.000     0.08      1         0      1,013,700
+`top_route_3`_      2026-12-23  top    detailed route  0.12    0.000     0.05      3         0      not taken
+`flat_timing_5`_    2026-12-23  flat   detailed route  −0.062  —         −0.453    —         —      —
 ==================  ==========  =====  ==============  ======  ========  ========  ========  =====  ===========
 
 lane_route_3 is the run after the fix of lane_route_2, and lane_route_5 the run after the fix of
@@ -52,8 +55,17 @@ lanes' shift models, where flat timing reads +0.042 ns (fast). Sign-off read top
 .. _flat_timing_2: flat_timing_2.rst
 .. _flat_timing_3: flat_timing_3.rst
 .. _flat_timing_4: flat_timing_4.rst
+.. _lane_route_8: lane_route_8.rst
+.. _top_route_3: top_route_3.rst
+.. _flat_timing_5: flat_timing_5.rst
+
+lane_route_8 is the lane at its outline as placed, with the Metal1 strip at the SRAM pin edges;
+its overflow counts gcell edges over the adjusted capacity. top_route_3 is the last of the top's
+layouts around it, after the clock trim and the shift repair, and its hold is the flow's own
+shift-mode report on the lanes' shift models; flat timing reads the same layouts in flat_timing_5.
 
 Besides the layout runs, runs/ records the whole sign-off runs (signoff_lane_1, signoff_top_1,
-signoff_lane_2, signoff_top_2), the bench's first full pass (bench_1) and the lane's container
-count at its first synthesis (lane_synth_num_axc). ``runs/signoff.csv`` holds the figures that
+signoff_lane_2, signoff_top_2, signoff_lane_3, signoff_lane_4, signoff_top_3), the bench's first
+full pass (bench_1), the bench's collision, assertion and mutant work of closure (bench_2) and the
+lane's container count at its first synthesis (lane_synth_num_axc). ``runs/signoff.csv`` holds the figures that
 the sign-off command wrote in its recorded runs.

@@ -2,19 +2,19 @@ name,figure,value
 fhg_lane,bench_fabric_in_load_pct,56.2
 fhg_lane,bench_fabric_out_load_pct,56.2
 fhg_lane,bench_lane_iq_mbps,1843.2
-fhg_lane,cell_area_um2,1.01485e+06
-fhg_lane,core_area_um2,2.42026e+06
-fhg_lane,die_area_um2,2.45998e+06
+fhg_lane,cell_area_um2,1.01369e+06
+fhg_lane,core_area_um2,2.75152e+06
+fhg_lane,die_area_um2,2.79386e+06
 fhg_lane,excepted_endpoints,266
 fhg_lane,exceptions,22
-fhg_lane,hold_slack_ns,0.095857
+fhg_lane,hold_slack_ns,0.090973
 fhg_lane,max_delays_ns,8.138
 fhg_lane,period_ns,8.138
-fhg_lane,power_mw,65.967
-fhg_lane,setup_slack_ns,0.376973
-fhg_lane,synth_cells,47103
-fhg_lane,timed_endpoints,43850
-fhg_lane,wire_length_um,3.31052e+06
+fhg_lane,power_mw,63.6098
+fhg_lane,setup_slack_ns,0.271974
+fhg_lane,synth_cells,47066
+fhg_lane,timed_endpoints,43860
+fhg_lane,wire_length_um,3.30088e+06
 fhg_top,bench_fabric_in_load_pct,56.2
 fhg_top,bench_fabric_out_load_pct,56.2
 fhg_top,bench_lane_iq_mbps,1843.2
