@@ -45,10 +45,6 @@ if {![llength $port_pins]} {
   error "flow: no port registers found for the clock trim"
 }
 
-proc spread {pins clock} {
-  set times [lmap pin $pins {pin_arrival $pin $clock slow}]
-  return [list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
-}
 
 # Flops of a clock, SRAMs and clock gates left out
 proc clock_flops {clock} {
@@ -61,77 +57,6 @@ proc clock_flops {clock} {
   return $pins
 }
 
-# Centre a clock's registers on an aim by its root delay chain
-# Every register behind the chain moves by the same delay, so one register's arrival measures a
-# change. Whole buffers come out of the chain first where it is too long, then each round takes
-# the single swap of a chain cell that brings the centre nearest the aim, until none helps.
-proc trim_clock {clock pins aim} {
-  set chain {}
-  foreach inst [[block] getInsts] {
-    if {[string match "${clock}_delay*" [$inst getName]]} {
-      lappend chain $inst
-    }
-  }
-  if {[llength $chain] < 2} {
-    error "flow: no root delay chain of $clock"
-  }
-  set chain [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $chain]
-  foreach inst $chain {
-    unset_dont_touch [get_cells [$inst getName]]
-  }
-  lassign [spread $pins $clock] low high
-  set probe [lindex $pins 0]
-  set offset [expr {($low + $high) / 2.0 - [pin_arrival $probe $clock slow]}]
-  set centre [expr {($low + $high) / 2.0}]
-  puts [format "flow: %s, %d registers at %.3f to %.3f ns, centre %.3f ns, aim %.3f ns" \
-    $clock [llength $pins] $low $high $centre $aim]
-
-  # Take whole buffers out of the middle of the chain
-  set stages [expr {min(round(($centre - $aim) / $::CLOCK_TRIM_STAGE), [llength $chain] - 2)}]
-  if {$stages > 0} {
-    set first [expr {([llength $chain] - $stages) / 2}]
-    set names [lmap inst [lrange $chain $first [expr {$first + $stages - 1}]] {$inst getName}]
-    if {[llength $names] != $stages} {
-      error "flow: chain of $clock has no $stages buffers to take out"
-    }
-    remove_buffers {*}$names
-    set chain [concat [lrange $chain 0 [expr {$first - 1}]] [lrange $chain [expr {$first + $stages}] end]]
-    set centre [expr {[pin_arrival $probe $clock slow] + $offset}]
-    puts [format "flow: %s, %d buffers taken out of the chain, centre %.3f ns" $clock $stages $centre]
-  }
-
-  # Swap chain cells for the last step
-  for {set round 0} {$round < $::CLOCK_TRIM_ROUNDS && abs($centre - $aim) > $::CLOCK_TRIM_TOLERANCE} {incr round} {
-    set best {}
-    set best_error [expr {abs($centre - $aim)}]
-    foreach inst $chain {
-      set name [$inst getName]
-      set original [[$inst getMaster] getName]
-      foreach cell $::CLOCK_TRIM_CELLS {
-        if {$cell eq $original} continue
-        replace_cell $name $cell
-        set error [expr {abs([pin_arrival $probe $clock slow] + $offset - $aim)}]
-        if {$error < $best_error - 0.001} {
-          set best [list $name $cell $original]
-          set best_error $error
-        }
-        replace_cell $name $original
-      }
-    }
-    if {![llength $best]} {
-      break
-    }
-    lassign $best name cell original
-    replace_cell $name $cell
-    set centre [expr {[pin_arrival $probe $clock slow] + $offset}]
-    puts [format "flow: %s from %s to %s, centre %.3f ns" $name $original $cell $centre]
-  }
-  foreach inst $chain {
-    set_dont_touch [get_cells [$inst getName]]
-  }
-  lassign [spread $pins $clock] low high
-  puts [format "flow: %s registers now at %.3f to %.3f ns" $clock $low $high]
-}
 
 # Trim each clock on the routed database, the cells freed for the changes
 global_route -start_incremental
@@ -148,7 +73,55 @@ if {$low < $window_low || $high > $window_high} {
 
 # Repair the paths that the move changed, and route what changed
 repair_timing -setup -setup_margin $ROUTED_SETUP_MARGIN
+
+# A buffer ahead of the loads of each port that are not buffers, at their centre
+# A buffer at the pin drove a wire of 1.4 mm to its loads, whose delay sign-off read at a third of
+# the router's, so that hold repair left a miss of 0.13 ns; the wire stays ahead of the buffer here.
+proc buffer_loads {bterms allowed} {
+  foreach bterm $bterms {
+    set pins {}
+    set xs {}
+    set ys {}
+    foreach iterm [[$bterm getNet] getITerms] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set kept [string match sg13g2_antenna* $master]
+      foreach pattern $allowed {
+        set kept [expr {$kept || [string match $pattern $master]}]
+      }
+      if {$kept} continue
+      lappend pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      lassign [$inst getLocation] x y
+      lappend xs [microns $x]
+      lappend ys [microns $y]
+    }
+    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    insert_buffer -buffer_cell $::PORT_BUFFER_CELL -load_pins $pins \
+      -buffer_name [$bterm getName]_port -net_name [$bterm getName]_port -location [list $x $y]
+  }
+}
+
+# Put a buffer back on each input that meets logic, ahead of hold repair
+# Placement's wire-length repair took the place of some inputs' port buffers, and a setup repair
+# on the routed wires took those out, so that five fabric inputs met logic directly
+# (signoff_top_3). Setup repair runs before this and no stage after it removes a buffer. A delay
+# cell that hold repair put at a port is a buffer too; the clocks, and the test controls that
+# each mode holds constant, are left as they are.
+set bare {}
+foreach bterm [bare_inputs {sg13g2_buf_* sg13g2_dlygate*}] {
+  if {![string match clk_* [$bterm getName]] && [$bterm getName] ni {scan_en test_mode}} {
+    lappend bare $bterm
+  }
+}
+buffer_loads $bare {sg13g2_buf_* sg13g2_dlygate*}
+puts "flow: [llength $bare] inputs given a port buffer again"
+
 repair_timing -hold -hold_margin $ROUTED_HOLD_MARGIN
+
+# Mend hold at the fabric and timing-unit inputs as sign-off reads their wires
+inputs_without_wire $CLOCK_TRIM_CLOCK $CLOCK_TRIM_INPUTS
+mend_input_hold $CLOCK_TRIM_INPUTS $corners $INPUT_HOLD_AIM $INPUT_HOLD_SETUP_AIM $INPUT_HOLD_CELLS
 detailed_placement
 check_placement -verbose
 global_route -end_incremental

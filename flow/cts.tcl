@@ -9,38 +9,6 @@ estimate_parasitics -placement
 # Buffer the ports, so that no port meets logic directly
 # buffer_ports leaves out inputs under case analysis and clocks: those that still meet logic get a
 # buffer of their own beside the pin, the clock inputs once their trees are built.
-proc bare_inputs {} {
-  set found {}
-  foreach bterm [[block] getBTerms] {
-    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND}} continue
-    set net [$bterm getNet]
-    if {$net eq "NULL"} continue
-    foreach iterm [$net getITerms] {
-      if {![string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
-        lappend found $bterm
-        break
-      }
-    }
-  }
-  return $found
-}
-
-proc buffer_inputs {bterms} {
-  set buffers {}
-  foreach bterm $bterms {
-    set box [[lindex [$bterm getBPins] 0] getBBox]
-    set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
-    set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
-    set core [[block] getCoreArea]
-    set x [expr {min(max($x, [microns [$core xMin]] + 5.0), [microns [$core xMax]] - 5.0)}]
-    set y [expr {min(max($y, [microns [$core yMin]] + 5.0), [microns [$core yMax]] - 5.0)}]
-    set buffer [insert_buffer -buffer_cell $::PORT_BUFFER_CELL -net [[$bterm getNet] getName] \
-      -buffer_name [$bterm getName]_port -net_name [$bterm getName]_port -location [list $x $y]]
-    lappend buffers $buffer
-  }
-  return $buffers
-}
-
 buffer_ports -inputs -outputs -buffer_cell $PORT_BUFFER_CELL
 set bare {}
 foreach bterm [bare_inputs] {

@@ -7,6 +7,51 @@ set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
 # Repair slew, capacitance and fanout, the scan nets included
 estimate_parasitics -placement
 
+# Buffers on the constant nets, from the tie cells through every buffer they drive
+proc constant_buffers {} {
+  set names {}
+  set nets {}
+  foreach inst [[block] getInsts] {
+    if {[string match sg13g2_tie* [[$inst getMaster] getName]]} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+          lappend nets [$iterm getNet]
+        }
+      }
+    }
+  }
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        lappend names [$inst getName]
+        foreach other [$inst getITerms] {
+          if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
+            lappend nets [$other getNet]
+          }
+        }
+      }
+    }
+  }
+  return $names
+}
+
+# Where the level keeps repair off the tie nets, first take out the buffers on the constant nets
+# Timing-driven global placement strung about 1,400 buffers on the top's constant nets from two
+# tie cells, and the timer, which gives a constant net no slew, left them long: two SRAM bit-mask
+# pins at the end of such chains broke their slew limit in sign-off. The tie cells below then
+# stand beside each constant input.
+if {$TIE_NETS_DONT_TOUCH} {
+  set names [constant_buffers]
+  if {[llength $names]} {
+    remove_buffers {*}$names
+  }
+  puts "flow: [llength $names] buffers taken off the constant nets"
+}
+
 # Give every constant input its own tie cell beside it, so that no tie net fans out to a whole SRAM bus
 repair_tie_fanout sg13g2_tiehi/L_HI
 repair_tie_fanout sg13g2_tielo/L_LO

@@ -215,6 +215,246 @@ proc root_port {iterm} {
   return ""
 }
 
+# Inputs that meet logic directly: a load on the port's net that is neither one of the allowed
+# cells nor a diode
+proc bare_inputs {{allowed {sg13g2_buf_*}}} {
+  set found {}
+  foreach bterm [[block] getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND}} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      set master [[[$iterm getInst] getMaster] getName]
+      set kept [string match sg13g2_antenna* $master]
+      foreach pattern $allowed {
+        set kept [expr {$kept || [string match $pattern $master]}]
+      }
+      if {!$kept} {
+        lappend found $bterm
+        break
+      }
+    }
+  }
+  return $found
+}
+
+# A buffer of its own beside each port's pin, inside the core
+proc buffer_inputs {bterms} {
+  set buffers {}
+  foreach bterm $bterms {
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set core [[block] getCoreArea]
+    set x [expr {min(max($x, [microns [$core xMin]] + 5.0), [microns [$core xMax]] - 5.0)}]
+    set y [expr {min(max($y, [microns [$core yMin]] + 5.0), [microns [$core yMax]] - 5.0)}]
+    set buffer [insert_buffer -buffer_cell $::PORT_BUFFER_CELL -net [[$bterm getNet] getName] \
+      -buffer_name [$bterm getName]_port -net_name [$bterm getName]_port -location [list $x $y]]
+    lappend buffers $buffer
+  }
+  return $buffers
+}
+
+# Flops that a clock mux clocks, through buffers, inverters, delay cells and clock gates
+proc mux_flops {mux} {
+  set pins {}
+  set nets {}
+  foreach iterm [$mux getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend nets [$iterm getNet]
+    }
+  }
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match sg13g2_*df* $master]} {
+        if {[[$iterm getMTerm] getName] eq "CLK"} {
+          lappend pins [$inst getName]/CLK
+        }
+      } elseif {[regexp {^sg13g2_(buf|inv|dlygate|lgcp|slgcp)} $master]} {
+        foreach other [$inst getITerms] {
+          if {[$other isOutputSignal]} {
+            lappend nets [$other getNet]
+          }
+        }
+      }
+    }
+  }
+  return $pins
+}
+
+# Every n-th of a list, at most count of them
+proc sample_pins {pins count} {
+  set every [expr {max(1, [llength $pins] / $count)}]
+  set sample {}
+  for {set index 0} {$index < [llength $pins]} {incr index $every} {
+    lappend sample [lindex $pins $index]
+  }
+  return $sample
+}
+
+proc mean_arrival {pins clock} {
+  set times [lmap pin $pins {pin_arrival $pin $clock slow}]
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+# Earliest and latest arrival of a clock at pins, slow corner
+proc spread {pins clock} {
+  set times [lmap pin $pins {pin_arrival $pin $clock slow}]
+  return [list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+}
+
+# Centre a clock's registers on an aim by a root delay chain, by default the one named after the clock
+# Every register behind the chain moves by the same delay, so one register's arrival measures a
+# change. Whole buffers come out of the chain first where it is too long, then each round takes
+# the single swap of a chain cell that brings the centre nearest the aim, until none helps.
+proc trim_clock {clock pins aim {prefix ""}} {
+  if {$prefix eq ""} {
+    set prefix ${clock}_delay
+  }
+  set chain {}
+  foreach inst [[block] getInsts] {
+    if {[string match "${prefix}*" [$inst getName]]} {
+      lappend chain $inst
+    }
+  }
+  if {[llength $chain] < 2} {
+    error "flow: no root delay chain $prefix of $clock"
+  }
+  set chain [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $chain]
+  foreach inst $chain {
+    unset_dont_touch [get_cells [$inst getName]]
+  }
+  lassign [spread $pins $clock] low high
+  set probe [lindex $pins 0]
+  set offset [expr {($low + $high) / 2.0 - [pin_arrival $probe $clock slow]}]
+  set centre [expr {($low + $high) / 2.0}]
+  puts [format "flow: %s, %d registers at %.3f to %.3f ns, centre %.3f ns, aim %.3f ns" \
+    $clock [llength $pins] $low $high $centre $aim]
+
+  # Take whole buffers out of the middle of the chain
+  set stages [expr {min(round(($centre - $aim) / $::CLOCK_TRIM_STAGE), [llength $chain] - 2)}]
+  if {$stages > 0} {
+    set first [expr {([llength $chain] - $stages) / 2}]
+    set names [lmap inst [lrange $chain $first [expr {$first + $stages - 1}]] {$inst getName}]
+    if {[llength $names] != $stages} {
+      error "flow: chain of $clock has no $stages buffers to take out"
+    }
+    remove_buffers {*}$names
+    set chain [concat [lrange $chain 0 [expr {$first - 1}]] [lrange $chain [expr {$first + $stages}] end]]
+    set centre [expr {[pin_arrival $probe $clock slow] + $offset}]
+    puts [format "flow: %s, %d buffers taken out of the chain, centre %.3f ns" $clock $stages $centre]
+  }
+
+  # Swap chain cells for the last step
+  for {set round 0} {$round < $::CLOCK_TRIM_ROUNDS && abs($centre - $aim) > $::CLOCK_TRIM_TOLERANCE} {incr round} {
+    set best {}
+    set best_error [expr {abs($centre - $aim)}]
+    foreach inst $chain {
+      set name [$inst getName]
+      set original [[$inst getMaster] getName]
+      foreach cell $::CLOCK_TRIM_CELLS {
+        if {$cell eq $original} continue
+        replace_cell $name $cell
+        set error [expr {abs([pin_arrival $probe $clock slow] + $offset - $aim)}]
+        if {$error < $best_error - 0.001} {
+          set best [list $name $cell $original]
+          set best_error $error
+        }
+        replace_cell $name $original
+      }
+    }
+    if {![llength $best]} {
+      break
+    }
+    lassign $best name cell original
+    replace_cell $name $cell
+    set centre [expr {[pin_arrival $probe $clock slow] + $offset}]
+    puts [format "flow: %s from %s to %s, centre %.3f ns" $name $original $cell $centre]
+  }
+  foreach inst $chain {
+    set_dont_touch [get_cells [$inst getName]]
+  }
+  lassign [spread $pins $clock] low high
+  puts [format "flow: %s registers now at %.3f to %.3f ns" $clock $low $high]
+}
+
+# Take each input's minimum delay earlier by the wire delay from its pin to its loads, slow corner
+# The router's timer reads a long port wire at up to ten times sign-off's delay (s_axis_tdata[98]:
+# 0.3 ns against 0.03 ns over 1.4 mm, where the Elmore delay of the same parasitics is 0.34 ns), so
+# that hold repaired on this timer's figures fell 0.02 to 0.13 ns short in sign-off.
+proc inputs_without_wire {clock ports} {
+  set reference [at_mean_arrival $clock]
+  set longest 0.0
+  foreach port [get_ports -filter "direction == input" $ports] {
+    set name [get_full_name $port]
+    set start [pin_arrival $name $clock slow]
+    set wire 0.0
+    foreach iterm [[[[block] findBTerm $name] getNet] getITerms] {
+      set load [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      set wire [expr {max($wire, [pin_arrival [get_full_name $load] $clock slow] - $start)}]
+    }
+    set_input_delay {*}$reference -min [expr {-$wire}] $port
+    set longest [expr {max($longest, $wire)}]
+  }
+  puts [format "flow: inputs' minimum delay taken earlier by their wires, up to %.3f ns" $longest]
+}
+
+# Worst slack of the paths to a pin over corners, setup (max) or hold (min)
+proc pin_slack {pin side corners} {
+  set worst 1e9
+  foreach corner $corners {
+    with_output_to_variable text {report_checks -to $pin -path_delay $side -scenes $corner -format slack_only}
+    foreach slack [regexp -all -inline -line {\s-?\d+\.\d+$} $text] {
+      set worst [expr {min($worst, [string trim $slack])}]
+    }
+  }
+  return $worst
+}
+
+# A delay cell ahead of each register data pin that the inputs reach and whose hold is short of an
+# aim, the smallest cell that meets the aim and leaves setup at least setup_aim; where none meets
+# hold, the largest that keeps setup. Hold repair put its buffers at the ports, on the way to
+# registers early in the tree as well, whose setup they broke (s_axis_tkeep[4], 1.4 ns).
+proc mend_input_hold {ports corners aim setup_aim cells} {
+  set inputs [get_ports -filter "direction == input" $ports]
+  set mended 0
+  set short 0
+  foreach pin [get_fanout -from $inputs -endpoints_only] {
+    set name [get_full_name $pin]
+    if {[get_property $pin direction] ne "input" || [get_name $pin] ne "D"} continue
+    if {[pin_slack $name min $corners] >= $aim} continue
+    set inst [[block] findInst [get_full_name [get_cells -of_objects $pin]]]
+    lassign [$inst getLocation] x y
+    set buffer [insert_buffer -buffer_cell [lindex $cells 0] -load_pins [get_pins $name] \
+      -buffer_name input_hold -net_name input_hold -location [list [microns $x] [microns $y]]]
+    set buffer [$buffer getName]
+    set kept ""
+    foreach cell $cells {
+      replace_cell $buffer $cell
+      if {[pin_slack $name max $corners] < $setup_aim} break
+      set kept $cell
+      if {[pin_slack $name min $corners] >= $aim} break
+    }
+    if {$kept eq ""} {
+      remove_buffers $buffer
+      incr short
+      continue
+    }
+    replace_cell $buffer $kept
+    incr mended
+    if {[pin_slack $name min $corners] < $aim} {
+      incr short
+    }
+  }
+  puts "flow: $mended input paths given a delay cell at the register, $short left short of $aim ns"
+}
+
 # Arrival at a pin at a corner, midway between early and late of the rising edge
 proc pin_arrival {pin clock corner} {
   with_output_to_variable text {report_arrival -scene $corner -digits 4 $pin}

@@ -50,39 +50,54 @@ if {[info exists CTS_SCAN_BLOCK_LATENCY]} {
     puts [format "flow: clk_scan at %s %.3f ns after %d buffers" $pin $arrival $stages]
   }
 
-  # Chain ahead of the scan inputs of the level's own clock muxes
+  # A chain ahead of the scan input of each of the level's own clock muxes
+  # One chain ahead of all the muxes brought the clk_core registers to the lanes' mean and left
+  # the clk_cfg registers, whose tree is shallower, 1 ns early (signoff_top_3), so each mux gets a
+  # chain of its own, measured on the registers behind it.
   set muxes {}
   foreach inst [[block] getInsts] {
     if {[string match sg13g2_mux2_* [[$inst getMaster] getName]] && [root_port [$inst findITerm A1]] eq "clk_scan"} {
       lappend muxes $inst
     }
   }
+  if {![llength $muxes]} {
+    error "flow: no clock mux takes clk_scan"
+  }
   set arrivals [lmap pin $pins {pin_arrival $pin clk_scan slow}]
   set target [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] + $CTS_SCAN_BLOCK_LATENCY}]
-  set loads [lmap inst $muxes {get_pins [$inst getName]/A1}]
-  lassign [[lindex $muxes 0] getLocation] x y
-  set x [microns $x]
-  set y [expr {[microns $y] + 20.0}]
-  set mean [mean_clock_arrival clk_scan slow]
-  set step 0.1
-  set chain {}
-  while {$target - $mean > $step / 2 && [llength $chain] < 40} {
-    set index [llength $chain]
-    set buffer [insert_buffer -buffer_cell $CTS_ROOT_DELAY_CELL -load_pins $loads \
-      -buffer_name clk_scan_delay -net_name clk_scan_delay \
-      -location [list [expr {$x - 20.0 + 5.0 * ($index % 8)}] [expr {$y + 4.0 * ($index / 8)}]]]
-    lappend chain $buffer
-    set loads [get_pins [$buffer getName]/A]
-    estimate_parasitics -placement
-    set later [mean_clock_arrival clk_scan slow]
-    set step [expr {max($later - $mean, 0.02)}]
-    set mean $later
+  set number 0
+  foreach mux $muxes {
+    set sample [sample_pins [mux_flops $mux] 400]
+    if {![llength $sample]} {
+      puts "flow: clock mux [$mux getName] clocks no register"
+      continue
+    }
+    set loads [get_pins [$mux getName]/A1]
+    lassign [$mux getLocation] x y
+    set x [microns $x]
+    set y [expr {[microns $y] + 20.0}]
+    set mean [mean_arrival $sample clk_scan]
+    set step 0.1
+    set chain {}
+    while {$target - $mean > $step / 2 && [llength $chain] < 40} {
+      set index [llength $chain]
+      set buffer [insert_buffer -buffer_cell $CTS_ROOT_DELAY_CELL -load_pins $loads \
+        -buffer_name clk_scan_mux${number}_delay -net_name clk_scan_mux${number}_delay \
+        -location [list [expr {$x - 20.0 + 5.0 * ($index % 8)}] [expr {$y + 4.0 * ($index / 8)}]]]
+      lappend chain $buffer
+      set loads [get_pins [$buffer getName]/A]
+      estimate_parasitics -placement
+      set later [mean_arrival $sample clk_scan]
+      set step [expr {max($later - $mean, 0.02)}]
+      set mean $later
+    }
+    foreach buffer $chain {
+      set_dont_touch [get_cells [$buffer getName]]
+    }
+    puts [format "flow: clk_scan through %s, register mean %.3f ns after a chain of %d, lanes' mean %.3f ns" \
+      [$mux getName] $mean [llength $chain] $target]
+    incr number
   }
-  foreach buffer $chain {
-    set_dont_touch [get_cells [$buffer getName]]
-  }
-  puts [format "flow: clk_scan at the level's registers, mean %.3f ns after a chain of %d, lanes' mean %.3f ns" \
-    $mean [llength $chain] $target]
 }
 
 # Repair hold at both corners and legalize
