@@ -147,6 +147,13 @@ if {$lane_cells == 0} {
 }
 puts "flat: [llength [get_cells -hierarchical *]] cells linked, $lane_cells in each lane"
 
+# Read each level's parasitics, the lanes' under their instance paths, ahead of the constraints,
+# whose port budgets take the register at the mean routed clock arrival as their reference
+read_spef [input_file [file join $top_build final_$corner.spef]]
+foreach lane $lanes {
+  read_spef -path $lane [input_file [file join $lane_build final_$corner.spef]]
+}
+
 # Read the constraints of the mode
 # The lane's own exceptions between its clocks are applied to each instance, with the top's
 # names of that instance's clocks.
@@ -177,12 +184,6 @@ foreach line [split $lane_sdc \n] {
 }
 puts "flat: $cuts hold cuts of the lane's asynchronous inputs applied to the four instances"
 set_propagated_clock [all_clocks]
-
-# Read each level's parasitics, the lanes' under their instance paths
-read_spef [input_file [file join $top_build final_$corner.spef]]
-foreach lane $lanes {
-  read_spef -path $lane [input_file [file join $lane_build final_$corner.spef]]
-}
 
 # Fail on driven nets that no parasitics reached
 # SRAM outputs of unused ports drive no net and are left out.
