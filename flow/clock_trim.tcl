@@ -74,34 +74,6 @@ if {$low < $window_low || $high > $window_high} {
 # Repair the paths that the move changed, and route what changed
 repair_timing -setup -setup_margin $ROUTED_SETUP_MARGIN
 
-# A buffer ahead of the loads of each port that are not buffers, at their centre
-# A buffer at the pin drove a wire of 1.4 mm to its loads, whose delay sign-off read at a third of
-# the router's, so that hold repair left a miss of 0.13 ns; the wire stays ahead of the buffer here.
-proc buffer_loads {bterms allowed} {
-  foreach bterm $bterms {
-    set pins {}
-    set xs {}
-    set ys {}
-    foreach iterm [[$bterm getNet] getITerms] {
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      set kept [string match sg13g2_antenna* $master]
-      foreach pattern $allowed {
-        set kept [expr {$kept || [string match $pattern $master]}]
-      }
-      if {$kept} continue
-      lappend pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
-      lassign [$inst getLocation] x y
-      lappend xs [microns $x]
-      lappend ys [microns $y]
-    }
-    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
-    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-    insert_buffer -buffer_cell $::PORT_BUFFER_CELL -load_pins $pins \
-      -buffer_name [$bterm getName]_port -net_name [$bterm getName]_port -location [list $x $y]
-  }
-}
-
 # Put a buffer back on each input that meets logic, ahead of hold repair
 # Placement's wire-length repair took the place of some inputs' port buffers, and a setup repair
 # on the routed wires took those out, so that five fabric inputs met logic directly
@@ -114,14 +86,10 @@ foreach bterm [bare_inputs {sg13g2_buf_* sg13g2_dlygate*}] {
     lappend bare $bterm
   }
 }
-buffer_loads $bare {sg13g2_buf_* sg13g2_dlygate*}
+buffer_inputs $bare
 puts "flow: [llength $bare] inputs given a port buffer again"
 
 repair_timing -hold -hold_margin $ROUTED_HOLD_MARGIN
-
-# Mend hold at the fabric and timing-unit inputs as sign-off reads their wires
-inputs_without_wire $CLOCK_TRIM_CLOCK $CLOCK_TRIM_INPUTS
-mend_input_hold $CLOCK_TRIM_INPUTS $corners $INPUT_HOLD_AIM $INPUT_HOLD_SETUP_AIM $INPUT_HOLD_CELLS
 detailed_placement
 check_placement -verbose
 global_route -end_incremental

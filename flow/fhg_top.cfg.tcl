@@ -136,13 +136,6 @@ set ROUTED_SETUP_MARGIN 0.1
 set ROUTED_HOLD_MARGIN 0.16
 # Shift hold needs less in hand: its buffers on the fabric inputs cost functional setup
 set ROUTED_SHIFT_HOLD_MARGIN 0.05
-# Hold at the fabric and timing-unit inputs, counted without their port wires, is mended to this
-# aim by a delay cell at the register (clock trim and shift repair stages)
-set INPUT_HOLD_AIM 0.05
-set INPUT_HOLD_CELLS {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
-# and only where this timer leaves that much setup: at s_axis_tdata[73] it read 0.1 ns more than
-# sign-off did
-set INPUT_HOLD_SETUP_AIM 0.25
 set ROUTED_SLEW_MARGIN 10
 
 # Routing

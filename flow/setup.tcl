@@ -239,6 +239,8 @@ proc bare_inputs {{allowed {sg13g2_buf_*}}} {
 }
 
 # A buffer of its own beside each port's pin, inside the core
+# The buffer's name takes no brackets from a bus port's name: sign-off matched no parasitics to
+# the pins of an instance named s_axis_tdata[98]_port, and timed its wires as if they had none.
 proc buffer_inputs {bterms} {
   set buffers {}
   foreach bterm $bterms {
@@ -248,8 +250,9 @@ proc buffer_inputs {bterms} {
     set core [[block] getCoreArea]
     set x [expr {min(max($x, [microns [$core xMin]] + 5.0), [microns [$core xMax]] - 5.0)}]
     set y [expr {min(max($y, [microns [$core yMin]] + 5.0), [microns [$core yMax]] - 5.0)}]
+    set name [string map {[ _ ] _} [$bterm getName]]_port
     set buffer [insert_buffer -buffer_cell $::PORT_BUFFER_CELL -net [[$bterm getNet] getName] \
-      -buffer_name [$bterm getName]_port -net_name [$bterm getName]_port -location [list $x $y]]
+      -buffer_name $name -net_name $name -location [list $x $y]]
     lappend buffers $buffer
   }
   return $buffers
@@ -382,77 +385,6 @@ proc trim_clock {clock pins aim {prefix ""}} {
   }
   lassign [spread $pins $clock] low high
   puts [format "flow: %s registers now at %.3f to %.3f ns" $clock $low $high]
-}
-
-# Take each input's minimum delay earlier by the wire delay from its pin to its loads, slow corner
-# The router's timer reads a long port wire at up to ten times sign-off's delay (s_axis_tdata[98]:
-# 0.3 ns against 0.03 ns over 1.4 mm, where the Elmore delay of the same parasitics is 0.34 ns), so
-# that hold repaired on this timer's figures fell 0.02 to 0.13 ns short in sign-off.
-proc inputs_without_wire {clock ports} {
-  set reference [at_mean_arrival $clock]
-  set longest 0.0
-  foreach port [get_ports -filter "direction == input" $ports] {
-    set name [get_full_name $port]
-    set start [pin_arrival $name $clock slow]
-    set wire 0.0
-    foreach iterm [[[[block] findBTerm $name] getNet] getITerms] {
-      set load [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-      set wire [expr {max($wire, [pin_arrival [get_full_name $load] $clock slow] - $start)}]
-    }
-    set_input_delay {*}$reference -min [expr {-$wire}] $port
-    set longest [expr {max($longest, $wire)}]
-  }
-  puts [format "flow: inputs' minimum delay taken earlier by their wires, up to %.3f ns" $longest]
-}
-
-# Worst slack of the paths to a pin over corners, setup (max) or hold (min)
-proc pin_slack {pin side corners} {
-  set worst 1e9
-  foreach corner $corners {
-    with_output_to_variable text {report_checks -to $pin -path_delay $side -scenes $corner -format slack_only}
-    foreach slack [regexp -all -inline -line {\s-?\d+\.\d+$} $text] {
-      set worst [expr {min($worst, [string trim $slack])}]
-    }
-  }
-  return $worst
-}
-
-# A delay cell ahead of each register data pin that the inputs reach and whose hold is short of an
-# aim, the smallest cell that meets the aim and leaves setup at least setup_aim; where none meets
-# hold, the largest that keeps setup. Hold repair put its buffers at the ports, on the way to
-# registers early in the tree as well, whose setup they broke (s_axis_tkeep[4], 1.4 ns).
-proc mend_input_hold {ports corners aim setup_aim cells} {
-  set inputs [get_ports -filter "direction == input" $ports]
-  set mended 0
-  set short 0
-  foreach pin [get_fanout -from $inputs -endpoints_only] {
-    set name [get_full_name $pin]
-    if {[get_property $pin direction] ne "input" || [get_name $pin] ne "D"} continue
-    if {[pin_slack $name min $corners] >= $aim} continue
-    set inst [[block] findInst [get_full_name [get_cells -of_objects $pin]]]
-    lassign [$inst getLocation] x y
-    set buffer [insert_buffer -buffer_cell [lindex $cells 0] -load_pins [get_pins $name] \
-      -buffer_name input_hold -net_name input_hold -location [list [microns $x] [microns $y]]]
-    set buffer [$buffer getName]
-    set kept ""
-    foreach cell $cells {
-      replace_cell $buffer $cell
-      if {[pin_slack $name max $corners] < $setup_aim} break
-      set kept $cell
-      if {[pin_slack $name min $corners] >= $aim} break
-    }
-    if {$kept eq ""} {
-      remove_buffers $buffer
-      incr short
-      continue
-    }
-    replace_cell $buffer $kept
-    incr mended
-    if {[pin_slack $name min $corners] < $aim} {
-      incr short
-    }
-  }
-  puts "flow: $mended input paths given a delay cell at the register, $short left short of $aim ns"
 }
 
 # Arrival at a pin at a corner, midway between early and late of the rising edge

@@ -79,24 +79,21 @@ if {[info exists CTS_SCAN_BLOCK_LATENCY]} {
 set phy_required [expr {8.138 - 0.244 - 3.3 - 0.05}]
 set_output_delay -clock clk_scan -max [expr {32.552 - 0.977 - $phy_required}] [get_ports phy*_tx_*]
 
-# Hold the fabric and timing-unit inputs to their functional budget, and repair their hold as
-# sign-off reads their wires, as the clock trim stage does in functional mode
-# With only the shift budget (32.552 ns), the repair took s_axis_tdata[59] 1.2 ns past its
-# functional setup. The functional budget leaves 8.138 - 0.244 - 5.3 ns from the port (4.1 ns at
-# the timing unit), less 0.05 ns in hand, after the same register's clock.
+# Hold the fabric and timing-unit inputs to their functional budget while their shift hold is
+# repaired
+# With only the shift budget (32.552 ns), a repair with 0.3 ns in hand took s_axis_tdata[59]
+# 1.2 ns past its functional setup. The functional budget leaves 8.138 - 0.244 - 5.3 ns from the
+# port (4.1 ns at the timing unit), less 0.05 ns in hand, after the same register's clock.
 set scan_clock [at_mean_arrival clk_scan]
 foreach {ports outside} [list {s_axis_* m_axis_*} 5.3 {tu_*} 4.1] {
   set inputs [get_ports -filter "direction == input" $ports]
   set_input_delay {*}$scan_clock -max [expr {32.552 - 0.977 - (8.138 - 0.244 - $outside - 0.05)}] $inputs
 }
 
-# Repair shift hold, mend it at the fabric and timing-unit inputs as sign-off reads their wires,
-# and route what changed
+# Repair shift hold and route what changed
 global_route -start_incremental
 remove_fillers
 repair_timing -hold -hold_margin $ROUTED_SHIFT_HOLD_MARGIN
-inputs_without_wire clk_scan $CLOCK_TRIM_INPUTS
-mend_input_hold $CLOCK_TRIM_INPUTS $corners $INPUT_HOLD_AIM $INPUT_HOLD_SETUP_AIM $INPUT_HOLD_CELLS
 detailed_placement
 check_placement -verbose
 global_route -end_incremental
