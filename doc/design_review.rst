@@ -5,9 +5,9 @@ Chinook-FHG design review
 The plan was reviewed against the requirements before design work began, by
 working concrete cases through it and recomputing its budgets. D1 to D10 are the
 findings of that review. S1 to S6 come from a second review of the changed
-architecture. C1 to C12 are faults found once the RTL and the layouts existed.
-Every fix is part of the Chinook-FHG specification. O1 to O3 and O5 are closed
-by the rows they name, and O4 and O6 to O9 are open.
+architecture. C1 to C17 are faults found once the RTL and the layouts existed.
+Every fix is part of the Chinook-FHG specification. O1 to O3, O5 and O9 are
+closed by the rows they name, and O4 and O6 to O8 are open.
 
 .. list-table::
    :header-rows: 1
@@ -277,6 +277,57 @@ by the rows they name, and O4 and O6 to O9 are open.
      - A lane's scan pins under the fabric span go to the lane's part of the
        north edge outside it, and ``scan_en`` stands beside the fabric.
      - Router's DRC report, sign-off ``drc`` (``signoff_top_3``)
+   * - C13
+     - A setup repair on the routed wires took out the buffers of five fabric
+       inputs, whose port buffers placement had already replaced with
+       wire-length buffers, so those ports met logic directly.
+     - medium
+     - The clock trim stage puts a buffer at the pin of each input that
+       meets logic, after its setup repair and before its hold repair; no
+       stage after it removes a buffer.
+     - Sign-off ``electrical`` (``top_route_4``, release record)
+   * - C14
+     - Two SRAM bit-mask pins of the flow context broke their slew limit
+       (0.676 ns against 0.595 ns): timing-driven placement had strung 1,388
+       buffers on the top's constant nets from two tie cells, and the timer
+       gives a constant net no slew, so no repair saw it.
+     - medium
+     - Where the level keeps repair off its tie nets, the buffers on the
+       constant nets come out before each constant input gets a tie cell of
+       its own beside it.
+     - Sign-off ``electrical`` (``top_route_4``)
+   * - C15
+     - In shift mode the ``clk_cfg`` registers took ``clk_scan`` about 1 ns
+       before the other port registers (1.009 ns of port skew, at most
+       0.977 ns): one delay chain ahead of both of the top's clock muxes
+       served trees of different depth.
+     - medium
+     - A chain ahead of each mux, measured on the registers behind it, and a
+       trim of both chains on the routed wires to the lanes' mean in the
+       shift repair stage.
+     - Sign-off ``clocks`` (``top_route_4``, release record)
+   * - C16
+     - The port buffers that C13 added were named after the bus port with
+       its index (``s_axis_tdata[98]_port``). Sign-off's parasitics check
+       then failed 72 nets, their port nets among them, and its slack read
+       those wires as if they had none, so that hold at the input slice
+       failed by up to 0.135 ns where the flow passed it by 0.55 ns. Four
+       layouts spent on hold margins for these inputs broke setup instead.
+       With 0.3 ns in hand, the shift repair had also loaded the fabric
+       inputs past their functional budget.
+     - high
+     - Port buffers take the port's name with the brackets made
+       underscores; the hold margins are gone. The shift repair keeps the
+       fabric and timing-unit inputs to their functional budget.
+     - Sign-off ``parasitics`` and ``slack`` (``top_route_4``, release
+       record)
+   * - C17
+     - The project's flat timing read the constraints before the
+       parasitics, so the port budgets' reference register was picked on
+       arrivals without wires.
+     - low
+     - The script reads both levels' parasitics first.
+     - ``flat_timing_6``
    * - O1
      - Jitter-buffer word collisions between the writer and playout.
      - —
@@ -324,25 +375,21 @@ by the rows they name, and O4 and O6 to O9 are open.
        downlink off until playout has realigned.
      - None
    * - O8
-     - On the top around the wider lanes, the top's own tree spreads its flops
-       over 0.64 ns after routing (0.25 ns before), and the fabric ports are
-       timed from the mean arrival over all registers. Flat timing misses
-       functional setup and hold at ``m_axis`` by 0.062 and 0.009 ns and
-       scan-shift hold at ``s_axis_tlast`` by 0.453 ns, and sign-off finds
-       1.009 ns of ``clk_scan`` skew at the port registers, the ``clk_cfg``
-       registers coming out about 1 ns early in shift mode.
-     - high
-     - Open. A tighter tree moved the lane pins past their aim. The next steps
-       are a shift-mode chain of its own for the ``clk_cfg`` mux and a tree
-       built to balance the fabric port registers.
-     - ``flat_timing_5``, ``signoff_top_3``
-   * - O9
-     - Placement repair replaced the port buffers of five fabric inputs with
-       wire-length buffers, which a later repair took out again, so those
-       ports meet logic directly.
+     - The top's own tree spreads its flops over 0.45 ns after routing (the
+       lanes' over 0.20 ns). Flat timing misses the latest top flop (5.135
+       ns, at most 5.1), one fabric port register (4.781 ns, window 4.8 to
+       5.1) and scan-shift hold at the fast corner at ``m_axis`` (−0.105 ns),
+       where the top's delay chains shrink less than the lanes' trees.
      - medium
-     - Open. No stage puts a buffer back on such a port.
-     - ``signoff_top_3`` (electrical)
+     - Open. The shift-mode port skew that sign-off had found is closed by
+       C15, and flat functional setup and hold pass. A tree built to
+       balance the fabric port registers is the next step.
+     - ``flat_timing_6``
+   * - O9
+     - Port buffers lost to a routed repair.
+     - —
+     - Closed by C13.
+     - C13
    * - O7
      - The sign-off command times a hardened lane by one Liberty in every mode,
        so the top's shift-mode slack leaves out the lanes' scan paths.

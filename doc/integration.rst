@@ -170,33 +170,34 @@ database. All figures are at the slow corner.
      - Source
    * - Chip pin to each lane's ``clk_core`` pin (*D*)
      - 1.29 ns, aimed at 1.12 ns before routing
-     - 1.073 to 1.164 ns at the clock tree stage, before routing
-     - top clock tree stage (``top_route_3``)
+     - 1.105 to 1.140 ns at the clock tree stage, before routing
+     - top clock tree stage (``top_route_4``)
    * - Lane pin to lane flops
      - 3.61 ns, at most 3.81 ns, after a root chain of 16 ``sg13g2_buf_4``
      - mean 3.550 ns, 3.340 to 3.599 ns, skew 0.259 ns
      - lane routed report (``lane_route_8``)
    * - Chip pin to lane flops
      - about 4.9 ns, at most 5.1 ns
-     - 4.730 to 4.976 ns, mean 4.867 ns
-     - ``flat_timing_5``
+     - 4.718 to 4.919 ns, mean 4.819 ns
+     - ``flat_timing_6``
    * - Chip pin to the top's own flops
      - about 4.9 ns, at most 5.1 ns, port registers 4.8 to 5.1 ns
-     - 4.439 to 5.075 ns, mean 4.892 ns, port registers 4.827 to 5.030 ns
-     - ``flat_timing_5``
+     - 4.683 to 5.135 ns, mean 4.912 ns, port registers 4.781 to 5.096 ns
+       (one under the window, ``signoff/pending``)
+     - ``flat_timing_6``
    * - Every ``clk_core`` flop, top and lanes
      - skew at most 0.7 ns
-     - skew 0.636 ns, at most 5.075 ns
-     - ``flat_timing_5``
+     - skew 0.452 ns, at most 5.135 ns (over the limit, ``signoff/pending``)
+     - ``flat_timing_6``
    * - Chip pin to ``clk_cfg`` flops
      - about 4.9 ns, at most 5.1 ns
-     - 4.784 to 4.974 ns
-     - ``flat_timing_5``
+     - 4.854 to 4.939 ns
+     - ``flat_timing_6``
 
 ``clk_rxN`` and ``clk_txN`` get no added delay. The top brings them to the lane
 pins in about 0.16 ns (top routed report), and flat timing puts every receive
 flop within 1.369 ns with 0.065 ns skew and every transmit flop within 1.512 ns
-with 0.068 ns skew (``flat_timing_5``), against 2.7 ns and 0.5 ns.
+with 0.068 ns skew (``flat_timing_6``), against 2.7 ns and 0.5 ns.
 
 PHY budgets
 -----------
@@ -219,13 +220,13 @@ lane's south strip.
    * - ``phyN_rx_data``, ``phyN_rx_k`` in
      - 3.3 ns, 0 ns
      - 4.594 ns plus the ``clk_rx`` insertion
-     - hold 0.215 ns (fast); setup passes
-     - top routed report (``top_route_3``)
+     - hold 0.214 ns (fast); setup passes
+     - top routed report (``top_route_4``)
    * - ``phyN_tx_data``, ``phyN_tx_k`` out
      - 3.3 ns, 0 ns
      - 4.594 ns less the ``clk_tx`` insertion
      - setup 1.600 ns (slow); hold passes
-     - top routed report (``top_route_3``)
+     - top routed report (``top_route_4``)
 
 Power
 =====
@@ -349,12 +350,13 @@ the chains.
 In shift, every data and scan port has 8.138 ns outside, a quarter of the
 ``clk_scan`` period, counted from the mean ``clk_scan`` arrival inside the
 block. That arrival is about 4 ns after the pin, so allow for it in the
-tester's timing. ``clk_scan`` reaches the lane pins in 2.121 to 2.189 ns, the
-lane's own mean latency from its pin is 1.766 ns, and the top brings its own
-registers to a mean of 3.890 ns with a chain of 10 buffers against the lanes'
-mean of 3.918 ns (shift hold stage of ``top_route_3``). The clk_cfg registers
-come out about 1 ns earlier than that mean, which sign-off fails
-(``signoff/pending``). In functional mode the scan ports
+tester's timing. ``clk_scan`` reaches the lane pins in 2.122 to 2.183 ns
+before routing, the lane's own mean latency from its pin is 1.766 ns, and each
+of the top's two clock muxes has a chain of its own ahead of its scan input,
+which the shift repair trims on the routed wires to the lanes' mean of 4.253 ns
+(``top_route_4``). At the fast corner the top's registers come out earlier than
+the lanes' mean, and flat timing misses scan-shift hold at ``m_axis`` by
+0.105 ns (``flat_timing_6``, ``signoff/pending``). In functional mode the scan ports
 have 2.0 ns outside, the delay of a pin wired straight to the tester.
 
 SRAM pins

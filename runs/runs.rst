@@ -29,6 +29,8 @@ top_route_2         2026-12-23  top    detailed route  0.09    0.000     −0.02
 `lane_route_8`_     2026-12-23  lane   detailed route  0.26    0.000     0.08      1         0      1,013,700
 `top_route_3`_      2026-12-23  top    detailed route  0.12    0.000     0.05      3         0      not taken
 `flat_timing_5`_    2026-12-23  flat   detailed route  −0.062  —         −0.453    —         —      —
+`top_route_4`_      2026-12-23  top    detailed route  0.03    0.000     0.10      2         0      not taken
+`flat_timing_6`_    2026-12-23  flat   detailed route  0.097   —         −0.105    —         —      —
 ==================  ==========  =====  ==============  ======  ========  ========  ========  =====  ===========
 
 lane_route_3 is the run after the fix of lane_route_2, and lane_route_5 the run after the fix of
@@ -58,11 +60,18 @@ lanes' shift models, where flat timing reads +0.042 ns (fast). Sign-off read top
 .. _lane_route_8: lane_route_8.rst
 .. _top_route_3: top_route_3.rst
 .. _flat_timing_5: flat_timing_5.rst
+.. _top_route_4: top_route_4.rst
+.. _flat_timing_6: flat_timing_6.rst
 
 lane_route_8 is the lane at its outline as placed, with the Metal1 strip at the SRAM pin edges;
 its overflow counts gcell edges over the adjusted capacity. top_route_3 is the last of the top's
 layouts around it, after the clock trim and the shift repair, and its hold is the flow's own
 shift-mode report on the lanes' shift models; flat timing reads the same layouts in flat_timing_5.
+top_route_4 is the top of the release, built on the same lane after the port buffers, the
+constant nets and the scan clock were mended; its hold is the flow's own, the worst of both modes
+(the shift mode on the lanes' shift models), and its overflow counts gcell edges over the adjusted
+capacity. Flat timing reads the
+same layouts in flat_timing_6.
 
 Besides the layout runs, runs/ records the whole sign-off runs (signoff_lane_1, signoff_top_1,
 signoff_lane_2, signoff_top_2, signoff_lane_3, signoff_lane_4, signoff_top_3), the bench's first
