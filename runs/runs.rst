@@ -70,8 +70,7 @@ shift-mode report on the lanes' shift models; flat timing reads the same layouts
 top_route_4 is the top of the release, built on the same lane after the port buffers, the
 constant nets and the scan clock were mended; its hold is the flow's own, the worst of both modes
 (the shift mode on the lanes' shift models), and its overflow counts gcell edges over the adjusted
-capacity. Flat timing reads the
-same layouts in flat_timing_6.
+capacity. Flat timing reads the same layouts in flat_timing_6.
 
 Besides the layout runs, runs/ records the whole sign-off runs (signoff_lane_1, signoff_top_1,
 signoff_lane_2, signoff_top_2, signoff_lane_3, signoff_lane_4, signoff_top_3), the bench's first
