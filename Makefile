@@ -270,8 +270,9 @@ doc-images: gds-lane gds-top
 	@echo "doc-images: doc/images/lane_routed.png doc/images/top_routed.png"
 
 # Hand-off views of both levels: GDS, abstract, timing models, netlists, parasitics and constraints
+# The routed timing stages write the parasitics of each corner.
 HANDOFF := build/handoff
-handoff: gds-lane views-lane gds-top
+handoff: gds-lane views-lane route-lane gds-top route-top
 	@rm -rf $(HANDOFF); mkdir -p $(HANDOFF)/$(LANE) $(HANDOFF)/$(TOP)
 	@cp $(LANE_BUILD)/final.gds $(LANE_BUILD)/final.v $(LANE_BUILD)/final_slow.spef $(LANE_BUILD)/final_typ.spef \
 	  $(LANE_BUILD)/final_fast.spef $(LANE_BUILD)/views/$(LANE).lef $(LANE_BUILD)/views/$(LANE)_*.lib \
