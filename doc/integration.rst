@@ -254,15 +254,15 @@ their drops add.
    * - Lane
      - 1.5%
      - 0.065% / 0.069%
-     - ``signoff_lane_4``
+     - lane release run (``release_1.0``)
    * - Top
      - 1.5%
-     - 0.105% / 0.101%, previous top layout
-     - ``signoff_top_2``
+     - 0.106% / 0.113%
+     - top release run (``release_1.0``)
 
-Both figures were measured on the layouts before the present outline (lanes of
-1,916.6 × 1,283.9 um). The present layouts have not yet been through a whole
-sign-off run.
+Both are static drops with ideal supplies, the lane's at its TopMetal1 pins and
+the top's at its TopMetal2 pins. A cell inside a lane sees at most the sum of
+the two, 0.18% on ``VSS``, below the chip-level supply at the block's pins.
 
 Resets
 ======

@@ -691,7 +691,7 @@ whole buffers come out where it is too long, and chain cells are swapped for
 faster or slower buffers or a delay cell until the fabric and timing-unit port
 registers centre in their window, 4.8 to 5.1 ns, and the ``clk_cfg`` flops on
 4.9 ns. Flat timing then puts every flop, in the top or in a lane, between about
-4.44 and 5.08 ns from the chip pin (``flat_timing_5``).
+4.68 and 5.14 ns from the chip pin (``flat_timing_6``).
 ``clk_cfg`` reaches no lane, and its delay starts at its mux.
 
 The PHY abuts the block, so its budgets count from the clock at the pin and
@@ -968,10 +968,12 @@ Limitations
 
 * Each lane is built to 4.9 ns less the arrival at its ``clk_core`` pin that
   the top's tree delivers (1.29 ns at the slow corner). Flat timing of the
-  routed top puts every ``clk_core`` flop at 4.439 to 5.075 ns and the 651
-  fabric and timing-unit port registers at 4.827 to 5.030 ns
-  (``flat_timing_5``). The top's own tree spreads its flops over 0.64 ns after
-  routing, and flat timing misses setup and hold at the fabric port by up to
-  0.062 ns (functional) and 0.453 ns (scan shift).
+  routed top puts every ``clk_core`` flop at 4.683 to 5.135 ns, over the
+  5.1 ns limit, and the 651 fabric and timing-unit port registers at 4.781 to
+  5.096 ns, one of them under the window (``flat_timing_6``). The top's own
+  tree spreads its flops over 0.45 ns after routing. Functional setup and hold
+  pass in flat timing; scan-shift hold at the ``m_axis`` outputs misses by
+  0.105 ns at the fast corner, where the top's registers take ``clk_scan``
+  0.39 ns before the lanes' mean.
 * A lane holds at most 8 containers, so a CPRI link that carries more than 8
   AxC cannot be mapped one flow per AxC.

@@ -112,28 +112,29 @@ figures come from those whole sign-off runs.
      - 35.84
      - 133
      - 0 errors
-     - the same (``signoff_lane_4``, ``signoff_top_3``)
+     - the same (both release runs, ``release_1.0``)
    * - ``test=restart +lane=1``
      - 24.52
      - 21.77
      - 133
      - 0 errors
-     - the same (``signoff_lane_4``, ``signoff_top_3``)
+     - the same (both release runs, ``release_1.0``)
    * - ``test=restart +lane=2``
      - 11.51
      - 7.48
      - 133
      - 0 errors
-     - the same (``signoff_lane_4``, ``signoff_top_3``)
+     - the same (both release runs, ``release_1.0``)
    * - ``test=restart +lane=3``
      - 71.55
      - 66.20
      - 133
      - 0 errors
-     - the same (``signoff_lane_4``, ``signoff_top_3``)
+     - the same (both release runs, ``release_1.0``)
 
-The last column gives the gate-level runs of the two whole sign-off runs, which print the same
-figures as the RTL for every lane, on the synthesized and on the routed netlist.
+The last column gives the gate-level runs of the release runs of both levels (``fhg_lane`` and
+``fhg_top`` with ``--release``), which print the same figures as the RTL for every lane, on the
+synthesized and on the routed netlist, from all four starting states (ones and three seeds).
 
 .. list-table:: Checked on the RTL in each run
    :header-rows: 1
