@@ -45,7 +45,7 @@ LANE_GDS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT)/sg13g2_sram/gds/
 
 # Views for the top; the shift-mode models time the top's scan paths through the lanes
 LANE_SHIFT_VIEWS := $(addprefix $(LANE_BUILD)/views/,$(LANE)_shift_slow.lib $(LANE)_shift_typ.lib $(LANE)_shift_fast.lib \
-  $(LANE)_shift_latency.tcl)
+  $(LANE)_shift_latency.tcl $(LANE)_shift_latency_fast.tcl)
 LANE_VIEWS := $(addprefix $(LANE_BUILD)/views/,$(LANE).lef $(LANE)_slow.lib $(LANE)_typ.lib $(LANE)_fast.lib) \
   $(LANE_SHIFT_VIEWS)
 
@@ -200,8 +200,9 @@ $(TOP_BUILD)/placed.def: $(TOP_BUILD)/place_detail.odb
 	@true
 
 # Flat timing of the routed top with its four lanes, each mode and corner in a session of its own
+# It reads both levels' routed netlists and the parasitics that their routed timing stages write.
 .PHONY: flat-timing
-flat-timing:
+flat-timing: route-lane route-top
 	@mkdir -p build/flat
 	@$(call run_script,$(TOP),build/flat,flow/flat_timing.tcl,build/flat/flat_timing.log)
 
@@ -211,8 +212,7 @@ abstract-check: views-lane
 	@$(call run_stage,$(LANE),flow/abstract_check.tcl,abstract_check) && grep -E "^abstract" $(LANE_BUILD)/abstract_check.log
 
 # Scan shift through every chain of a routed netlist, and no unknown control output of the top RTL
-# after reset. The scan shift reads the routed netlists as they stand and builds nothing, so route
-# its level first.
+# after reset. The scan shift reads the routed netlists and chain lists, and routes their levels first.
 include tools/sim.mk
 .PHONY: scan-sim-lane scan-sim-top xcheck
 SCAN_BUILD := build/scan
@@ -232,10 +232,10 @@ define scan_sim
 	@$(call sim_verdict,scan-sim $(1),$(SCAN_BUILD)/$(1)/sim.log)
 endef
 
-scan-sim-lane:
+scan-sim-lane: route-lane
 	$(call scan_sim,$(LANE),$(SCAN_LANE_NETLIST),$(SCAN_LANE_CHAINS),)
 
-scan-sim-top:
+scan-sim-top: route-lane route-top
 	$(call scan_sim,$(TOP),$(SCAN_TOP_NETLIST) $(SCAN_LANE_NETLIST),$(SCAN_TOP_CHAINS),--lane-chains $(SCAN_LANE_CHAINS))
 
 XCHECK_BUILD := build/xcheck
@@ -253,9 +253,9 @@ xcheck:
 SIGNOFF_CORES ?= 8
 signoff:
 	@status=0; \
-	$(MAKE) --no-print-directory gds-lane views-lane || status=1; \
+	$(MAKE) --no-print-directory gds-lane views-lane route-lane || status=1; \
 	$(SIGNOFF) run signoff/$(LANE).toml -j $(SIGNOFF_CORES) || status=1; \
-	$(MAKE) --no-print-directory gds-top || status=1; \
+	$(MAKE) --no-print-directory gds-top route-top || status=1; \
 	$(SIGNOFF) run signoff/$(TOP).toml -j $(SIGNOFF_CORES) || status=1; \
 	for check in flat-timing scan-sim-lane scan-sim-top xcheck; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
