@@ -58,9 +58,74 @@ proc clock_flops {clock} {
 }
 
 
+# Leaf trim of a clock's trunk: the delay chain ahead of each tap is sized on the extracted wires
+# so that the tap's registers meet the latest tap's. A tap that is early by more than a whole
+# stage first gets another cell at the head of its chain.
+proc tap_chains {clock} {
+  set chains {}
+  foreach inst [[block] getInsts] {
+    if {[regexp "^${clock}_tap(\\d+)_delay" [$inst getName] -> index]} {
+      dict lappend chains $index $inst
+    }
+  }
+  return $chains
+}
+
+proc trim_taps {clock} {
+  set chains [tap_chains $clock]
+  if {![dict size $chains]} {
+    error "flow: no tap chains of $clock"
+  }
+  set centres {}
+  set samples {}
+  dict for {index cells} $chains {
+    # The chain's last cell drives the tap; its flops are behind any of its cells
+    set pins [sample_pins [mux_flops [lindex $cells 0]] $::CLOCK_TRIM_TAP_SAMPLE]
+    dict set samples $index $pins
+    lassign [spread $pins $clock] low high
+    dict set centres $index [expr {($low + $high) / 2.0}]
+    puts [format "flow: %s tap %s, %d cells, sampled registers at %.3f to %.3f ns before the trim" \
+      $clock $index [llength $cells] $low $high]
+  }
+  set aim [tcl::mathfunc::max {*}[dict values $centres]]
+  dict for {index cells} $chains {
+    set pins [dict get $samples $index]
+    set prefix ${clock}_tap${index}_delay
+    set added 0
+    while {$aim - [dict get $centres $index] > $::CLOCK_TRIM_STAGE && $added < 4} {
+      # The head of the chain: the cell whose input net is not driven by another cell of the chain
+      set names [lmap cell [dict get $chains $index] {$cell getName}]
+      foreach cell [dict get $chains $index] {
+        set driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins [$cell getName]/A]] -filter "direction == output"]
+        if {[get_full_name [get_cells -of_objects $driver]] ni $names} {
+          set head $cell
+        }
+      }
+      lassign [$head getLocation] x y
+      set input [get_nets -of_objects [get_pins [$head getName]/A]]
+      unset_dont_touch $input
+      unset_dont_touch [get_cells [$head getName]]
+      set cell [insert_buffer -buffer_cell $::CTS_TRUNK_PAD_CELL -load_pins [get_pins [$head getName]/A] \
+        -buffer_name $prefix -net_name $prefix -location [list [expr {[microns $x] - 6.0}] [microns $y]]]
+      set_dont_touch $input
+      dict lappend chains $index $cell
+      lassign [spread $pins $clock] low high
+      dict set centres $index [expr {($low + $high) / 2.0}]
+      incr added
+      puts [format "flow: %s tap %s, a cell added, centre %.3f ns" $clock $index [dict get $centres $index]]
+    }
+    trim_clock $clock $pins $aim $prefix
+  }
+}
+
 # Trim each clock on the routed database, the cells freed for the changes
 global_route -start_incremental
 remove_fillers
+if {[info exists CTS_TRUNK_CLOCKS]} {
+  foreach clock $CTS_TRUNK_CLOCKS {
+    trim_taps $clock
+  }
+}
 lassign $CLOCK_TRIM_WINDOW window_low window_high
 trim_clock $CLOCK_TRIM_CLOCK $port_pins [expr {($window_low + $window_high) / 2.0 - $CLOCK_TRIM_ROUTE_GROWTH}]
 foreach clock $CLOCK_TRIM_OTHERS {
@@ -105,7 +170,7 @@ save_stage clock_trim
 extract_corners
 lassign [spread $port_pins $CLOCK_TRIM_CLOCK] low high
 puts [format "flow: after the trim, port registers at %.3f to %.3f ns" $low $high]
-foreach clock $CLOCK_TRIM_OTHERS {
+foreach clock [concat $CLOCK_TRIM_CLOCK $CLOCK_TRIM_OTHERS] {
   lassign [spread [clock_flops $clock] $clock] low high
   puts [format "flow: after the trim, %s registers at %.3f to %.3f ns" $clock $low $high]
 }

@@ -95,6 +95,12 @@ set CTS_ROOT_DELAY_CELL sg13g2_buf_4
 # latest lane pin plus the latency that the lane's views give (shift hold stage)
 source [file join $LANE_VIEWS ${LANE}_shift_latency.tcl]
 set CTS_SCAN_BLOCK_LATENCY $FHG_LANE_SCAN_LATENCY
+source [file join $LANE_VIEWS ${LANE}_shift_latency_fast.tcl]
+set CTS_SCAN_BLOCK_LATENCY_FAST $FHG_LANE_SCAN_LATENCY_FAST
+# The shift repair stage sizes the scan clock's chains at both corners from these cells
+set SCAN_TRIM_CELLS {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 sg13g2_dlygate4sd1_1}
+set SCAN_TRIM_HEAD_CELLS {sg13g2_buf_4 sg13g2_buf_8}
+set SCAN_TRIM_ROUNDS 40
 set CTS_ROOT_DELAY_CLOCKS {clk_core clk_cfg}
 
 # Clock trim on the routed top (clock trim stage)
@@ -109,6 +115,8 @@ set CLOCK_TRIM_WINDOW {4.8 5.1}
 set CLOCK_TRIM_CELLS {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_dlygate4sd1_1}
 set CLOCK_TRIM_STAGE 0.12
 set CLOCK_TRIM_ROUNDS 8
+# Registers sampled at each tap of the trunk for the leaf trim
+set CLOCK_TRIM_TAP_SAMPLE 60
 set CLOCK_TRIM_TOLERANCE 0.01
 # The router's pass after the trim moved the port registers 0.015 to 0.035 ns later in three runs
 set CLOCK_TRIM_ROUTE_GROWTH 0.025
@@ -116,6 +124,23 @@ set CLOCK_TRIM_ROUTE_GROWTH 0.025
 set CLOCK_TRIM_OTHERS {clk_cfg}
 set CLOCK_TRIM_AIM 4.9
 set CTS_REPORT_CLOCKS {clk_core clk_cfg}
+# clk_core's own trunk behind its mux (clock tree stage): the top's flops lie in the band above the
+# lanes, 5.4 mm wide and 0.45 mm high, with a few flops beside the lanes' south edge. A root
+# buffer at the mux drives a one-dimensional H-tree of three levels to eight taps at equal
+# distance, on Metal4 and Metal5 with wires of twice the width and spacing; the tree builder
+# builds a tree below each tap, and delay chains ahead of the taps even out their arrivals.
+set CTS_TRUNK_CLOCKS {clk_core}
+set CTS_TRUNK_LEVELS 3
+set CTS_TRUNK_BAND_REACH 400.0
+set CTS_TRUNK_CELL sg13g2_buf_16
+set CTS_TRUNK_PAD_CELL sg13g2_buf_2
+set CTS_TRUNK_STEP 0.08
+set CTS_TRUNK_SAMPLE 40
+set CTS_TRUNK_MAX_SKEW 0.1
+set CTS_TRUNK_NDR clk_trunk
+set CTS_TRUNK_NDR_WIDTH *2
+set CTS_TRUNK_NDR_SPACING *2
+set CTS_TRUNK_LAYERS Metal4-Metal5
 set CTS_CLUSTER_SIZE 8
 set CTS_MAX_SKEW 0.25
 set CTS_ROUTE_RESERVE 0.2

@@ -1,7 +1,8 @@
 # Flat timing of the top with its lanes
 source [file join [file dirname [info script]] setup.tcl]
 
-set flat_build [file join $root build flat]
+# FLAT_BUILD and FLAT_TOP_BUILD may name other folders, for a top built elsewhere
+set flat_build [expr {[info exists ::env(FLAT_BUILD)] ? $::env(FLAT_BUILD) : [file join $root build flat]}]
 set modes {func shift}
 set corners {slow fast}
 
@@ -125,7 +126,7 @@ if {![info exists ::env(FLOW_MODE)]} {
 # One mode at one corner from here on
 set results [open [file join $flat_build ${mode}_$corner.txt] w]
 set lane_build [file join $root build $LANE]
-set top_build [file join $root build $TOP]
+set top_build [expr {[info exists ::env(FLAT_TOP_BUILD)] ? $::env(FLAT_TOP_BUILD) : [file join $root build $TOP]}]
 set lanes {u_lane0 u_lane1 u_lane2 u_lane3}
 
 # Read the cells and SRAMs of the corner, and each level's routed netlist
