@@ -38,16 +38,175 @@ proc extract_corners {} {
 extract_corners
 report_corner_slack $corners
 
-# Trim the scan clock's chains on the routed wires
+# Trim the scan clock's chains on the routed wires, at both corners
 # The shift hold stage set the chain ahead of each of the level's clock muxes on placement wires,
 # and the routed tree behind the muxes came out about 1 ns later, so that the level's registers
 # took clk_scan over 1 ns after the lanes' registers in flat timing. Each chain is trimmed here to
-# the lanes' mean, the lane pins' routed arrival and the latency that the lane's views give.
+# the lanes' mean, the lane pins' routed arrival and the latency that the lane's views give, at
+# the slow and the fast corner together. A chain of lightly loaded buffers slows by a larger
+# factor from the fast to the slow corner than the lanes' trees do, so that a chain matched at
+# the slow corner alone left the level's registers 0.39 ns ahead of the lanes' at the fast one
+# (flat_timing_6). The chain's cells are swapped, one kind at a time, for the kind that brings the
+# larger of the two corners' errors down most, the cells being interchangeable within a chain.
+proc corner_centre {pins clock corner} {
+  set times [lmap pin $pins {pin_arrival $pin $clock $corner}]
+  return [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2.0}]
+}
+
+proc chain_cells {prefix} {
+  set chain {}
+  foreach inst [[block] getInsts] {
+    if {[string match "${prefix}*" [$inst getName]]} {
+      lappend chain $inst
+    }
+  }
+  return $chain
+}
+
+proc chain_kinds {chain} {
+  set kinds {}
+  foreach inst $chain {
+    dict lappend kinds [[$inst getMaster] getName] $inst
+  }
+  return [lmap {kind insts} $kinds {format "%d %s" [llength $insts] $kind}]
+}
+
+proc trim_scan_chain {pins prefix targets} {
+  set chain [chain_cells $prefix]
+  if {[llength $chain] < 2} {
+    error "flow: no scan clock chain $prefix"
+  }
+  foreach inst $chain {
+    unset_dont_touch [get_cells [$inst getName]]
+  }
+  set probe [lindex $pins 0]
+  set offsets {}
+  set centres {}
+  foreach corner {slow fast} {
+    set centre [corner_centre $pins clk_scan $corner]
+    dict set centres $corner $centre
+    dict set offsets $corner [expr {$centre - [pin_arrival $probe clk_scan $corner]}]
+  }
+  proc chain_error {probe offsets targets} {
+    set worst 0.0
+    set errors {}
+    foreach corner {slow fast} {
+      set error [expr {[pin_arrival $probe clk_scan $corner] + [dict get $offsets $corner] - [dict get $targets $corner]}]
+      lappend errors $error
+      set worst [expr {max($worst, abs($error))}]
+    }
+    return [list $worst {*}$errors]
+  }
+  lassign [chain_error $probe $offsets $targets] worst slow_error fast_error
+  puts [format "flow: %s, %d cells (%s), registers' centre %.3f ns slow, %.3f ns fast; the lanes' mean %.3f, %.3f ns" \
+    $prefix [llength $chain] [join [chain_kinds $chain] ", "] [dict get $centres slow] [dict get $centres fast] \
+    [dict get $targets slow] [dict get $targets fast]]
+  # A cell's swap moves the two corners by nearly the same ratio, whichever kinds it swaps; a whole
+  # cell more or less moves them by another, so each round also tries one cell more at the head of
+  # the chain and one cell of each kind fewer.
+  proc add_head {prefix chain cell} {
+    set names [lmap inst $chain {$inst getName}]
+    foreach inst $chain {
+      set driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins [$inst getName]/A]] -filter "direction == output"]
+      if {![llength $driver] || [get_full_name [get_cells -of_objects $driver]] ni $names} {
+        set head $inst
+      }
+    }
+    lassign [$head getLocation] x y
+    return [insert_buffer -buffer_cell $cell -load_pins [get_pins [$head getName]/A] -buffer_name $prefix \
+      -net_name $prefix -location [list [expr {[microns $x] - 5.0}] [microns $y]]]
+  }
+  proc drop_cell {inst} {
+    set loads [get_pins -of_objects [get_nets -of_objects [get_pins [$inst getName]/X]] -filter "direction == input"]
+    set kind [[$inst getMaster] getName]
+    lassign [$inst getLocation] x y
+    remove_buffers [$inst getName]
+    return [list $loads $kind [microns $x] [microns $y]]
+  }
+  for {set round 0} {$round < $::SCAN_TRIM_ROUNDS} {incr round} {
+    set best {}
+    set best_worst $worst
+    set tried {}
+    foreach inst $chain {
+      set original [[$inst getMaster] getName]
+      if {$original in $tried} continue
+      lappend tried $original
+      foreach cell $::SCAN_TRIM_CELLS {
+        if {$cell eq $original} continue
+        replace_cell [$inst getName] $cell
+        set result [chain_error $probe $offsets $targets]
+        if {[lindex $result 0] < $best_worst - 0.002} {
+          set best [list swap [$inst getName] $cell $original]
+          set best_worst [lindex $result 0]
+        }
+        replace_cell [$inst getName] $original
+      }
+      if {[llength $chain] > 2} {
+        lassign [drop_cell $inst] loads kind x y
+        set result [chain_error $probe $offsets $targets]
+        if {[lindex $result 0] < $best_worst - 0.002} {
+          set best [list drop $kind]
+          set best_worst [lindex $result 0]
+        }
+        set back [insert_buffer -buffer_cell $kind -load_pins $loads -buffer_name $prefix -net_name $prefix -location [list $x $y]]
+        set chain [lsearch -all -inline -not -exact $chain $inst]
+        lappend chain $back
+      }
+    }
+    foreach cell $::SCAN_TRIM_HEAD_CELLS {
+      set added [add_head $prefix $chain $cell]
+      set result [chain_error $probe $offsets $targets]
+      if {[lindex $result 0] < $best_worst - 0.002} {
+        set best [list add $cell]
+        set best_worst [lindex $result 0]
+      }
+      remove_buffers [$added getName]
+    }
+    if {![llength $best]} break
+    switch -- [lindex $best 0] {
+      swap {
+        lassign $best move name cell original
+        replace_cell $name $cell
+        set text "$name from $original to $cell"
+      }
+      drop {
+        set kind [lindex $best 1]
+        foreach inst $chain {
+          if {[[$inst getMaster] getName] eq $kind} {
+            drop_cell $inst
+            set chain [lsearch -all -inline -not -exact $chain $inst]
+            break
+          }
+        }
+        set text "one $kind fewer"
+      }
+      add {
+        lappend chain [add_head $prefix $chain [lindex $best 1]]
+        set text "one [lindex $best 1] more"
+      }
+    }
+    lassign [chain_error $probe $offsets $targets] worst slow_error fast_error
+    puts [format "flow: %s, %s, error %+.3f ns slow, %+.3f ns fast" $prefix $text $slow_error $fast_error]
+  }
+  foreach inst $chain {
+    set_dont_touch [get_cells [$inst getName]]
+  }
+  puts [format "flow: %s now %s, error %+.3f ns slow, %+.3f ns fast" $prefix [join [chain_kinds $chain] ", "] \
+    $slow_error $fast_error]
+}
+
 if {[info exists CTS_SCAN_BLOCK_LATENCY]} {
   global_route -start_incremental
   remove_fillers
   set lane_pins [lmap iterm [block_pins clk_scan] {string cat [[$iterm getInst] getName] /clk_scan}]
-  set target [expr {[mean_arrival $lane_pins clk_scan] + $CTS_SCAN_BLOCK_LATENCY}]
+  set targets {}
+  foreach corner {slow fast} latency [list $CTS_SCAN_BLOCK_LATENCY $CTS_SCAN_BLOCK_LATENCY_FAST] {
+    set arrivals [lmap pin $lane_pins {pin_arrival $pin clk_scan $corner}]
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    dict set targets $corner [expr {$mean + $latency}]
+    puts [format "flow: clk_scan at the lane pins %s ns at the %s corner, mean %.3f, registers' mean %.3f ns" \
+      [join [lmap time $arrivals {format %.3f $time}] ", "] $corner $mean [dict get $targets $corner]]
+  }
   set muxes {}
   foreach inst [[block] getInsts] {
     if {[string match sg13g2_mux2_* [[$inst getMaster] getName]] && [root_port [$inst findITerm A1]] eq "clk_scan"} {
@@ -59,7 +218,7 @@ if {[info exists CTS_SCAN_BLOCK_LATENCY]} {
     if {![regexp {clk_scan_mux(\d+)_delay} [[[$inst findITerm A1] getNet] getName] -> number]} {
       error "flow: no scan clock chain ahead of [$inst getName]"
     }
-    trim_clock clk_scan $sample $target clk_scan_mux${number}_delay
+    trim_scan_chain $sample clk_scan_mux${number}_delay $targets
   }
   detailed_placement
   check_placement -verbose
@@ -69,6 +228,11 @@ if {[info exists CTS_SCAN_BLOCK_LATENCY]} {
   detailed_route -output_drc [file join $build shift_trim_drc.rpt] -verbose 1
   extract_corners
   report_corner_slack $corners
+  foreach inst $muxes {
+    set sample [sample_pins [mux_flops $inst] 400]
+    puts [format "flow: after the routed trim, [$inst getName]'s registers centred at %.3f ns slow, %.3f ns fast" \
+      [corner_centre $sample clk_scan slow] [corner_centre $sample clk_scan fast]]
+  }
 }
 
 # Hold the PHY outputs to their functional budget while their shift hold is repaired

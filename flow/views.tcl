@@ -26,14 +26,17 @@ set model [expr {$mode eq "func" ? $level : "${level}_$mode"}]
 write_timing_model -library_name ${model}_$corner -cell_name $level [file join $views ${model}_$corner.lib]
 puts "flow: wrote ${model}_$corner.lib"
 
-# Write the scan clock's mean latency to the registers, from the pin, for the top's shift balance
-if {$corner eq "slow" && $mode eq "shift"} {
+# Write the scan clock's mean latency to the registers, from the pin, for the top's shift balance:
+# the slow corner's as <LEVEL>_SCAN_LATENCY, the fast corner's as <LEVEL>_SCAN_LATENCY_FAST
+if {$corner in {slow fast} && $mode eq "shift"} {
   set latency [mean_clock_arrival clk_scan]
-  set channel [open [file join $views ${level}_shift_latency.tcl] w]
-  puts $channel "# Mean clk_scan latency from the pin to the registers, slow corner, written by flow/views.tcl"
-  puts $channel [format "set %s_SCAN_LATENCY %.3f" [string toupper $level] $latency]
+  set suffix [expr {$corner eq "slow" ? "" : "_fast"}]
+  set name [string toupper $level]_SCAN_LATENCY[string toupper $suffix]
+  set channel [open [file join $views ${level}_shift_latency$suffix.tcl] w]
+  puts $channel "# Mean clk_scan latency from the pin to the registers, $corner corner, written by flow/views.tcl"
+  puts $channel [format "set %s %.3f" $name $latency]
   close $channel
-  puts [format "flow: clk_scan reaches the registers %.3f ns after the pin at the slow corner" $latency]
+  puts [format "flow: clk_scan reaches the registers %.3f ns after the pin at the %s corner" $latency $corner]
 }
 
 # Write the abstract once, with the slow corner
