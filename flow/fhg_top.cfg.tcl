@@ -97,12 +97,9 @@ source [file join $LANE_VIEWS ${LANE}_shift_latency.tcl]
 set CTS_SCAN_BLOCK_LATENCY $FHG_LANE_SCAN_LATENCY
 source [file join $LANE_VIEWS ${LANE}_shift_latency_fast.tcl]
 set CTS_SCAN_BLOCK_LATENCY_FAST $FHG_LANE_SCAN_LATENCY_FAST
-# Lengths of the detour ahead of each scan clock chain that the shift hold stage tries, and its cell
-set SCAN_DETOUR_LENGTHS {0 400 700 1000 1300 1600}
-set SCAN_DETOUR_CELL sg13g2_buf_8
 # The shift repair stage sizes the scan clock's chains at both corners from these cells
 set SCAN_TRIM_CELLS {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 sg13g2_dlygate4sd1_1}
-set SCAN_TRIM_HEAD_CELLS {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set SCAN_TRIM_HEAD_CELLS {sg13g2_buf_4 sg13g2_buf_8}
 set SCAN_TRIM_ROUNDS 40
 set CTS_ROOT_DELAY_CLOCKS {clk_core clk_cfg}
 

@@ -65,43 +65,23 @@ if {[info exists CTS_SCAN_BLOCK_LATENCY]} {
   }
   set arrivals [lmap pin $pins {pin_arrival $pin clk_scan slow}]
   set target [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] + $CTS_SCAN_BLOCK_LATENCY}]
-  set fast_arrivals [lmap pin $pins {pin_arrival $pin clk_scan fast}]
-  set fast_target [expr {[tcl::mathop::+ {*}$fast_arrivals] / [llength $fast_arrivals] + $CTS_SCAN_BLOCK_LATENCY_FAST}]
-
-  proc mean_at {pins clock corner} {
-    set times [lmap pin $pins {pin_arrival $pin $clock $corner}]
-    return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-  }
-
-  # The way from the scan clock's port to a mux: a detour of two long wires, then a chain of
-  # buffers beside the mux up to the lanes' mean at the slow corner, two at least
-  # The lanes' clk_scan runs over long wires to their pins and its delay there grows by about 2.0
-  # from the fast corner to the slow one, while a chain of lightly loaded buffers grows by 2.4, so
-  # that a chain alone, matched at the slow corner, left the top's registers 0.1 ns early at the
-  # fast one (top_tree_1). The detour's buffers stand its length west of the mux and beside it.
-  proc build_way {mux number length target} {
+  set number 0
+  foreach mux $muxes {
+    set sample [sample_pins [mux_flops $mux] 400]
+    if {![llength $sample]} {
+      puts "flow: clock mux [$mux getName] clocks no register"
+      continue
+    }
     set loads [get_pins [$mux getName]/A1]
     lassign [$mux getLocation] x y
     set x [microns $x]
     set y [expr {[microns $y] + 20.0}]
-    set cells {}
-    if {$length > 0} {
-      set near [insert_buffer -buffer_cell $::SCAN_DETOUR_CELL -load_pins $loads \
-        -buffer_name clk_scan_mux${number}_detour -net_name clk_scan_mux${number}_detour -location [list [expr {$x - 30.0}] $y]]
-      set core [[block] getCoreArea]
-      set far_x [expr {max($x - $length, [microns [$core xMin]] + 10.0)}]
-      set far [insert_buffer -buffer_cell $::SCAN_DETOUR_CELL -load_pins [get_pins [$near getName]/A] \
-        -buffer_name clk_scan_mux${number}_detour -net_name clk_scan_mux${number}_detour -location [list $far_x $y]]
-      lappend cells $near $far
-    }
-    estimate_parasitics -placement
-    set sample [sample_pins [mux_flops $mux] 400]
     set mean [mean_arrival $sample clk_scan]
     set step 0.1
     set chain {}
-    while {([llength $chain] < 2 || $target - $mean > $step / 2) && [llength $chain] < 40} {
+    while {$target - $mean > $step / 2 && [llength $chain] < 40} {
       set index [llength $chain]
-      set buffer [insert_buffer -buffer_cell $::CTS_ROOT_DELAY_CELL -load_pins $loads \
+      set buffer [insert_buffer -buffer_cell $CTS_ROOT_DELAY_CELL -load_pins $loads \
         -buffer_name clk_scan_mux${number}_delay -net_name clk_scan_mux${number}_delay \
         -location [list [expr {$x - 20.0 + 5.0 * ($index % 8)}] [expr {$y + 4.0 * ($index / 8)}]]]
       lappend chain $buffer
@@ -111,40 +91,11 @@ if {[info exists CTS_SCAN_BLOCK_LATENCY]} {
       set step [expr {max($later - $mean, 0.02)}]
       set mean $later
     }
-    return [list [concat $cells $chain] [llength $chain] $mean [mean_at $sample clk_scan fast]]
-  }
-
-  set number 0
-  foreach mux $muxes {
-    if {![llength [mux_flops $mux]]} {
-      puts "flow: clock mux [$mux getName] clocks no register"
-      continue
+    foreach buffer $chain {
+      set_dont_touch [get_cells [$buffer getName]]
     }
-    # Try each detour's length, and keep the one whose registers meet the lanes' mean nearest at
-    # the worse of the two corners once the chain has met it at the slow one
-    set best_length 0
-    set best_error ""
-    foreach length $SCAN_DETOUR_LENGTHS {
-      lassign [build_way $mux $number $length $target] cells count slow fast
-      set error [expr {max(abs($fast - $fast_target), abs($slow - $target))}]
-      puts [format "flow: clk_scan through %s, detour %.0f um and %d buffers: %.3f ns slow, %.3f ns fast; lanes' mean %.3f, %.3f ns" \
-        [$mux getName] $length $count $slow $fast $target $fast_target]
-      if {$best_error eq "" || abs($error) < abs($best_error)} {
-        set best_length $length
-        set best_error $error
-      }
-      set names [lmap cell $cells {$cell getName}]
-      if {[llength $names]} {
-        remove_buffers {*}$names
-      }
-      estimate_parasitics -placement
-    }
-    lassign [build_way $mux $number $best_length $target] cells count slow fast
-    foreach cell $cells {
-      set_dont_touch [get_cells [$cell getName]]
-    }
-    puts [format "flow: clk_scan through %s, register mean %.3f ns slow, %.3f ns fast after a detour of %.0f um and %d buffers, lanes' mean %.3f, %.3f ns" \
-      [$mux getName] $slow $fast $best_length $count $target $fast_target]
+    puts [format "flow: clk_scan through %s, register mean %.3f ns after a chain of %d, lanes' mean %.3f ns" \
+      [$mux getName] $mean [llength $chain] $target]
     incr number
   }
 }

@@ -141,27 +141,26 @@ proc trim_scan_chain {pins prefix targets} {
         }
         replace_cell [$inst getName] $original
       }
+      if {[llength $chain] > 2} {
+        lassign [drop_cell $inst] loads kind x y
+        set result [chain_error $probe $offsets $targets]
+        if {[lindex $result 0] < $best_worst - 0.002} {
+          set best [list drop $kind]
+          set best_worst [lindex $result 0]
+        }
+        set back [insert_buffer -buffer_cell $kind -load_pins $loads -buffer_name $prefix -net_name $prefix -location [list $x $y]]
+        set chain [lsearch -all -inline -not -exact $chain $inst]
+        lappend chain $back
+      }
     }
-    # One cell more of a kind is tried at the chain's head; one fewer is taken to move both corners
-    # back by as much, the chain's cells standing side by side
-    set kinds [lmap inst $chain {[$inst getMaster] getName}]
     foreach cell $::SCAN_TRIM_HEAD_CELLS {
       set added [add_head $prefix $chain $cell]
-      lassign [chain_error $probe $offsets $targets] added_worst added_slow added_fast
-      remove_buffers [$added getName]
-      if {$added_worst < $best_worst - 0.002} {
+      set result [chain_error $probe $offsets $targets]
+      if {[lindex $result 0] < $best_worst - 0.002} {
         set best [list add $cell]
-        set best_worst $added_worst
+        set best_worst [lindex $result 0]
       }
-      if {$cell in $kinds && [llength $chain] > 2} {
-        set fewer_slow [expr {2 * $slow_error - $added_slow}]
-        set fewer_fast [expr {2 * $fast_error - $added_fast}]
-        set fewer_worst [expr {max(abs($fewer_slow), abs($fewer_fast))}]
-        if {$fewer_worst < $best_worst - 0.002} {
-          set best [list drop $cell]
-          set best_worst $fewer_worst
-        }
-      }
+      remove_buffers [$added getName]
     }
     if {![llength $best]} break
     switch -- [lindex $best 0] {
