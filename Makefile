@@ -206,6 +206,20 @@ flat-timing: route-lane route-top
 	@mkdir -p build/flat
 	@$(call run_script,$(TOP),build/flat,flow/flat_timing.tcl,build/flat/flat_timing.log)
 
+# The top's clk_core tree at the clock tree, global route and routed stages, tabulated by region
+# with one line a leaf cluster, and the scan clock's arrivals along the top's way and at the lane
+# pins at both corners (runs/top_tree_1.rst)
+.PHONY: tree-report-top
+tree-report-top: route-top
+	@for stage in cts route_global final; do \
+	  TREE_STAGE=$$stage $(call run_stage,$(TOP),flow/tree_report.tcl,tree_$$stage); \
+	  grep -E "^tree" $(TOP_BUILD)/tree_$$stage.log; \
+	done
+	@python3 flow/tree_summary.py --csv $(TOP_BUILD)/tree_clk_core.csv cts=$(TOP_BUILD)/tree_clk_core_cts.txt \
+	  route_global=$(TOP_BUILD)/tree_clk_core_route_global.txt final=$(TOP_BUILD)/tree_clk_core_final.txt
+	@$(call run_stage,$(TOP),flow/scan_path_report.tcl,scan_path)
+	@grep -E "^(path|tree|flops|lanepin|lane|  back)" $(TOP_BUILD)/scan_path.log
+
 # The lane's abstract alone in an empty outline, every signal pin routed to a port of its own
 .PHONY: abstract-check
 abstract-check: views-lane

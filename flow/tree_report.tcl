@@ -4,7 +4,8 @@
 # routing estimates, routed ones on the extracted parasitics that the flow wrote for them. The
 # report goes to build/<level>/tree_<clock>_<stage>.txt: each cell of the tree with its level,
 # place and arrival, each leaf cluster with its flops' units and arrivals, the cells from the mux
-# to the earliest and the latest flop, and the routed layers and length of the upper levels.
+# to the earliest and the latest flop, the routed layers and length of the upper levels, and the
+# arrival at the partitions' pins.
 source [file join [file dirname [info script]] setup.tcl]
 
 set stage $::env(TREE_STAGE)
@@ -199,6 +200,14 @@ foreach item $tree_nets {
   }
   set text [lmap {layer length} $lengths {format "%s:%.0f" $layer [microns $length]}]
   puts $out "wire [$net getName] $level [join $text { }]"
+}
+
+# The clock's arrival at the partitions' pins of its name
+foreach iterm [block_pins $tree_clock] {
+  set pin [[$iterm getInst] getName]/$tree_clock
+  set time [arrival $pin]
+  puts $out "partition_pin $pin $time"
+  puts [format "tree: %s at %s ns" $pin $time]
 }
 
 # Every flop with its arrival, for plots and sums
