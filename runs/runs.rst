@@ -31,6 +31,14 @@ top_route_2         2026-12-23  top    detailed route  0.09    0.000     −0.02
 `flat_timing_5`_    2026-12-23  flat   detailed route  −0.062  —         −0.453    —         —      —
 `top_route_4`_      2026-12-23  top    detailed route  0.03    0.000     0.10      2         0      not taken
 `flat_timing_6`_    2026-12-23  flat   detailed route  0.097   —         −0.105    —         —      —
+`top_tree_1`_       2026-12-24  top    detailed route  —       —         —         —         —      —
+`top_route_5`_      2026-12-24  top    detailed route  0.04    0.000     −0.051    4         0      not taken
+`top_route_6`_      2026-12-24  top    detailed route  0.04    0.000     −0.012    4         0      not taken
+`top_route_7`_      2026-12-24  top    detailed route  0.02    0.000     −0.097    5         0      not taken
+`top_route_8`_      2026-12-24  top    detailed route  0.02    0.000     −0.097    5         0      979,936
+`top_route_9`_      2026-12-24  top    detailed route  −0.13   −0.289    −0.010    4         0      not taken
+`top_route_10`_     2026-12-24  top    detailed route  0.06    0.000     −0.085    6         0      not taken
+`top_route_11`_     2026-12-24  top    detailed route  −0.13   −0.289    −0.010    4         0      not taken
 ==================  ==========  =====  ==============  ======  ========  ========  ========  =====  ===========
 
 lane_route_3 is the run after the fix of lane_route_2, and lane_route_5 the run after the fix of
@@ -46,6 +54,22 @@ the technology's via resistance; top_route_2's hold is the flow's own shift-mode
 lanes' shift models, where flat timing reads +0.042 ns (fast). Sign-off read top_route_2 at
 +0.110 ns setup and +0.174 ns hold.
 
+top_tree_1 is the record of the top's routed clk_core tree in top_route_4 and of the trunk that
+replaced it; top_route_5 to top_route_11 are its layouts, each judged there by flat timing, whose
+worst hold over both modes and corners the Hold column gives for them (the flow's own reports
+covered the functional mode only). top_route_6 is top_route_5's clock trim database through
+another shift repair, so its overflow is top_route_5's. top_route_8 is the release 1.1 layout, and
+its area is sign-off's. The setup of top_route_9 and top_route_11 misses at an input that the
+global route stage padded for functional hold; sign-off read top_route_11 at −0.119 ns.
+
+.. _top_tree_1: top_tree_1.rst
+.. _top_route_5: top_tree_1.rst
+.. _top_route_6: top_tree_1.rst
+.. _top_route_7: top_tree_1.rst
+.. _top_route_8: top_tree_1.rst
+.. _top_route_9: top_tree_1.rst
+.. _top_route_10: top_tree_1.rst
+.. _top_route_11: top_tree_1.rst
 .. _lane_route_1: lane_route_1.rst
 .. _lane_route_2: lane_route_2.rst
 .. _lane_cts_clone: lane_cts_clone.rst
