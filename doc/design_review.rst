@@ -5,7 +5,7 @@ Chinook-FHG design review
 The plan was reviewed against the requirements before design work began, by
 working concrete cases through it and recomputing its budgets. D1 to D10 are the
 findings of that review. S1 to S6 come from a second review of the changed
-architecture. C1 to C17 are faults found once the RTL and the layouts existed.
+architecture. C1 to C20 are faults found once the RTL and the layouts existed.
 Every fix is part of the Chinook-FHG specification. O1 to O3, O5 and O9 are
 closed by the rows they name, and O4 and O6 to O8 are open.
 
@@ -328,6 +328,36 @@ closed by the rows they name, and O4 and O6 to O8 are open.
      - low
      - The script reads both levels' parasitics first.
      - ``flat_timing_6``
+   * - C18
+     - The stock clock tree spread the top's own flops over 0.45 ns after
+       routing (4.683 to 5.135 ns): its east branch ran out and back over
+       some 1.8 mm of upper metal that placement estimates priced low, and
+       15 flops south of the lanes hung on a 1.4 mm branch of their own.
+       Flat timing missed the 5.1 ns limit and the port register window.
+     - high
+     - clk_core's top tree is a trunk built by hand: a one-dimensional
+       H-tree from a root at the mux to eight equidistant taps along the
+       band and one for the south flops, on Metal4 and Metal5 with twice
+       the width and spacing, a tree below each tap, and a delay chain
+       ahead of each tap sized on placement and again on extracted
+       arrivals. The top's flops now lie within 0.094 ns (4.901 to 4.995
+       ns), port registers 4.905 to 4.963 ns, skew with the lanes 0.315 ns.
+     - ``top_tree_1`` (``top_route_8``), ``release_1.1``
+   * - C19
+     - The tree builder leaves a net that it is given with its driver: two
+       taps drove 9 and 10 tree cells, over Liberty's fanout limit of 8.
+     - low
+     - Taps over the limit are split by place behind cells of their own,
+       before the taps are evened out.
+     - ``top_tree_1`` (``top_route_7``)
+   * - C20
+     - ``make signoff`` from a clean checkout ran flat timing before the
+       top's routed timing stage had written its parasitics, and every flat
+       timing session stopped on the missing file.
+     - medium
+     - ``flat-timing`` and the scan shift simulations depend on the routed
+       stages, and the sign-off target builds them.
+     - ``release_1.1``
    * - O1
      - Jitter-buffer word collisions between the writer and playout.
      - —
@@ -375,16 +405,18 @@ closed by the rows they name, and O4 and O6 to O8 are open.
        downlink off until playout has realigned.
      - None
    * - O8
-     - The top's own tree spreads its flops over 0.45 ns after routing (the
-       lanes' over 0.20 ns). Flat timing misses the latest top flop (5.135
-       ns, at most 5.1), one fabric port register (4.781 ns, window 4.8 to
-       5.1) and scan-shift hold at the fast corner at ``m_axis`` (−0.105 ns),
-       where the top's delay chains shrink less than the lanes' trees.
+     - Scan-shift hold at the fast corner: the top's scan clock way (buffer
+       chains, mux, trunk, tree) grows by 2.35 from the fast corner to the
+       slow one, the lanes' (long wires, then their trees) by 2.16, so
+       registers matched at one corner are 0.1 ns apart at the other, and
+       the ``m_axis`` outputs miss hold by 0.097 ns at the fast corner.
      - medium
-     - Open. The shift-mode port skew that sign-off had found is closed by
-       C15, and flat functional setup and hold pass. A tree built to
-       balance the fabric port registers is the next step.
-     - ``flat_timing_6``
+     - Open, narrowed. The clock figures that O8 also held (latest top
+       flop, port register window) are closed by C18. The chains are now
+       trimmed at both corners; a detour of long wire ahead of each chain
+       brought the miss to 0.010 ns but cost functional setup at sign-off
+       and was taken out (``top_tree_1``).
+     - ``top_tree_1``, ``release_1.1``
    * - O9
      - Port buffers lost to a routed repair.
      - —

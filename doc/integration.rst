@@ -156,9 +156,13 @@ lane's tree is built from its pin to 4.9 − *D* with a limit of 5.1 − *D*. Bo
 levels' flow settings hold *D* = 1.29 ns at the slow corner. The top's clock
 tree stage aims the lane pins 0.17 ns lower, at 1.12 ± 0.06 ns, because the
 extracted wires come out that much slower than the placement estimates. The
-top's own flops get their delay on their own branch, and the fabric and
-timing-unit port registers are then trimmed into 4.8 to 5.1 ns on the routed
-database. All figures are at the slow corner.
+top's own flops get their delay on their own branch: a chain ahead of the top's
+clock mux, then a trunk of three levels along the band to nine taps, each tap
+with a delay chain and a tree of its own (design review C18). On the routed
+database each tap's chain is sized to the latest tap, and the chain ahead of
+the mux centres the fabric and timing-unit port registers in 4.8 to 5.1 ns.
+All figures are at the slow corner, from the release 1.1 layout
+(``top_route_8`` in ``runs/top_tree_1.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -170,34 +174,44 @@ database. All figures are at the slow corner.
      - Source
    * - Chip pin to each lane's ``clk_core`` pin (*D*)
      - 1.29 ns, aimed at 1.12 ns before routing
-     - 1.105 to 1.140 ns at the clock tree stage, before routing
-     - top clock tree stage (``top_route_4``)
+     - 1.075 to 1.083 ns at the clock tree stage; 1.216 to 1.319 ns routed
+       and extracted
+     - top clock tree stage; ``top_tree_1``
    * - Lane pin to lane flops
      - 3.61 ns, at most 3.81 ns, after a root chain of 16 ``sg13g2_buf_4``
      - mean 3.550 ns, 3.340 to 3.599 ns, skew 0.259 ns
      - lane routed report (``lane_route_8``)
    * - Chip pin to lane flops
      - about 4.9 ns, at most 5.1 ns
-     - 4.718 to 4.919 ns, mean 4.819 ns
-     - ``flat_timing_6``
+     - 4.680 to 4.888 ns
+     - ``top_tree_1`` (flat timing)
+   * - Chip pin to the output of the top's clock mux
+     - sized so that the top's flops centre the port registers
+     - 3.105 ns
+     - ``top_tree_1``
+   * - Top's mux to the top's own flops (trunk, tap chains, tap trees)
+     - within 0.25 ns of each other
+     - 1.80 to 1.89 ns, spread 0.094 ns
+     - ``top_tree_1``
    * - Chip pin to the top's own flops
      - about 4.9 ns, at most 5.1 ns, port registers 4.8 to 5.1 ns
-     - 4.683 to 5.135 ns, mean 4.912 ns, port registers 4.781 to 5.096 ns
-       (one under the window, ``signoff/pending``)
-     - ``flat_timing_6``
+     - 4.901 to 4.995 ns, mean 4.932 ns, port registers 4.905 to 4.963 ns
+     - ``top_tree_1`` (flat timing)
    * - Every ``clk_core`` flop, top and lanes
      - skew at most 0.7 ns
-     - skew 0.452 ns, at most 5.135 ns (over the limit, ``signoff/pending``)
-     - ``flat_timing_6``
+     - skew 0.315 ns, at most 4.995 ns
+     - ``top_tree_1`` (flat timing)
    * - Chip pin to ``clk_cfg`` flops
      - about 4.9 ns, at most 5.1 ns
-     - 4.854 to 4.939 ns
-     - ``flat_timing_6``
+     - 4.793 to 4.953 ns
+     - ``top_tree_1`` (flat timing)
 
 ``clk_rxN`` and ``clk_txN`` get no added delay. The top brings them to the lane
 pins in about 0.16 ns (top routed report), and flat timing puts every receive
 flop within 1.369 ns with 0.065 ns skew and every transmit flop within 1.512 ns
-with 0.068 ns skew (``flat_timing_6``), against 2.7 ns and 0.5 ns.
+with 0.068 ns skew (``flat_timing_6``; the lane and these clocks' way at the top
+are unchanged in release 1.1, and ``top_tree_1`` reads the same), against 2.7 ns
+and 0.5 ns.
 
 PHY budgets
 -----------
@@ -349,14 +363,43 @@ the chains.
 
 In shift, every data and scan port has 8.138 ns outside, a quarter of the
 ``clk_scan`` period, counted from the mean ``clk_scan`` arrival inside the
-block. That arrival is about 4 ns after the pin, so allow for it in the
-tester's timing. ``clk_scan`` reaches the lane pins in 2.122 to 2.183 ns
-before routing, the lane's own mean latency from its pin is 1.766 ns, and each
-of the top's two clock muxes has a chain of its own ahead of its scan input,
-which the shift repair trims on the routed wires to the lanes' mean of 4.253 ns
-(``top_route_4``). At the fast corner the top's registers come out earlier than
-the lanes' mean, and flat timing misses scan-shift hold at ``m_axis`` by
-0.105 ns (``flat_timing_6``, ``signoff/pending``). In functional mode the scan ports
+block. That arrival is about 4.3 ns after the pin at the slow corner and about
+1.9 ns at the fast one, so allow for it in the tester's timing. Routed and
+extracted (``top_route_8``, derates off):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - ``clk_scan`` to
+     - Slow corner
+     - Fast corner
+     - Source
+   * - the lane pins
+     - 2.383 to 2.752 ns
+     - 0.973 to 1.275 ns
+     - ``flow/scan_path_report.tcl``
+   * - a lane's registers, after its pin (the lane's views)
+     - mean 1.766 ns
+     - mean 0.731 ns
+     - lane views
+   * - the lanes' registers, mean
+     - 4.341 ns
+     - 1.908 ns
+     - shift repair stage
+   * - the top's clk_core registers (chain, mux, trunk, trees)
+     - 4.413 ns
+     - 1.795 ns
+     - ``flow/scan_path_report.tcl``
+
+Each of the top's two clock muxes has a chain of its own ahead of its scan
+input, which the shift repair trims on the routed wires towards the lanes' mean
+at both corners. The top's way grows by 2.35 from the fast corner to the slow
+one and the lanes' by 2.16, so the two meet at neither corner exactly: the
+top's registers stand about 0.1 ns after the lanes' mean at the slow corner and
+0.1 ns before it at the fast one, and flat timing misses scan-shift hold at
+``m_axis`` by 0.097 ns at the fast corner (design review O8,
+``signoff/pending``). In functional mode the scan ports
 have 2.0 ns outside, the delay of a pin wired straight to the tester.
 
 SRAM pins
