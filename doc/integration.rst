@@ -268,15 +268,15 @@ their drops add.
    * - Lane
      - 1.5%
      - 0.065% / 0.069%
-     - lane release run (``release_1.0``)
+     - lane release run (``release_1.1``)
    * - Top
      - 1.5%
-     - 0.106% / 0.113%
-     - top release run (``release_1.0``)
+     - 0.102% / 0.112%
+     - top release run (``release_1.1``)
 
 Both are static drops with ideal supplies, the lane's at its TopMetal1 pins and
 the top's at its TopMetal2 pins. A cell inside a lane sees at most the sum of
-the two, 0.18% on ``VSS``, below the chip-level supply at the block's pins.
+the two, 0.181% on ``VSS``, below the chip-level supply at the block's pins.
 
 Resets
 ======
