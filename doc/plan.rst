@@ -684,14 +684,16 @@ out between 0.88 and 1.10 ns from one placement to the next, so the pins are
 padded up to a common 1.12 ns, and routing adds about 0.17 ns, which makes *D*
 1.29 ns at the slow corner. The lane builds its tree from its own ``clk_core``
 pin to a mean of 4.9 − *D* = 3.61 ns, with a limit of 5.1 − *D*. The top's own
-flops get their delay from a chain ahead of the top's clock mux. Its length is
-set on placement estimates, and the routed trunk moves by a few tenths of a
-nanosecond between layouts, so on the routed database the chain is trimmed:
-whole buffers come out where it is too long, and chain cells are swapped for
-faster or slower buffers or a delay cell until the fabric and timing-unit port
-registers centre in their window, 4.8 to 5.1 ns, and the ``clk_cfg`` flops on
-4.9 ns. Flat timing then puts every flop, in the top or in a lane, between about
-4.68 and 5.14 ns from the chip pin (``flat_timing_6``).
+flops get their delay from a chain ahead of the top's clock mux, then a trunk
+built by hand along the band: a one-dimensional H-tree of three levels to eight
+equidistant taps (and one for the flops south of the lanes), on Metal4 and
+Metal5 at twice the width and spacing, with a delay chain and a tree of its own
+below each tap. On the routed database each tap's chain is sized to the latest
+tap, and the chain ahead of the mux is trimmed (whole buffers out where it is
+too long, cells swapped for faster or slower ones) until the fabric and
+timing-unit port registers centre in their window, 4.8 to 5.1 ns, and the
+``clk_cfg`` flops on 4.9 ns. Flat timing then puts every flop, in the top or in
+a lane, between 4.680 and 4.995 ns from the chip pin (release 1.1).
 ``clk_cfg`` reaches no lane, and its delay starts at its mux.
 
 The PHY abuts the block, so its budgets count from the clock at the pin and
@@ -968,12 +970,12 @@ Limitations
 
 * Each lane is built to 4.9 ns less the arrival at its ``clk_core`` pin that
   the top's tree delivers (1.29 ns at the slow corner). Flat timing of the
-  routed top puts every ``clk_core`` flop at 4.683 to 5.135 ns, over the
-  5.1 ns limit, and the 651 fabric and timing-unit port registers at 4.781 to
-  5.096 ns, one of them under the window (``flat_timing_6``). The top's own
-  tree spreads its flops over 0.45 ns after routing. Functional setup and hold
-  pass in flat timing; scan-shift hold at the ``m_axis`` outputs misses by
-  0.105 ns at the fast corner, where the top's registers take ``clk_scan``
-  0.39 ns before the lanes' mean.
+  routed top puts every ``clk_core`` flop at 4.680 to 4.995 ns and the 651
+  fabric and timing-unit port registers at 4.905 to 4.963 ns (release 1.1).
+  Functional setup and hold pass in flat timing; scan-shift hold at the
+  ``m_axis`` outputs misses by 0.097 ns at the fast corner, where the top's
+  registers take ``clk_scan`` about 0.1 ns before the lanes' mean, having met
+  it at the slow corner: the top's scan clock way and the lanes' grow by
+  different factors between the corners.
 * A lane holds at most 8 containers, so a CPRI link that carries more than 8
   AxC cannot be mapped one flow per AxC.
