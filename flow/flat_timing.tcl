@@ -78,6 +78,26 @@ if {![info exists ::env(FLOW_MODE)]} {
     }
   }
 
+  # Table the shift-mode hold endpoints at the fast corner within 0.03 ns of a miss, each with the
+  # functional setup slack of the same path at the slow corner, in a session of its own
+  set near [file join $flat_build shift_fast_near.txt]
+  set table [file join $flat_build shift_hold_paths.csv]
+  file delete -force $table
+  if {[file exists $near]} {
+    set log [file join $flat_build paths_func_slow.log]
+    set status [catch {
+      exec env FLOW_MODE=func FLOW_CORNER=slow FLAT_PATHS=$near FLAT_TABLE=$table [info nameofexecutable] \
+        -exit -no_init -threads $threads -log $log [info script] > /dev/null 2>@1
+    } message]
+    if {$status || ![file exists $table]} {
+      lappend failures "path table session failed: [lindex [split $message \n] 0]"
+    } else {
+      puts "flat: shift-mode hold near misses at the fast corner, with functional setup at the slow corner, in $table"
+    }
+  } else {
+    lappend failures "shift fast near-miss list missing"
+  }
+
   # Judge every figure, and fail on any that is missing
   foreach mode $modes {
     foreach corner $corners {
@@ -124,7 +144,8 @@ if {![info exists ::env(FLOW_MODE)]} {
 }
 
 # One mode at one corner from here on
-set results [open [file join $flat_build ${mode}_$corner.txt] w]
+# The path table session writes the table in place of the figures.
+set results [open [file join $flat_build [expr {[info exists ::env(FLAT_PATHS)] ? "paths" : "${mode}_$corner"}].txt] w]
 set lane_build [file join $root build $LANE]
 set top_build [expr {[info exists ::env(FLAT_TOP_BUILD)] ? $::env(FLAT_TOP_BUILD) : [file join $root build $TOP]}]
 set lanes {u_lane0 u_lane1 u_lane2 u_lane3}
@@ -186,6 +207,32 @@ foreach line [split $lane_sdc \n] {
 puts "flat: $cuts hold cuts of the lane's asynchronous inputs applied to the four instances"
 set_propagated_clock [all_clocks]
 
+# The path table: for each shift-mode hold near miss, the functional setup slack of the same path
+if {[info exists ::env(FLAT_PATHS)]} {
+  set channel [open $::env(FLAT_PATHS)]
+  set rows [split [string trim [read $channel]] \n]
+  close $channel
+  set table [open $::env(FLAT_TABLE) w]
+  puts $table "startpoint,endpoint,shift_hold_fast_ns,func_setup_slow_ns"
+  foreach row $rows {
+    lassign $row start end hold
+    set from [get_pins -quiet $start]
+    if {![llength $from]} {
+      set from [get_ports $start]
+    }
+    set to [get_pins -quiet $end]
+    if {![llength $to]} {
+      set to [get_ports $end]
+    }
+    set paths [find_timing_paths -path_delay max -from $from -to $to]
+    set setup [expr {[llength $paths] ? [format %.3f [get_property [lindex $paths 0] slack]] : "untimed"}]
+    puts $table "$start,$end,$hold,$setup"
+  }
+  close $table
+  close $results
+  exit 0
+}
+
 # Fail on driven nets that no parasitics reached
 # SRAM outputs of unused ports drive no net and are left out.
 with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
@@ -236,6 +283,17 @@ foreach side {max min} {
   puts $channel $text
   close $channel
 }
+# Shift mode at the fast corner: list every hold endpoint within 0.03 ns of a miss, with its start
+if {$mode eq "shift" && $corner eq "fast"} {
+  set channel [open [file join $flat_build shift_fast_near.txt] w]
+  foreach path [find_timing_paths -path_delay min -slack_max 0.03 -group_path_count 10000 -endpoint_path_count 1] {
+    set start [get_full_name [get_property $path startpoint]]
+    set end [get_full_name [get_property $path endpoint]]
+    puts $channel [list $start $end [format %.3f [get_property $path slack]]]
+  }
+  close $channel
+}
+
 foreach {name kinds key} {setup maximum sync hold minimum sync recovery maximum async removal minimum async} {
   set values [set $kinds]
   if {[dict exists $values $key]} {
