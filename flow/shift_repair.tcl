@@ -53,22 +53,27 @@ proc corner_centre {pins clock corner} {
   return [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2.0}]
 }
 
+# The chain is kept by cell name: a cell removed and inserted again can take a removed cell's handle
 proc chain_cells {prefix} {
   set chain {}
   foreach inst [[block] getInsts] {
     if {[string match "${prefix}*" [$inst getName]]} {
-      lappend chain $inst
+      lappend chain [$inst getName]
     }
   }
   return $chain
 }
 
+proc cell_kind {name} {
+  return [[[[block] findInst $name] getMaster] getName]
+}
+
 proc chain_kinds {chain} {
   set kinds {}
-  foreach inst $chain {
-    dict lappend kinds [[$inst getMaster] getName] $inst
+  foreach name $chain {
+    dict lappend kinds [cell_kind $name] $name
   }
-  return [lmap {kind insts} $kinds {format "%d %s" [llength $insts] $kind}]
+  return [lmap {kind names} $kinds {format "%d %s" [llength $names] $kind}]
 }
 
 proc trim_scan_chain {pins prefix targets} {
@@ -76,8 +81,8 @@ proc trim_scan_chain {pins prefix targets} {
   if {[llength $chain] < 2} {
     error "flow: no scan clock chain $prefix"
   }
-  foreach inst $chain {
-    unset_dont_touch [get_cells [$inst getName]]
+  foreach name $chain {
+    unset_dont_touch [get_cells $name]
   }
   set probe [lindex $pins 0]
   set offsets {}
@@ -105,52 +110,59 @@ proc trim_scan_chain {pins prefix targets} {
   # cell more or less moves them by another, so each round also tries one cell more at the head of
   # the chain and one cell of each kind fewer.
   proc add_head {prefix chain cell} {
-    set names [lmap inst $chain {$inst getName}]
-    foreach inst $chain {
-      set driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins [$inst getName]/A]] -filter "direction == output"]
-      if {![llength $driver] || [get_full_name [get_cells -of_objects $driver]] ni $names} {
-        set head $inst
+    foreach name $chain {
+      set driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $name/A]] -filter "direction == output"]
+      if {![llength $driver] || [get_full_name [get_cells -of_objects $driver]] ni $chain} {
+        set head $name
       }
     }
-    lassign [$head getLocation] x y
-    return [insert_buffer -buffer_cell $cell -load_pins [get_pins [$head getName]/A] -buffer_name $prefix \
+    lassign [[[block] findInst $head] getLocation] x y
+    set added [insert_buffer -buffer_cell $cell -load_pins [get_pins $head/A] -buffer_name $prefix \
       -net_name $prefix -location [list [expr {[microns $x] - 5.0}] [microns $y]]]
+    return [$added getName]
   }
-  proc drop_cell {inst} {
-    set loads [get_pins -of_objects [get_nets -of_objects [get_pins [$inst getName]/X]] -filter "direction == input"]
-    set kind [[$inst getMaster] getName]
-    lassign [$inst getLocation] x y
-    remove_buffers [$inst getName]
+  proc drop_cell {name} {
+    set loads [get_pins -of_objects [get_nets -of_objects [get_pins $name/X]] -filter "direction == input"]
+    set kind [cell_kind $name]
+    lassign [[[block] findInst $name] getLocation] x y
+    remove_buffers $name
     return [list $loads $kind [microns $x] [microns $y]]
   }
   for {set round 0} {$round < $::SCAN_TRIM_ROUNDS} {incr round} {
     set best {}
     set best_worst $worst
     set tried {}
-    foreach inst $chain {
-      set original [[$inst getMaster] getName]
+    foreach name $chain {
+      set original [cell_kind $name]
       if {$original in $tried} continue
       lappend tried $original
       foreach cell $::SCAN_TRIM_CELLS {
         if {$cell eq $original} continue
-        replace_cell [$inst getName] $cell
+        replace_cell $name $cell
         set result [chain_error $probe $offsets $targets]
         if {[lindex $result 0] < $best_worst - 0.002} {
-          set best [list swap [$inst getName] $cell $original]
+          set best [list swap $name $cell $original]
           set best_worst [lindex $result 0]
         }
-        replace_cell [$inst getName] $original
+        replace_cell $name $original
       }
-      if {[llength $chain] > 2} {
-        lassign [drop_cell $inst] loads kind x y
-        set result [chain_error $probe $offsets $targets]
-        if {[lindex $result 0] < $best_worst - 0.002} {
-          set best [list drop $kind]
-          set best_worst [lindex $result 0]
-        }
-        set back [insert_buffer -buffer_cell $kind -load_pins $loads -buffer_name $prefix -net_name $prefix -location [list $x $y]]
-        set chain [lsearch -all -inline -not -exact $chain $inst]
-        lappend chain $back
+    }
+    # Each kind one cell fewer, the cell put back after its trial
+    foreach kind [lsort -unique [lmap name $chain {cell_kind $name}]] {
+      if {[llength $chain] <= 2} break
+      set name [lindex [lmap other $chain {expr {[cell_kind $other] eq $kind ? $other : [continue]}}] 0]
+      lassign [drop_cell $name] loads kind x y
+      set result [chain_error $probe $offsets $targets]
+      if {[lindex $result 0] < $best_worst - 0.002} {
+        set best [list drop $kind]
+        set best_worst [lindex $result 0]
+      }
+      set back [insert_buffer -buffer_cell $kind -load_pins $loads -buffer_name $prefix -net_name $prefix -location [list $x $y]]
+      set chain [lsearch -all -inline -not -exact $chain $name]
+      lappend chain [$back getName]
+      # A swap found on the cell before its trial now applies to the cell put back
+      if {[lindex $best 0] eq "swap" && [lindex $best 1] eq $name} {
+        lset best 1 [$back getName]
       }
     }
     foreach cell $::SCAN_TRIM_HEAD_CELLS {
@@ -160,7 +172,7 @@ proc trim_scan_chain {pins prefix targets} {
         set best [list add $cell]
         set best_worst [lindex $result 0]
       }
-      remove_buffers [$added getName]
+      remove_buffers $added
     }
     if {![llength $best]} break
     switch -- [lindex $best 0] {
@@ -171,10 +183,10 @@ proc trim_scan_chain {pins prefix targets} {
       }
       drop {
         set kind [lindex $best 1]
-        foreach inst $chain {
-          if {[[$inst getMaster] getName] eq $kind} {
-            drop_cell $inst
-            set chain [lsearch -all -inline -not -exact $chain $inst]
+        foreach name $chain {
+          if {[cell_kind $name] eq $kind} {
+            drop_cell $name
+            set chain [lsearch -all -inline -not -exact $chain $name]
             break
           }
         }
@@ -188,8 +200,8 @@ proc trim_scan_chain {pins prefix targets} {
     lassign [chain_error $probe $offsets $targets] worst slow_error fast_error
     puts [format "flow: %s, %s, error %+.3f ns slow, %+.3f ns fast" $prefix $text $slow_error $fast_error]
   }
-  foreach inst $chain {
-    set_dont_touch [get_cells [$inst getName]]
+  foreach name $chain {
+    set_dont_touch [get_cells $name]
   }
   puts [format "flow: %s now %s, error %+.3f ns slow, %+.3f ns fast" $prefix [join [chain_kinds $chain] ", "] \
     $slow_error $fast_error]
@@ -266,10 +278,9 @@ global_connect
 detailed_route -output_drc [file join $build shift_repair_drc.rpt] -verbose 1
 check_antennas
 
-# Save the routed design before extraction, which drops the router's patches
-save_stage final
-write_def [file join $build final.def]
-write_verilog [file join $build final.v]
+# Save the routed design before extraction, which drops the router's patches; the port hold stage
+# takes it on
+save_stage shift_repair
 
 # Report shift-mode slack on the new extraction
 extract_corners
