@@ -46,8 +46,9 @@ LANE_GDS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT)/sg13g2_sram/gds/
 # Views for the top; the shift-mode models time the top's scan paths through the lanes
 LANE_SHIFT_VIEWS := $(addprefix $(LANE_BUILD)/views/,$(LANE)_shift_slow.lib $(LANE)_shift_typ.lib $(LANE)_shift_fast.lib \
   $(LANE)_shift_latency.tcl $(LANE)_shift_latency_fast.tcl)
+LANE_CORE_LATENCY := $(LANE_BUILD)/views/$(LANE)_core_latency.tcl
 LANE_VIEWS := $(addprefix $(LANE_BUILD)/views/,$(LANE).lef $(LANE)_slow.lib $(LANE)_typ.lib $(LANE)_fast.lib) \
-  $(LANE_SHIFT_VIEWS)
+  $(LANE_SHIFT_VIEWS) $(LANE_CORE_LATENCY)
 
 synth-lane: $(LANE_BUILD)/1_synth.v
 floorplan-lane: $(LANE_BUILD)/floorplan.odb
@@ -88,17 +89,18 @@ endef
 $(eval $(call report_rules,$(LANE)))
 $(eval $(call report_rules,$(TOP)))
 
-# final_rules LEVEL,OTHER INPUTS,LEFS,GDS: detailed route, GDS and the routed timing of each corner
+# final_rules LEVEL,OTHER INPUTS,LEFS,GDS,LAST STAGE,ITS INPUT,ITS OWN INPUTS: detailed route, the last stage,
+# which writes the final design, GDS and the routed timing of each corner
 define final_rules
 $$(eval $$(call stage_rule,$(1),route_detail,route_global.odb,$(2)))
 $$(eval $$(call stage_rule,$(1),clock_trim,route_detail.odb,$(2)))
-build/$(1)/final.sha: build/$(1)/clock_trim.odb FORCE
-	@$$(call stamp,$$@,build/$(1)/clock_trim.odb flow/shift_repair.tcl $(2) $$(FLOW_COMMON))
+build/$(1)/final.sha: build/$(1)/$(6) FORCE
+	@$$(call stamp,$$@,build/$(1)/$(6) flow/$(5).tcl $(2) $(7) $$(FLOW_COMMON))
 build/$(1)/final.odb build/$(1)/final.def build/$(1)/final.v &: build/$(1)/final.sha
-	@echo "shift_repair $(1)"; start=$$$$(date +%s); \
-	$$(call run_stage,$(1),flow/shift_repair.tcl,shift_repair) ; \
+	@echo "$(5) $(1)"; start=$$$$(date +%s); \
+	$$(call run_stage,$(1),flow/$(5).tcl,$(5)) ; \
 	touch build/$(1)/final.odb build/$(1)/final.def build/$(1)/final.v; \
-	echo "shift_repair $(1): $$$$(( $$$$(date +%s) - start )) s"
+	echo "$(5) $(1): $$$$(( $$$$(date +%s) - start )) s"
 build/$(1)/gds.sha: build/$(1)/final.def $(4) FORCE
 	@$$(call stamp,$$@,build/$(1)/final.def flow/gds.py $(3) $(4) $$(LAYER_MAP))
 build/$(1)/final.gds: build/$(1)/gds.sha
@@ -136,7 +138,7 @@ $(eval $(call stage_rule,$(LANE),scan_stitch,place.odb,$(LANE_CFG)))
 $(eval $(call stage_rule,$(LANE),place_detail,scan_stitch.odb,$(LANE_CFG) $(LANE_SDC)))
 $(eval $(call stage_rule,$(LANE),cts,place_detail.odb,$(LANE_CFG) $(LANE_SDC)))
 $(eval $(call stage_rule,$(LANE),route_global,cts.odb,$(LANE_CFG) $(LANE_SDC)))
-$(eval $(call final_rules,$(LANE),$(LANE_CFG) $(LANE_SDC),$(LANE_LEFS),$(LANE_GDS)))
+$(eval $(call final_rules,$(LANE),$(LANE_CFG) $(LANE_SDC),$(LANE_LEFS),$(LANE_GDS),shift_repair,clock_trim.odb))
 
 # Views for the top from the routed lane, each corner in a session of its own
 $(LANE_BUILD)/views.sha: $(LANE_BUILD)/final.odb $(LANE_BUILD)/timing_routed_slow.rpt FORCE
@@ -194,7 +196,8 @@ $(eval $(call stage_rule,$(TOP),place_detail,scan_stitch.odb,$(TOP_CFG) $(TOP_SD
 $(eval $(call stage_rule,$(TOP),cts,place_detail.odb,$(TOP_CFG) $(TOP_SDC)))
 $(eval $(call stage_rule,$(TOP),shift_hold,cts.odb,$(TOP_CFG) $(TOP_SDC) $(LANE_SHIFT_VIEWS)))
 $(eval $(call stage_rule,$(TOP),route_global,shift_hold.odb,$(TOP_CFG) $(TOP_SDC)))
-$(eval $(call final_rules,$(TOP),$(TOP_CFG) $(TOP_SDC) $(LANE_SHIFT_VIEWS),$(TOP_LEFS),$(TOP_GDS)))
+$(eval $(call stage_rule,$(TOP),shift_repair,clock_trim.odb,$(TOP_CFG) $(TOP_SDC) $(LANE_SHIFT_VIEWS)))
+$(eval $(call final_rules,$(TOP),$(TOP_CFG) $(TOP_SDC) $(LANE_SHIFT_VIEWS),$(TOP_LEFS),$(TOP_GDS),port_hold,shift_repair.odb,$(LANE_CORE_LATENCY)))
 
 $(TOP_BUILD)/placed.def: $(TOP_BUILD)/place_detail.odb
 	@true

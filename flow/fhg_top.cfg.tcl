@@ -163,6 +163,20 @@ set ROUTED_HOLD_MARGIN 0.16
 set ROUTED_SHIFT_HOLD_MARGIN 0.05
 set ROUTED_SLEW_MARGIN 10
 
+# Shift-mode outputs, held against the lanes' registers
+# The shift constraints take the register nearest the mean clk_scan arrival of the registers that a
+# session sees, which at this level are the top's own, 0.11 ns (fast corner) ahead of the lanes'
+# registers that flat timing takes. The shift hold stage pads the outputs against the lanes'
+# registers at the fast corner, and the port hold stage pads what routing leaves short at either
+# corner, so long as the same path keeps PORT_HOLD_SETUP_GUARD of functional setup at the slow one.
+set SHIFT_OUTPUT_PORTS {s_axis_* m_axis_* s_axil_* phy*_tx_* scan_out*}
+set SHIFT_LATE_DERATE 1.05
+set PORT_HOLD_MARGIN 0.03
+set PORT_HOLD_ROUTED_FLOOR 0.01
+set PORT_HOLD_SETUP_GUARD 0.1
+set PORT_HOLD_SLOW_FACTOR 3.0
+set PORT_HOLD_CELLS {sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+
 # Routing
 # Tracks on the cells' pin grid below TopMetal1. Little capacity is held back: the lanes' abstracts
 # block Metal1 to TopMetal1 over them, so every wire between the lanes and the packet engines runs

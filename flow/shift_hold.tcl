@@ -98,6 +98,16 @@ if {[info exists CTS_SCAN_BLOCK_LATENCY]} {
       [$mux getName] $mean [llength $chain] $target]
     incr number
   }
+
+  # Take the outputs' hold against the lanes' registers' mean clk_scan arrival at the fast corner
+  # The output delay names no reference pin, so the arrival is the whole requirement, with no
+  # reconvergence credit. The fast corner binds: at the slow corner the outputs keep 0.2 ns or
+  # more against the lanes' registers, which the port hold stage checks on the routed top.
+  set arrivals [lmap pin $pins {pin_arrival $pin clk_scan fast}]
+  set lanes [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] + $CTS_SCAN_BLOCK_LATENCY_FAST}]
+  set outputs [get_ports -filter "direction == output" $SHIFT_OUTPUT_PORTS]
+  set_output_delay -clock clk_scan -min [expr {-$SHIFT_LATE_DERATE * $lanes}] $outputs
+  puts [format "flow: %d outputs held against the lanes' registers, %.3f ns at the fast corner" [llength $outputs] $lanes]
 }
 
 # Repair hold at both corners and legalize

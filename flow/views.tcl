@@ -39,6 +39,19 @@ if {$corner in {slow fast} && $mode eq "shift"} {
   puts [format "flow: clk_scan reaches the registers %.3f ns after the pin at the %s corner" $latency $corner]
 }
 
+# Write clk_core's mean latency to the registers at the slow corner, from the pin, as
+# <LEVEL>_CORE_LATENCY: the top's port hold stage takes the lanes' registers as the reference of
+# functional port budgets from it
+if {$corner eq "slow" && $mode eq "func"} {
+  set latency [mean_clock_arrival clk_core]
+  set name [string toupper $level]_CORE_LATENCY
+  set channel [open [file join $views ${level}_core_latency.tcl] w]
+  puts $channel "# Mean clk_core latency from the pin to the registers, slow corner, written by flow/views.tcl"
+  puts $channel [format "set %s %.3f" $name $latency]
+  close $channel
+  puts [format "flow: clk_core reaches the registers %.3f ns after the pin at the slow corner" $latency]
+}
+
 # Write the abstract once, with the slow corner
 if {$corner eq "slow" && $mode eq "func"} {
   write_abstract_lef -bloat_occupied_layers [file join $views $level.lef]
