@@ -194,10 +194,10 @@ $(eval $(call stage_rule,$(TOP),place,pdn.odb,$(TOP_CFG) $(TOP_SDC)))
 $(eval $(call stage_rule,$(TOP),scan_stitch,place.odb,$(TOP_CFG)))
 $(eval $(call stage_rule,$(TOP),place_detail,scan_stitch.odb,$(TOP_CFG) $(TOP_SDC)))
 $(eval $(call stage_rule,$(TOP),cts,place_detail.odb,$(TOP_CFG) $(TOP_SDC)))
-$(eval $(call stage_rule,$(TOP),shift_hold,cts.odb,$(TOP_CFG) $(TOP_SDC) $(LANE_SHIFT_VIEWS)))
+$(eval $(call stage_rule,$(TOP),shift_hold,cts.odb,$(TOP_CFG) $(TOP_SDC) $(LANE_SHIFT_VIEWS) $(LANE_CORE_LATENCY) flow/port_budget.tcl))
 $(eval $(call stage_rule,$(TOP),route_global,shift_hold.odb,$(TOP_CFG) $(TOP_SDC)))
 $(eval $(call stage_rule,$(TOP),shift_repair,clock_trim.odb,$(TOP_CFG) $(TOP_SDC) $(LANE_SHIFT_VIEWS)))
-$(eval $(call final_rules,$(TOP),$(TOP_CFG) $(TOP_SDC) $(LANE_SHIFT_VIEWS),$(TOP_LEFS),$(TOP_GDS),port_hold,shift_repair.odb,$(LANE_CORE_LATENCY)))
+$(eval $(call final_rules,$(TOP),$(TOP_CFG) $(TOP_SDC) $(LANE_SHIFT_VIEWS),$(TOP_LEFS),$(TOP_GDS),port_hold,shift_repair.odb,$(LANE_CORE_LATENCY) flow/port_budget.tcl))
 
 $(TOP_BUILD)/placed.def: $(TOP_BUILD)/place_detail.odb
 	@true

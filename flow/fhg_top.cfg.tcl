@@ -171,6 +171,12 @@ set ROUTED_SLEW_MARGIN 10
 # corner, so long as the same path keeps PORT_HOLD_SETUP_GUARD of functional setup at the slow one.
 set SHIFT_OUTPUT_PORTS {s_axis_* m_axis_* s_axil_* phy*_tx_* scan_out*}
 set SHIFT_LATE_DERATE 1.05
+set FUNC_EARLY_DERATE 0.95
+# At placement the outputs keep less hold than the repair's margin elsewhere and more functional
+# setup than the guard, since their pads and wires lengthen at the slow corner once routed (0.44 ns
+# more than estimated on m_axis_tdata[92] with a margin of 0.1 ns and a guard of 0.1 ns)
+set PORT_HOLD_PLACED_MARGIN 0.05
+set PORT_HOLD_PLACED_GUARD 0.9
 set PORT_HOLD_MARGIN 0.03
 set PORT_HOLD_ROUTED_FLOOR 0.01
 set PORT_HOLD_SETUP_GUARD 0.1

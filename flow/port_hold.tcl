@@ -3,6 +3,7 @@ set session [expr {[info exists ::env(PORT_HOLD_SESSION)] ? $::env(PORT_HOLD_SES
 set ::env(FLOW_MODE) [expr {$session eq "func" ? "func" : "shift"}]
 set ::env(FLOW_CORNER) [expr {$session eq "pad" ? "fast" : "slow"}]
 source [file join [file dirname [info script]] setup.tcl]
+source [file join $root flow port_budget.tcl]
 set ::clock_tree_built 1
 
 if {![info exists LANE_MODEL]} {
@@ -51,31 +52,13 @@ proc hold_against_lanes {} {
   puts [format "flow: clk_scan reaches the lanes' registers %.3f ns on average at the %s corner" $lanes $::corner]
 }
 
-# The functional session: each output's setup slack at the slow corner, against the register
-# that the functional constraints take and against the lanes' registers' mean clk_core arrival
+# The functional session: each output's setup slack at the slow corner, as flat timing reads it
 if {$session eq "func"} {
   open_corner $::env(PORT_HOLD_ODB) $::env(PORT_HOLD_SPEF) [file join $root constraints $level.func.sdc]
-  source [file join $LANE_VIEWS ${LANE}_core_latency.tcl]
-  set reference [get_full_name [lindex [at_mean_arrival clk_core] 3]]
-  set top [pin_arrival $reference clk_core $corner]
-  set arrivals [lmap iterm [block_pins clk_core] {pin_arrival [[$iterm getInst] getName]/clk_core clk_core $corner}]
-  set lanes [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] + $FHG_LANE_CORE_LATENCY}]
-  puts [format "flow: clk_core reaches the functional reference %s at %.3f ns and the lanes' registers at %.3f ns on average" \
-    $reference $top $lanes]
+  set mean [design_core_arrival $corner]
   set channel [open $::env(PORT_HOLD_OUT) w]
   foreach port [output_ports] {
-    set paths [find_timing_paths -path_delay max -to [get_ports $port]]
-    if {![llength $paths]} {
-      puts $channel [list $port ""]
-      continue
-    }
-    # Against the lanes' registers, a port of clk_core loses what the reference gains over them
-    set path [lindex $paths 0]
-    set slack [get_property $path slack]
-    if {[get_name [get_property $path endpoint_clock]] eq "clk_core"} {
-      set slack [expr {min($slack, $slack - $SHIFT_LATE_DERATE * ($top - $lanes))}]
-    }
-    puts $channel [list $port $slack]
+    puts $channel [list $port [functional_output_slack $port $mean]]
   }
   close $channel
   exit 0

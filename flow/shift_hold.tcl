@@ -1,10 +1,30 @@
 # Hold repair of the scan paths on the partitions' shift-mode models
 # The clock tree stage repairs shift hold on the functional models, in which no scan pin of a
 # partition is timed, so the paths from the top's scan ports into the lanes are repaired here.
-set ::env(FLOW_MODE) shift
+set ::env(FLOW_MODE) [expr {[info exists ::env(SHIFT_HOLD_FUNC)] ? "func" : "shift"}]
 source [file join [file dirname [info script]] setup.tcl]
+source [file join $root flow port_budget.tcl]
 
 set ::clock_tree_built 1
+
+# The functional session: each shift output's functional setup slack at the slow corner, as flat
+# timing reads it, for the bound on its hold buffers below
+if {$mode eq "func"} {
+  define_corners slow
+  read_views
+  read_db [file join $build cts.odb]
+  read_constraints [file join $root constraints $level.func.sdc]
+  source [file join $platform setRC.tcl]
+  estimate_parasitics -placement
+  set mean [design_core_arrival slow]
+  set channel [open $::env(SHIFT_HOLD_FUNC) w]
+  foreach port [get_ports -filter "direction == output" $SHIFT_OUTPUT_PORTS] {
+    puts $channel [list [get_full_name $port] [functional_output_slack [get_full_name $port] $mean]]
+  }
+  close $channel
+  exit 0
+}
+
 set corners {slow fast}
 read_corner_views $corners
 read_db [file join $build cts.odb]
@@ -101,13 +121,34 @@ if {[info exists CTS_SCAN_BLOCK_LATENCY]} {
 
   # Take the outputs' hold against the lanes' registers' mean clk_scan arrival at the fast corner
   # The output delay names no reference pin, so the arrival is the whole requirement, with no
-  # reconvergence credit. The fast corner binds: at the slow corner the outputs keep 0.2 ns or
+  # reconvergence credit, and it gives back the repair's margin above PORT_HOLD_PLACED_MARGIN. The fast corner binds: at the slow corner the outputs keep 0.2 ns or
   # more against the lanes' registers, which the port hold stage checks on the routed top.
   set arrivals [lmap pin $pins {pin_arrival $pin clk_scan fast}]
   set lanes [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] + $CTS_SCAN_BLOCK_LATENCY_FAST}]
   set outputs [get_ports -filter "direction == output" $SHIFT_OUTPUT_PORTS]
-  set_output_delay -clock clk_scan -min [expr {-$SHIFT_LATE_DERATE * $lanes}] $outputs
+  set_output_delay -clock clk_scan -min [expr {-$SHIFT_LATE_DERATE * $lanes + $REPAIR_HOLD_MARGIN - $PORT_HOLD_PLACED_MARGIN}] $outputs
   puts [format "flow: %d outputs held against the lanes' registers, %.3f ns at the fast corner" [llength $outputs] $lanes]
+
+  # Bound each output's shift setup at the slow corner to its functional setup less the guard at placement
+  # Hold buffers on an output add the same delay to its functional path, which this session
+  # does not time; with no bound they took m_axis_tdata[92] to +0.064 ns in flat timing.
+  set func [file join $build shift_hold_func.txt]
+  file delete -force $func
+  exec env FLOW_LEVEL=$level FLOW_BUILD=$build SHIFT_HOLD_FUNC=$func [info nameofexecutable] -exit -no_init \
+    -threads $ROUTE_THREADS -log [file join $build shift_hold_func.log] [info script] > /dev/null 2>@1
+  set channel [open $func]
+  set scan_clock [at_mean_arrival clk_scan]
+  set bounded 0
+  foreach line [split [string trim [read $channel]] \n] {
+    lassign $line port slack
+    set path [port_path $port max slow]
+    if {$slack eq "" || ![dict size $path]} continue
+    set allowance [expr {$slack - $PORT_HOLD_PLACED_GUARD}]
+    set_output_delay {*}$scan_clock -max [expr {[dict get $path external] + [dict get $path slack] - $allowance}] [get_ports $port]
+    incr bounded
+  }
+  close $channel
+  puts "flow: shift setup of $bounded outputs bounded to their functional setup less $PORT_HOLD_PLACED_GUARD ns"
 }
 
 # Repair hold at both corners and legalize

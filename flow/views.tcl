@@ -39,17 +39,19 @@ if {$corner in {slow fast} && $mode eq "shift"} {
   puts [format "flow: clk_scan reaches the registers %.3f ns after the pin at the %s corner" $latency $corner]
 }
 
-# Write clk_core's mean latency to the registers at the slow corner, from the pin, as
-# <LEVEL>_CORE_LATENCY: the top's port hold stage takes the lanes' registers as the reference of
-# functional port budgets from it
+# Write clk_core's mean latency to the registers at the slow corner, from the pin, and their
+# count, as <LEVEL>_CORE_LATENCY and <LEVEL>_CORE_REGISTERS: the top's output budgets take the
+# reference of functional port budgets over the whole design from them
 if {$corner eq "slow" && $mode eq "func"} {
   set latency [mean_clock_arrival clk_core]
-  set name [string toupper $level]_CORE_LATENCY
+  set flops [llength [get_cells -quiet -filter "ref_name =~ sg13g2_*df*" [all_registers -clock clk_core -edge_triggered]]]
+  set name [string toupper $level]_CORE
   set channel [open [file join $views ${level}_core_latency.tcl] w]
-  puts $channel "# Mean clk_core latency from the pin to the registers, slow corner, written by flow/views.tcl"
-  puts $channel [format "set %s %.3f" $name $latency]
+  puts $channel "# Mean clk_core latency from the pin to the registers, slow corner, and their count, written by flow/views.tcl"
+  puts $channel [format "set %s_LATENCY %.3f" $name $latency]
+  puts $channel [format "set %s_REGISTERS %d" $name $flops]
   close $channel
-  puts [format "flow: clk_core reaches the registers %.3f ns after the pin at the slow corner" $latency]
+  puts [format "flow: clk_core reaches %d registers %.3f ns after the pin at the slow corner" $flops $latency]
 }
 
 # Write the abstract once, with the slow corner
