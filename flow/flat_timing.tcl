@@ -216,8 +216,11 @@ if {[info exists ::env(FLAT_PATHS)]} {
   puts $table "startpoint,endpoint,shift_hold_fast_ns,func_setup_slow_ns"
   foreach row $rows {
     lassign $row start end hold
+    # A register's path starts at its clock, so the search starts from the cell
     set from [get_pins -quiet $start]
-    if {![llength $from]} {
+    if {[llength $from]} {
+      set from [get_cells -of_objects $from]
+    } else {
       set from [get_ports $start]
     }
     set to [get_pins -quiet $end]
