@@ -5,7 +5,7 @@ Chinook-FHG design review
 The plan was reviewed against the requirements before design work began, by
 working concrete cases through it and recomputing its budgets. D1 to D10 are the
 findings of that review. S1 to S6 come from a second review of the changed
-architecture. C1 to C20 are faults found once the RTL and the layouts existed.
+architecture. C1 to C22 are faults found once the RTL and the layouts existed.
 Every fix is part of the Chinook-FHG specification. O1 to O3, O5 and O9 are
 closed by the rows they name, and O4 and O6 to O8 are open.
 
@@ -358,6 +358,29 @@ closed by the rows they name, and O4 and O6 to O8 are open.
      - ``flat-timing`` and the scan shift simulations depend on the routed
        stages, and the sign-off target builds them.
      - ``release_1.1``
+   * - C21
+     - The shift-mode port budgets take the register nearest the mean
+       ``clk_scan`` arrival of the registers that a session sees. At the top
+       the lanes are models, so the flow and sign-off took a top register
+       (1.795 ns at the fast corner) and flat timing a lane register
+       (1.908 ns), and the flow's hold repairs never padded the ``m_axis``
+       and lane 1 PHY outputs that flat timing read 0.097 ns short. A
+       reference sharing the launching register's clock path also took up to
+       0.108 ns of reconvergence credit that a lane register does not get.
+     - medium
+     - The shift hold stage and a port hold stage on the routed top take the
+       outputs' hold against the lanes' registers' mean arrival with no
+       credit, at each corner, and pad only where the same path keeps 0.1 ns
+       of functional setup as flat timing reads it.
+     - ``port_hold_1``, ``make flat-timing``
+   * - C22
+     - The shift repair stage's chain trim kept a swap found on a cell whose
+       removal trial then put it back under a new name, and stopped
+       (STA-0125) on the first layout with the outputs padded at placement.
+     - low
+     - The chain is kept by cell name, and a pending swap follows the cell
+       that was put back.
+     - ``port_hold_1`` (``top_route_13`` to ``top_route_16``)
    * - O1
      - Jitter-buffer word collisions between the writer and playout.
      - —

@@ -363,9 +363,10 @@ the chains.
 
 In shift, every data and scan port has 8.138 ns outside, a quarter of the
 ``clk_scan`` period, counted from the mean ``clk_scan`` arrival inside the
-block. That arrival is about 4.3 ns after the pin at the slow corner and about
-1.9 ns at the fast one, so allow for it in the tester's timing. Routed and
-extracted (``top_route_8``, derates off):
+block. The block assumes the following ``clk_scan`` arrivals after its pin, so
+clock the tester-side registers at the same times. Routed and extracted, each
+corner in a session of its own, midway between early and late (``top_route_16``,
+release 1.2):
 
 .. list-table::
    :header-rows: 1
@@ -376,30 +377,31 @@ extracted (``top_route_8``, derates off):
      - Fast corner
      - Source
    * - the lane pins
-     - 2.383 to 2.752 ns
-     - 0.973 to 1.275 ns
-     - ``flow/scan_path_report.tcl``
+     - 2.392 to 2.659 ns
+     - 0.968 to 1.241 ns
+     - routed top
    * - a lane's registers, after its pin (the lane's views)
      - mean 1.766 ns
      - mean 0.731 ns
      - lane views
    * - the lanes' registers, mean
-     - 4.341 ns
-     - 1.908 ns
-     - shift repair stage
-   * - the top's clk_core registers (chain, mux, trunk, trees)
-     - 4.413 ns
-     - 1.795 ns
-     - ``flow/scan_path_report.tcl``
+     - 4.309 ns
+     - 1.874 ns
+     - routed top and lane views
+   * - the top's registers, mean
+     - 4.385 ns
+     - 1.766 ns
+     - routed top
 
-Each of the top's two clock muxes has a chain of its own ahead of its scan
-input, which the shift repair trims on the routed wires towards the lanes' mean
-at both corners. The top's way grows by 2.35 from the fast corner to the slow
-one and the lanes' by 2.16, so the two meet at neither corner exactly: the
-top's registers stand about 0.1 ns after the lanes' mean at the slow corner and
-0.1 ns before it at the fast one, and flat timing misses scan-shift hold at
-``m_axis`` by 0.097 ns at the fast corner (design review O8,
-``signoff/pending``). In functional mode the scan ports
+Outputs are held against the lanes' registers' mean, with no credit for a
+shared clock path, and keep at least 0.03 ns of hold there at both corners
+(port hold stage). A tester register clocked up to that much later than the
+lanes' mean still captures the previous shift's data. Inputs and the outputs'
+setup are timed against the top's register nearest its own mean, as sign-off
+times them. Flat timing of the top with its four lanes reads shift hold at
++0.047 ns at the fast corner (``port_hold_1``).
+
+In functional mode the scan ports
 have 2.0 ns outside, the delay of a pin wired straight to the tester.
 
 SRAM pins

@@ -39,6 +39,11 @@ top_route_2         2026-12-23  top    detailed route  0.09    0.000     −0.02
 `top_route_9`_      2026-12-24  top    detailed route  −0.13   −0.289    −0.010    4         0      not taken
 `top_route_10`_     2026-12-24  top    detailed route  0.06    0.000     −0.085    6         0      not taken
 `top_route_11`_     2026-12-24  top    detailed route  −0.13   −0.289    −0.010    4         0      not taken
+`top_route_12`_     2026-12-24  top    detailed route  −0.16   −0.280    not run   not kept  —      not taken
+`top_route_13`_     2026-12-24  top    detailed route  0.05    0.000     0.062     not kept  —      not taken
+`top_route_14`_     2026-12-24  top    detailed route  0.05    0.000     0.059     not kept  —      not taken
+`top_route_15`_     2026-12-24  top    detailed route  −0.02   −0.026    0.071     not kept  —      not taken
+`top_route_16`_     2026-12-24  top    detailed route  0.09    0.000     0.047     2         0      979,670
 ==================  ==========  =====  ==============  ======  ========  ========  ========  =====  ===========
 
 lane_route_3 is the run after the fix of lane_route_2, and lane_route_5 the run after the fix of
@@ -86,6 +91,11 @@ global route stage padded for functional hold; sign-off read top_route_11 at −
 .. _flat_timing_5: flat_timing_5.rst
 .. _top_route_4: top_route_4.rst
 .. _flat_timing_6: flat_timing_6.rst
+.. _top_route_12: port_hold_1.rst
+.. _top_route_13: port_hold_1.rst
+.. _top_route_14: port_hold_1.rst
+.. _top_route_15: port_hold_1.rst
+.. _top_route_16: port_hold_1.rst
 
 lane_route_8 is the lane at its outline as placed, with the Metal1 strip at the SRAM pin edges;
 its overflow counts gcell edges over the adjusted capacity. top_route_3 is the last of the top's
@@ -96,9 +106,16 @@ constant nets and the scan clock were mended; its hold is the flow's own, the wo
 (the shift mode on the lanes' shift models), and its overflow counts gcell edges over the adjusted
 capacity. Flat timing reads the same layouts in flat_timing_6.
 
+top_route_12 to top_route_16 are the layouts of port_hold_1, the top's outputs held in shift mode
+against the lanes' registers. Their setup is the flow's own routed report and their hold the
+worst of flat timing over both modes and corners, which top_route_12 did not reach. Flat timing
+read top_route_14's functional setup at −0.089 ns and top_route_15's at −0.046 ns, at ``m_axis``
+outputs, where the flow's own report times them against a top register. top_route_16 is release
+1.2's top.
+
 Besides the layout runs, runs/ records the whole sign-off runs (signoff_lane_1, signoff_top_1,
 signoff_lane_2, signoff_top_2, signoff_lane_3, signoff_lane_4, signoff_top_3), the release's
-whole and release runs of both levels (release_1.0, release_1.1), the hand-off views (handoff_1), the bench's first
+whole and release runs of both levels (release_1.0, release_1.1, release_1.2), the hand-off views (handoff_1), the bench's first
 full pass (bench_1), the bench's collision, assertion and mutant work of closure (bench_2) and the
 lane's container count at its first synthesis (lane_synth_num_axc). ``runs/signoff.csv`` holds the figures that
 the sign-off command wrote in its recorded runs.
