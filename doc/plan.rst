@@ -494,7 +494,12 @@ everything else on ``clk_core``.
 The modes are ``func`` and ``shift``. In ``shift``, ``test_mode`` and
 ``scan_en`` are 1 by case analysis, all domains run on ``clk_scan``, the clock
 gates are open and the reset synchronizer outputs are held high by
-``test_mode``.
+``test_mode``. Port budgets in ``shift`` count from the mean ``clk_scan``
+arrival of the design's registers, three quarters of which are in the lanes.
+The top holds its shift-mode outputs against the lanes' registers' mean
+arrival at each corner, with at least 0.03 ns of hold and no credit for a
+shared clock path, and pads an output only where the same path keeps 0.1 ns of
+functional setup at the slow corner.
 
 Resets
 ======
