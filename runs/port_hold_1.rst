@@ -126,6 +126,15 @@ The sign-off figures of ``top_route_16`` come from ``signoff run --only slack,cl
 left to the release run (``release_1.2``). Sign-off's own worst setup path was not read for this
 record.
 
+The stage's refusal was seen once on a bad input: with ``PORT_HOLD_SETUP_GUARD`` raised to
+5.0 ns in a copy of the flow, the stage on ``top_route_16``'s shift repair database stopped with
+exit status 1.
+
+.. code-block:: text
+
+   flow: m_axis_tdata[45] needs hold (-0.003 ns fast) that two cells do not give or the setup guard refuses (functional setup 1.0733765344418487 ns)
+   Error: port_hold.tcl, 222 flow: the setup guard refused pads that hold needs at m_axis_tdata[45]
+
 Open
 ----
 
