@@ -20,3 +20,6 @@ simulate_rtl = { $(SIM_TOOL) sim --top $(1) -nospecify +define+FUNCTIONAL --thre
 # sim_verdict NAME,LOG: passes on exit 0 with the testbench's PASS line, never on a run that did not finish
 sim_verdict = if [ "$$(cat $(2).status 2>/dev/null)" = 0 ] && grep -q "^$(1): PASS" $(2); then true; \
   else grep -q "^$(1): FAIL" $(2) || { tail -5 $(2); echo "$(1): FAIL (the simulator exited $$(cat $(2).status 2>/dev/null) without a verdict)"; }; false; fi
+
+# The top-level testbench in a copy of the sources, run from that copy with one run's plusargs
+BENCH_SIM = $(SIM_TOOL) sim -f tb/files.f -I tb -I model --top fhg_tb
