@@ -355,3 +355,6 @@ ci-early: $(LANE_BUILD)/placed.def
 	$(MAKE) --no-print-directory synth-top && \
 	$(call signoff_step,$(TOP).early,signoff/$(TOP).toml,--early $(TOP_BUILD)/1_synth.v -j $(CI_EARLY_CORES) --out $(CI_BUILD)/$(TOP).early) || status=1; \
 	exit $$status
+
+# Functional ECO 1
+include eco/eco.mk

@@ -1,0 +1,4 @@
+# Runs of functional ECO 1, one plusargs entry a line
++test=reenable
++test=gaps
++test=trim
