@@ -781,3 +781,70 @@ finished.
 cycles later, with ``reg_rdata`` valid in the same cycle. The top issues no new
 request before the acknowledge. The lane's always-on register block answers
 while the lane is disabled.
+
+Draft: functional ECO 1 on the lane
+===================================
+
+This section describes the lane with the RTL patch of functional ECO 1 taken in. The released
+RTL behaves as the sections above describe. Where the two differ, this section holds for the
+patched lane, and the ECO's bench runs test it.
+
+Packets taken before playout realigns
+-------------------------------------
+
+After a lane enable or a loss of lock, the transmit side starts at BF 0 word 0 and realigns at
+the first hyperframe tick. Until then playout reads no jitter-buffer slot and sends zero IQ. The
+lane takes downlink packets from the first cycle in which running is 1, and checks them against
+the window as usual. Each frame of an accepted packet that falls after the realignment plays at
+its presentation time. A frame that falls before it is not sent. No counter counts such frames.
+
+While the transmit slot is more than one slot away from the slot count, the slot count clears
+the flags of each slot that it leaves. Once the transmit slot is within one slot, it clears them
+itself, one slot a step, and a jump of the transmit slot clears nothing.
+
+Offset changes and gaps on s_axis
+---------------------------------
+
+The effective window and the offset that places a packet's first slot are both registers that
+follow ``OFFSET[c]``, a trim or ``WINDOW`` one cycle after the change. A packet checked in the
+cycle after a change is therefore placed with the offset that its window was formed with, and
+its first slot stays 5 to 50 frames ahead of the slot count.
+
+Gaps between a packet's beats delay its last beat, and the writer starts only after the last
+beat. The lane therefore looks at the lead again when the last payload beat arrives. A packet
+without gaps at the lower bound of 5 frames ends no later than cycle 6 of frame first − 4. A
+packet that ends later, with its first slot fewer than 4 frames ahead or 4 frames ahead after
+cycle 6, is dropped as late. Its beats are discarded and never reach the jitter buffer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 64
+
+   * - Offset
+     - Register
+     - Counts a packet dropped at its last beat
+   * - 0x004
+     - ``DROPS_LATE``
+     - yes, once
+   * - 0x400 + 4 *c*
+     - ``DROPS[c]``
+     - yes, once
+   * - 0x00C
+     - ``DL_LENGTH_ERRORS``
+     - no, the length is not checked for it
+
+With these rules every packet that the writer stores has its last beat no later than a packet
+without gaps checked in the last cycle of the frame at the lower bound. The writer's bound from
+playout then rests on the writer's own latency after the last beat. The 12 cycles that the
+specification derives for packets without gaps were not derived again for a short packet whose
+last beat comes at the limit. ``test=gaps`` measured a closest approach of a write and a read of
+one word of 229.2 ns (28 cycles) on lanes 2 and 3 (run record ``eco1_bench_1``).
+
+Uplink packets given up
+-----------------------
+
+Proposed text, not yet in the specification: the uplink reader gives up a packet that it has not
+finished copying once the demapper has completed 31 frames counted from the packet's first frame.
+It then counts the packet in ``UL_OVERRUNS`` and moves on to the next container. A packet whose
+copy ends before that is offered whole. The limit keeps the reader one frame clear of the
+demapper, which writes the packet's half of the receive buffer again from frame 32 on.
