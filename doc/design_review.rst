@@ -401,9 +401,15 @@ closed by the rows they name, and O4 and O6 to O8 are open.
        appear to be cleared by the transmit slot while it is still unaligned.
        Seen in a probe that kept lane 3 disabled for 24 us.
      - medium
-     - Open. Not fixed or diagnosed further; ``test=disable`` keeps lane 3's
-       downlink off until playout has realigned.
-     - None
+     - Open in the released RTL. Cause: until the first realignment the
+       crossed transmit slot walks the ring at its own offset and clears the
+       flags of every slot it leaves, and its jump at the realignment clears
+       one more. The RTL patch of functional ECO 1 clears the flags by the
+       slot count until the transmit slot is within one slot of it, and
+       playout reads nothing before it realigns. ``test=disable`` still keeps
+       lane 3's downlink off until playout has realigned.
+     - ``test=reenable`` in ``make eco-bench`` (fails on the released RTL,
+       passes patched), ``eco1_bench_1``
    * - O8
      - Scan-shift hold at the fast corner: the top's scan clock way (buffer
        chains, mux, trunk, tree) grows by 2.35 from the fast corner to the
