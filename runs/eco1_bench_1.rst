@@ -85,4 +85,18 @@ port check. The writer's margin from playout for a short packet whose last beat 
 new limit was not derived. Frames played before the realignment are not checked. The patched RTL
 was not synthesized, checked for equivalence or timed, and the runs used the simulator only, not
 the sign-off command's Verilator build. The three surviving mutants of the top's draw have no
-test yet.
+test yet. A mutant run of the sign-off command on the released sources (its own output folder,
+1,040 s) names them::
+
+   survivor 11 (all): rtl/lane/lane_ul_reader.sv:78: u_lane0.u_uplink.u_reader.frames_seen[3] stuck at 0 in 'frames_seen - {read_packet, 4'd0}'
+   survivor 13 (all): rtl/top/top_depacketizer.sv:359: u_depacketizer.emit_last stuck at 1 in 'emit && emit_last'
+   survivor 96 (control): rtl/top/top_depacketizer.sv:362: bit 2 of 'quiet[lane] - 3'd1' inverted
+
+Survivor 11 moves the give-up of an overrun packet from a lag of 31 frames to 32, and only when
+the packet's copy is still running at 31. The draft specification text gives the lag of 31, but a
+test must then predict ``UL_OVERRUNS`` exactly, which the bench does not yet do; stall releases 11
+to 15 frames into a packet did not catch a copy of the mutant. Survivors 13 and 96 change how long
+the depacketizer distrusts a lane's ``dl_ready`` after a packet. Runs of 24 short packets back to
+back to one lane passed with copies of 13, of a quiet time of 1 cycle and of a countdown by 3, so
+the lane's ready, which reserves a whole maximal packet from its first beat, appears to cover the
+quiet time. Neither test was added, since neither was seen to fail.
