@@ -6,8 +6,8 @@ The plan was reviewed against the requirements before design work began, by
 working concrete cases through it and recomputing its budgets. D1 to D10 are the
 findings of that review. S1 to S6 come from a second review of the changed
 architecture. C1 to C22 are faults found once the RTL and the layouts existed.
-Every fix is part of the Chinook-FHG specification. O1 to O3, O5 and O9 are
-closed by the rows they name, and O4 and O6 to O8 are open.
+Every fix is part of the Chinook-FHG specification. O1 to O3, O5, O8 and O9 are
+closed by the rows they name, and O4, O6 and O7 are open.
 
 .. list-table::
    :header-rows: 1
@@ -434,18 +434,14 @@ closed by the rows they name, and O4 and O6 to O8 are open.
      - ``test=reenable`` in ``make eco-bench`` (fails on the released RTL,
        passes patched), ``eco1_bench_1``
    * - O8
-     - Scan-shift hold at the fast corner: the top's scan clock way (buffer
-       chains, mux, trunk, tree) grows by 2.35 from the fast corner to the
-       slow one, the lanes' (long wires, then their trees) by 2.16, so
-       registers matched at one corner are 0.1 ns apart at the other, and
-       the ``m_axis`` outputs miss hold by 0.097 ns at the fast corner.
-     - medium
-     - Open, narrowed. The clock figures that O8 also held (latest top
-       flop, port register window) are closed by C18. The chains are now
-       trimmed at both corners; a detour of long wire ahead of each chain
-       brought the miss to 0.010 ns but cost functional setup at sign-off
-       and was taken out (``top_tree_1``).
-     - ``top_tree_1``, ``release_1.1``
+     - Scan-shift hold at the fast corner: flat timing read the ``m_axis`` and
+       lane 1 PHY outputs 0.097 ns short, where the flow and sign-off took a
+       top register as the shift-mode reference.
+     - —
+     - Closed by C21. The clock-side attempts (two-corner chain trims, long
+       wire detours) are recorded in ``top_tree_1``; the outputs are now held
+       against the lanes' registers, and flat timing reads +0.047 ns.
+     - C21, ``release_1.2``
    * - O9
      - Port buffers lost to a routed repair.
      - —

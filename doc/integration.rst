@@ -183,8 +183,8 @@ All figures are at the slow corner, from the release 1.1 layout
      - lane routed report (``lane_route_8``)
    * - Chip pin to lane flops
      - about 4.9 ns, at most 5.1 ns
-     - 4.680 to 4.888 ns
-     - ``top_tree_1`` (flat timing)
+     - 4.695 to 4.885 ns
+     - ``release_1.2`` (flat timing)
    * - Chip pin to the output of the top's clock mux
      - sized so that the top's flops centre the port registers
      - 3.105 ns
@@ -195,22 +195,22 @@ All figures are at the slow corner, from the release 1.1 layout
      - ``top_tree_1``
    * - Chip pin to the top's own flops
      - about 4.9 ns, at most 5.1 ns, port registers 4.8 to 5.1 ns
-     - 4.901 to 4.995 ns, mean 4.932 ns, port registers 4.905 to 4.963 ns
-     - ``top_tree_1`` (flat timing)
+     - 4.897 to 5.001 ns, mean 4.941 ns, port registers 4.916 to 5.001 ns
+     - ``release_1.2`` (flat timing)
    * - Every ``clk_core`` flop, top and lanes
      - skew at most 0.7 ns
-     - skew 0.315 ns, at most 4.995 ns
-     - ``top_tree_1`` (flat timing)
+     - skew 0.306 ns, at most 5.001 ns
+     - ``release_1.2`` (flat timing)
    * - Chip pin to ``clk_cfg`` flops
      - about 4.9 ns, at most 5.1 ns
-     - 4.793 to 4.953 ns
-     - ``top_tree_1`` (flat timing)
+     - 4.783 to 4.969 ns
+     - ``release_1.2`` (flat timing)
 
 ``clk_rxN`` and ``clk_txN`` get no added delay. The top brings them to the lane
 pins in about 0.16 ns (top routed report), and flat timing puts every receive
 flop within 1.369 ns with 0.065 ns skew and every transmit flop within 1.512 ns
 with 0.068 ns skew (``flat_timing_6``; the lane and these clocks' way at the top
-are unchanged in release 1.1, and ``top_tree_1`` reads the same), against 2.7 ns
+are unchanged since, and release 1.2's flat timing reads the same), against 2.7 ns
 and 0.5 ns.
 
 PHY budgets

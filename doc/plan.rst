@@ -975,12 +975,12 @@ Limitations
 
 * Each lane is built to 4.9 ns less the arrival at its ``clk_core`` pin that
   the top's tree delivers (1.29 ns at the slow corner). Flat timing of the
-  routed top puts every ``clk_core`` flop at 4.680 to 4.995 ns and the 651
-  fabric and timing-unit port registers at 4.905 to 4.963 ns (release 1.1).
-  Functional setup and hold pass in flat timing; scan-shift hold at the
-  ``m_axis`` outputs misses by 0.097 ns at the fast corner, where the top's
-  registers take ``clk_scan`` about 0.1 ns before the lanes' mean, having met
-  it at the slow corner: the top's scan clock way and the lanes' grow by
-  different factors between the corners.
+  routed top puts every ``clk_core`` flop at 4.695 to 5.001 ns and the 651
+  fabric and timing-unit port registers at 4.916 to 5.001 ns (release 1.2).
+  Flat timing passes in both modes at both corners. The top's registers take
+  ``clk_scan`` about 0.1 ns before the lanes' mean at the fast corner and
+  after it at the slow one, since the top's scan clock way and the lanes' grow
+  by different factors between the corners; the top's outputs are padded for
+  the difference (shift-mode hold +0.047 ns at the fast corner).
 * A lane holds at most 8 containers, so a CPRI link that carries more than 8
   AxC cannot be mapped one flow per AxC.
