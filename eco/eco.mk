@@ -37,3 +37,30 @@ eco-bench:
 	echo "eco-bench: $$missed listed misses on the released RTL"; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# The ECO's sources: a copy of the released RTL, bench, model and tests with both patches, which
+# the ECO's synthesis, design files and sign-off configurations read
+ECO_SRC := $(ECO_BUILD)/src
+ECO_SRC_INPUTS := $(sort $(wildcard rtl/*/*.sv tb/*.sv tb/*.svh model/*.sv tests/*/* tests/*/*/*)) eco/eco1_rtl.patch eco/eco1_tests.patch
+.PHONY: eco-sources
+eco-sources: $(ECO_SRC)/done
+$(ECO_BUILD)/src.sha: FORCE
+	@$(call stamp,$@,$(ECO_SRC_INPUTS))
+$(ECO_SRC)/done: $(ECO_BUILD)/src.sha
+	@echo "eco-sources: released sources with the ECO's patches in $(ECO_SRC)"
+	@rm -rf $(ECO_SRC); mkdir -p $(ECO_SRC) && cp -r rtl tb model tests $(ECO_SRC)/
+	@patch -s -p1 -d $(ECO_SRC) < eco/eco1_tests.patch && patch -s -p1 -d $(ECO_SRC) < eco/eco1_rtl.patch
+	@touch $@
+
+# Synthesis of the patched lane, with the released lane's script and constraints
+ECO_LANE := $(LANE)_eco1
+ECO_LANE_BUILD := build/$(ECO_LANE)
+ECO_LANE_SOURCES := $(addprefix $(ECO_SRC)/,$(LANE_SOURCES))
+.PHONY: eco-synth
+eco-synth: $(ECO_LANE_BUILD)/1_synth.v
+$(ECO_LANE_BUILD)/synth.sha: $(ECO_SRC)/done FORCE
+	@$(call stamp,$@,$(ECO_LANE_SOURCES) $(LANE_SDC) tools/synth.tcl tools/tools.mk)
+$(ECO_LANE_BUILD)/1_synth.v: $(ECO_LANE_BUILD)/synth.sha
+	@echo "synth $(ECO_LANE)"; mkdir -p $(ECO_LANE_BUILD)
+	@$(call synthesize,$(LANE),$(ECO_LANE_SOURCES),constraints/$(LANE).func.sdc,$(ECO_LANE_BUILD),$(LANE_LIBS),$(LANE_LEFS),)
+	@touch $@; grep -E "FLOW-040" $(ECO_LANE_BUILD)/synth.log || true

@@ -1,0 +1,74 @@
+# Chinook-FHG top level on the lanes of functional ECO 1: implementation settings
+# The released top's settings (signoff/fhg_top.toml), with the ECO's design files and the ECO'd
+# lane's views; the top's own layout is release 1.2's, with the ECO'd lane's GDS merged in
+include = "signoff/fhg_top.limits.toml"
+design = "designs/fhg_top_eco1.json"
+# clk_cfg is clk_core divided by two with aligned edges, timed as one family
+related_clocks = [["clk_core", "clk_cfg"]]
+
+[files]
+synth = "build/fhg_top/1_synth.v"
+def = "build/fhg_top/final.def"
+gds = "build/fhg_top_eco1/final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+# The hardened lane, placed four times
+[[macro]]
+name = "fhg_lane"
+lef = "build/fhg_lane_eco1/views/fhg_lane.lef"
+gds = "build/fhg_lane_eco1/final.gds"
+lib = { slow = "build/fhg_lane_eco1/views/fhg_lane_slow.lib", typical = "build/fhg_lane_eco1/views/fhg_lane_typ.lib", fast = "build/fhg_lane_eco1/views/fhg_lane_fast.lib" }
+report = "build/signoff/fhg_lane_eco1/report.json"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/fhg_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/fhg_top.shift.sdc"]
+
+# Scan ports in functional mode carry no test data: a plain tester pin's 2.0 ns outside
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+# Asynchronous inputs of the top
+# The chip reset and each loss of lock also go straight to the hardened lanes' pins, where the
+# lane's own synchronizers take them; the lane's sign-off checks that side.
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "phy0_los", "phy1_los", "phy2_los", "phy3_los"]
+to = ["u_lane0.rst_n", "u_lane1.rst_n", "u_lane2.rst_n", "u_lane3.rst_n", "u_lane0.phy_los", "u_lane1.phy_los", "u_lane2.phy_los", "u_lane3.phy_los"]
+modes = ["func"]
+reason = "asynchronous inputs passed to each hardened lane, whose reset and bit synchronizers the lane's sign-off checks"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "chip reset, released by a synchronizer in each domain"
+
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_wstrb"]
+reason = "the register file takes whole 32-bit writes, so the write strobes are ignored by design"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp", "s_axil_rresp"]
+reason = "every register access answers OKAY, unmapped addresses included, as the interface specifies"
