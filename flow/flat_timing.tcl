@@ -1,7 +1,7 @@
 # Flat timing of the top with its lanes
 source [file join [file dirname [info script]] setup.tcl]
 
-# FLAT_BUILD and FLAT_TOP_BUILD may name other folders, for a top built elsewhere
+# FLAT_BUILD, FLAT_TOP_BUILD and FLAT_LANE_BUILD may name other folders, for levels built elsewhere
 set flat_build [expr {[info exists ::env(FLAT_BUILD)] ? $::env(FLAT_BUILD) : [file join $root build flat]}]
 set modes {func shift}
 set corners {slow fast}
@@ -146,7 +146,7 @@ if {![info exists ::env(FLOW_MODE)]} {
 # One mode at one corner from here on
 # The path table session writes the table in place of the figures.
 set results [open [file join $flat_build [expr {[info exists ::env(FLAT_PATHS)] ? "paths" : "${mode}_$corner"}].txt] w]
-set lane_build [file join $root build $LANE]
+set lane_build [expr {[info exists ::env(FLAT_LANE_BUILD)] ? $::env(FLAT_LANE_BUILD) : [file join $root build $LANE]}]
 set top_build [expr {[info exists ::env(FLAT_TOP_BUILD)] ? $::env(FLAT_TOP_BUILD) : [file join $root build $TOP]}]
 set lanes {u_lane0 u_lane1 u_lane2 u_lane3}
 

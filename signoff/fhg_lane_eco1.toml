@@ -1,7 +1,7 @@
 # Chinook-FHG lane partition after functional ECO 1: implementation settings
 # The released lane's settings (signoff/fhg_lane.toml), with the ECO's design files, the patched
 # lane's synthesis as the netlist that equiv proves against, and the ECO's layout
-include = "signoff/fhg_lane.limits.toml"
+include = ["signoff/fhg_lane.limits.toml", "signoff/fhg_lane_eco1.frozen.toml"]
 design = "designs/fhg_lane_eco1.json"
 
 [files]
