@@ -149,7 +149,8 @@
    "+test=los",
    "+test=reenable",
    "+test=gaps",
-   "+test=trim"
+   "+test=trim",
+   "+test=giveup"
   ]
  },
  "spec": "doc/plan.rst",

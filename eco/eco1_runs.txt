@@ -2,3 +2,4 @@
 +test=reenable
 +test=gaps
 +test=trim
++test=giveup

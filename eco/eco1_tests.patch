@@ -1,8 +1,16 @@
 diff --git a/model/fhg_model_pkg.sv b/model/fhg_model_pkg.sv
-index 0d59593..69d64b7 100644
+index 0d59593..c9f9347 100644
 --- a/model/fhg_model_pkg.sv
 +++ b/model/fhg_model_pkg.sv
-@@ -352,6 +352,15 @@ package fhg_model_pkg;
+@@ -16,6 +16,7 @@ package fhg_model_pkg;
+   localparam int SLOTS = 68;
+   localparam int FRAMES_PER_PACKET = 16;
+   localparam int JB_FRAMES = 1024;
++  localparam int UL_GIVE_UP_LAG = 31;
+ 
+   typedef logic [7:0] byte_q_t[$];
+ 
+@@ -352,6 +353,21 @@ package fhg_model_pkg;
        return DL_ACCEPT;
      endfunction
  
@@ -15,11 +23,17 @@ index 0d59593..69d64b7 100644
 +      return (lead < 4) || (lead == 4 && phase > 6);
 +    endfunction
 +
++    // An uplink packet whose copy has not ended is given up once the demapper has completed
++    // UL_GIVE_UP_LAG frames counted from the packet's first frame.
++    function bit ul_given_up(input longint frames_completed);
++      return frames_completed >= UL_GIVE_UP_LAG;
++    endfunction
++
      // first playout frame of an accepted packet (slot = lt_slot + d + offset, slot follows frame)
      function longint first_play_frame(input int lane, input int axc, input longint check_frame, input longint d);
        return check_frame + d + offset[lane][axc];
 diff --git a/tb/fhg_bench_pkg.sv b/tb/fhg_bench_pkg.sv
-index 629c233..db5703d 100644
+index 629c233..8471982 100644
 --- a/tb/fhg_bench_pkg.sv
 +++ b/tb/fhg_bench_pkg.sv
 @@ -10,6 +10,11 @@ package fhg_bench_pkg;
@@ -60,7 +74,15 @@ index 629c233..db5703d 100644
      endfunction
    endclass
  
-@@ -164,6 +181,7 @@ package fhg_bench_pkg;
+@@ -156,6 +173,7 @@ package fhg_bench_pkg;
+     static bit overruns_allowed[NUM_LANES] = '{default: 0};
+     static bit ul_skips_allowed[NUM_LANES] = '{default: 0};
+     static longint ul_count_base = 0;
++    static int ul_group_sent[NUM_LANES][longint];
+ 
+     // lane state as the bench has set it
+     static bit verbose = 0;
+@@ -164,6 +182,7 @@ package fhg_bench_pkg;
      static bit lane_enabled[NUM_LANES];
      static longint lane_disabled_cycle[NUM_LANES] = '{default: 0};
      static bit lane_enable_unsure[NUM_LANES];
@@ -68,7 +90,16 @@ index 629c233..db5703d 100644
  
      static function void fail(input string message);
        errors++;
-@@ -475,6 +493,13 @@ package fhg_bench_pkg;
+@@ -427,6 +446,8 @@ package fhg_bench_pkg;
+         end
+       end
+       ul_next[lane][axc] = found + FRAMES_PER_PACKET;
++      if (ul_group_sent[lane].exists(found)) ul_group_sent[lane][found]++;
++      else ul_group_sent[lane][found] = 1;
+       ul_seen[flow]++;
+       ul_seen_total++;
+       ul_lane_bits[lane] += FRAMES_PER_PACKET * w;
+@@ -475,6 +496,13 @@ package fhg_bench_pkg;
        bad = 0;
        bits = 0;
        reason = "";
@@ -82,7 +113,7 @@ index 629c233..db5703d 100644
        if (lmod(frame, 256) != index) begin
          bad = 1;
          reason = $sformatf("basic frame %0d sent during local frame %0d (index %0d)", index, frame, lmod(frame, 256));
-@@ -601,6 +626,12 @@ package fhg_bench_pkg;
+@@ -601,6 +629,12 @@ package fhg_bench_pkg;
        if (!lt_known) return;
        frame_early = frame_abs(cycle + DL_CHECK_EARLIEST);
        frame_late = frame_abs(cycle + DL_CHECK_LATEST);
@@ -95,7 +126,7 @@ index 629c233..db5703d 100644
        verdict_early = model.classify(lane, axc, model.frame_difference(packet.pt_frame, frame_early));
        verdict_late = model.classify(lane, axc, model.frame_difference(packet.pt_frame, frame_late));
        if (verdict_early == verdict_late) begin
-@@ -614,8 +645,15 @@ package fhg_bench_pkg;
+@@ -614,8 +648,15 @@ package fhg_bench_pkg;
              model.lane_count[lane].drops_axc[axc].add_exact();
            end
            default: begin
@@ -113,7 +144,7 @@ index 629c233..db5703d 100644
              dl_note_lead(model.frame_difference(packet.pt_frame, frame_late));
            end
          endcase
-@@ -630,6 +668,35 @@ package fhg_bench_pkg;
+@@ -630,6 +671,35 @@ package fhg_bench_pkg;
        end
      endfunction
  
@@ -150,7 +181,7 @@ index 629c233..db5703d 100644
      static function FhgDlPacket dl_make(input int lane, input int axc, input longint pt_frame, input dl_kind_e kind,
                                             input bit vlan, input int low_bits);
 diff --git a/tb/fhg_test_pkg.sv b/tb/fhg_test_pkg.sv
-index 5ca11d8..6a78b62 100644
+index 5ca11d8..139bc6d 100644
 --- a/tb/fhg_test_pkg.sv
 +++ b/tb/fhg_test_pkg.sv
 @@ -54,6 +54,7 @@ package fhg_test_pkg;
@@ -270,7 +301,7 @@ index 5ca11d8..6a78b62 100644
        if (dl_burst_order) begin
          for (int lane = 0; lane < NUM_LANES; lane++) begin
            for (int c = 0; c < NUM_AXC; c++) if (dl_wanted(lane, c, pt_frame)) dl_push(lane, c, pt_frame);
-@@ -2321,6 +2347,290 @@ package fhg_test_pkg;
+@@ -2321,6 +2347,359 @@ package fhg_test_pkg;
        check_lane_status(4'hF, 4'h0, 4'hF);
      endtask
  
@@ -558,16 +589,86 @@ index 5ca11d8..6a78b62 100644
 +      check_uplink_complete();
 +    endtask
 +
++    // A frame's last word at the PHY pins reaches the uplink reader's count of completed frames
++    // 22 to 23 cycles later on lane 2 (demapper, Gray crossing and the count's own flop)
++    localparam int UL_FRAME_SEEN_DELAY = 23;
++
++    function int ul_group_count(input int lane, input longint first_frame);
++      return ul_group_sent[lane].exists(first_frame) ? ul_group_sent[lane][first_frame] : 0;
++    endfunction
++
++    // Hold m_axis from frame 3 of a group of lane 2 until the group after next has reached the
++    // give-up lag, and release it a few cycles later. Only lane 2 runs, with the mixed map. While
++    // m_axis is held the reader waits on container 0 (16 bits) of that group, a copy that would
++    // end well inside the next frame, so a reader that gave up one frame late would send it.
++    task test_giveup();
++      int lane;
++      int mapped;
++      longint group;
++      longint held_group;
++      longint seen_cycle;
++      longint expected;
++      logic [31:0] overruns;
++      int release_offset[3] = '{4, 7, 10};
++      lane = 2;
++      watchdog_ns = 400000.0;
++      bring_up(4'b0100, 1, 5 * HYPERFRAME_CYCLES - 300);
++      wait_uplink_running(4'b0100, 40.0);
++      overruns_allowed[lane] = 1;
++      ul_skips_allowed[lane] = 1;
++      mapped = 0;
++      for (int c = 0; c < NUM_AXC; c++) mapped += ul_expected[lane][c];
++      expected = 0;
++      for (int round = 0; round < 3; round++) begin
++        for (int i = 0; i < 4000 && !(phy_last_index[lane] >= 0 && phy_last_index[lane] % FRAMES_PER_PACKET == 3); i++) @(posedge vif.clk_core);
++        group = phy_next_seq[lane] - 4;
++        held_group = group + 2 * FRAMES_PER_PACKET;
++        sink.stall_left = 1000000;
++        progress($sformatf("lane %0d: m_axis held from frame %0d, to be released %0d cycles after the group of frame %0d has reached the give-up lag",
++                           lane, group + 3, release_offset[round], held_group));
++
++        // release a few cycles after the count of completed frames reaches the lag
++        while (phy_next_seq[lane] <= held_group + UL_GIVE_UP_LAG - 1) @(posedge vif.clk_core);
++        seen_cycle = hist_last_cycle[lane][int'(lmod(held_group + UL_GIVE_UP_LAG - 1, HISTORY))] + UL_FRAME_SEEN_DELAY;
++        wait_cycle(seen_cycle + release_offset[round]);
++        sink.stall_left = 0;
++        wait_us(12.0);
++
++        // check the held group and the next one, and count what the reader gave up
++        if (!model.ul_given_up(UL_GIVE_UP_LAG)) fail("model does not give up a packet at the lag");
++        if (ul_group_count(lane, held_group) != 0) begin
++          fail($sformatf("lane %0d: %0d packets of frames %0d.. sent, after the reader reached the give-up lag of %0d frames",
++                         lane, ul_group_count(lane, held_group), held_group, UL_GIVE_UP_LAG));
++        end
++        if (ul_group_count(lane, held_group + FRAMES_PER_PACKET) != mapped) begin
++          fail($sformatf("lane %0d: %0d of %0d packets of frames %0d.. sent after the release",
++                         lane, ul_group_count(lane, held_group + FRAMES_PER_PACKET), mapped, held_group + FRAMES_PER_PACKET));
++        end
++        for (longint g = group - FRAMES_PER_PACKET; g <= held_group; g += FRAMES_PER_PACKET) expected += mapped - ul_group_count(lane, g);
++        progress($sformatf("lane %0d: packets sent of the groups of frames %0d to %0d: %0d %0d %0d %0d", lane, group - FRAMES_PER_PACKET, held_group,
++                           ul_group_count(lane, group - FRAMES_PER_PACKET), ul_group_count(lane, group), ul_group_count(lane, held_group - FRAMES_PER_PACKET),
++                           ul_group_count(lane, held_group)));
++      end
++
++      // every packet not sent is counted once
++      axil_read(lane_addr(lane, LREG_UL_OVERRUNS), overruns);
++      progress($sformatf("lane %0d: UL_OVERRUNS %0d, expected %0d", lane, overruns, expected));
++      if (longint'(overruns) != expected) fail($sformatf("lane %0d UL_OVERRUNS reads %0d, expected %0d", lane, overruns, expected));
++      check_counters(0);
++      check_uplink_complete();
++    endtask
++
      // time from a clk_core rising edge to the next rising edge of a lane's clk_tx
      task measure_tx_phase(input int lane, output real phase_ns);
        realtime core_edge;
-@@ -2391,6 +2701,9 @@ package fhg_test_pkg;
+@@ -2391,6 +2770,10 @@ package fhg_test_pkg;
          "depth": test_depth();
          "regs": test_regs();
          "los": test_los();
 +        "reenable": test_reenable();
 +        "gaps": test_gaps();
 +        "trim": test_trim();
++        "giveup": test_giveup();
          default: fail($sformatf("unknown test %s", test_name));
        endcase
        finish_run();
