@@ -260,8 +260,21 @@ runs from max(``win_lo``, 5 − ``offset[c]``) to min(``win_hi``,
 50 − ``offset[c]``). A packet below it is late and one above it is early. Both
 are dropped and counted in ``DROPS_LATE`` or ``DROPS_EARLY`` and in
 ``DROPS[c]``. An accepted packet plays its first BF in slot
-(slot count + *d* + ``offset[c]``) mod 68. A slot with no accepted packet plays
-zero IQ.
+(slot count + *d* + ``offset[c]``) mod 68, with the offset that its window was
+formed with. A slot with no accepted packet plays zero IQ.
+
+The lane looks at the lead again when a packet's last payload beat arrives. The
+lead is the number of frames by which the packet's first slot is still ahead of
+the slot count. A packet whose last beat comes with a lead below 4, or with a
+lead of 4 after cycle 6 of the frame (local time bits [4:0] above 6), is dropped
+as late, because gaps on ``s_axis`` have used up its lead. It is counted once in
+``DROPS_LATE`` and ``DROPS[c]`` and not in ``DL_LENGTH_ERRORS``. A packet
+without gaps that passed the check always ends in time.
+
+From a lane enable to the first realignment of its transmit side, the lane
+plays zero IQ. A packet accepted in that time plays each of its frames that
+falls after the realignment at its presentation time. Its earlier frames are
+not sent, and no counter counts them.
 
 Fabric load with headers
 ------------------------
@@ -308,7 +321,8 @@ a break. In BF *x*, word 0 is 16'h50BC with K set when *x* = 0 and
 are the IQ block. All other words have K clear. From the ``clk_tx`` BF strobe to
 word 0 at the pins takes at most 6 ``clk_tx`` cycles. When the transmit side
 realigns to local time, at start or after a ``clk_txN`` stop, the hyperframe in
-which it realigns goes out without its marker.
+which it realigns goes out without its marker. After a lane enable the IQ
+blocks are zero until that realignment.
 
 Timing unit
 ===========
@@ -464,7 +478,8 @@ then too.
    * - 0x004
      - ``DROPS_LATE``
      - counter
-     - Late downlink packets, all containers
+     - Late downlink packets, all containers, at the check or at the last
+       beat
    * - 0x008
      - ``DROPS_EARLY``
      - counter
@@ -472,11 +487,14 @@ then too.
    * - 0x00C
      - ``DL_LENGTH_ERRORS``
      - counter
-     - Downlink packets dropped because the payload is not 2 *W* bytes
+     - Downlink packets dropped because the payload is not 2 *W* bytes, not
+       counting packets dropped as late at their last beat
    * - 0x010
      - ``UL_OVERRUNS``
      - counter
-     - Uplink packets overwritten before they could be staged
+     - Uplink packets given up because their copy had not ended when the
+       lane had completed 31 frames from their first frame, one count per
+       container's packet
    * - 0x014
      - ``TRIMS``
      - counter
@@ -500,7 +518,8 @@ then too.
    * - 0x400 + 4 *c*
      - ``DROPS[c]``
      - counter
-     - Late and early downlink packets of container *c*
+     - Late and early downlink packets of container *c*, late ones at the
+       check or at the last beat
 
 The enabled fields of a lane's ``MAP`` must have even start and width, lie
 inside the 480 IQ bits and not overlap.
@@ -571,13 +590,19 @@ Requests that meet
        transmitting.
    * - Downlink writer and playout on one jitter-buffer word
      - They never meet within a clock period, because the effective window
-       keeps a packet's slots 5 to 65 frames ahead of the slot count and
-       playout reads only the words that hold its field. This holds while
-       ``clk_tx`` runs at the ``clk_core`` frequency and a packet's beats
-       arrive on ``s_axis`` without gaps. A packet checked in the cycle after
-       an ``OFFSET[c]`` write or a trim, or one whose beats arrive with gaps,
-       can meet playout on a word, and the IQ played from that word is then
-       undefined.
+       keeps a packet's slots 5 to 65 frames ahead of the slot count, a
+       packet that ends too late is dropped at its last beat, and playout
+       reads only the words that hold its field. This holds while ``clk_tx``
+       runs at the ``clk_core`` frequency, with gaps on ``s_axis`` and packets
+       checked in the cycle after an ``OFFSET[c]`` write or a trim included.
+   * - A downlink packet checked in the cycle after an ``OFFSET[c]`` write or
+       a trim
+     - Its window and its first slot both take the offset from before the
+       change.
+   * - An uplink packet whose copy has not ended 31 frames after its first
+       frame, while ``m_axis`` is held
+     - Given up and counted once in ``UL_OVERRUNS``. A packet already copied
+       is offered whole once the port moves.
    * - ``PULSE_OFFSET`` written between pulses
      - The new value is used from the next pulse.
    * - Two or more lanes with a packet ready
@@ -625,8 +650,9 @@ ends is taken normally, though ready may still be low in that cycle.
        sequence ``phyN_tx_data`` and ``phyN_tx_k`` are 0. The lane's registers
        stay readable and writable.
      - On enable, the gate opens, the resets release 2 cycles later and
-       running rises 3 cycles after that. Transmit starts at BF 0 word 0 and
-       realigns at the first hyperframe tick.
+       running rises 3 cycles after that. Transmit starts at BF 0 word 0 with
+       zero IQ and realigns at the first hyperframe tick. Downlink packets
+       accepted before the realignment play their frames from it on.
 
 Lane ports
 ==========
@@ -781,70 +807,3 @@ finished.
 cycles later, with ``reg_rdata`` valid in the same cycle. The top issues no new
 request before the acknowledge. The lane's always-on register block answers
 while the lane is disabled.
-
-Draft: functional ECO 1 on the lane
-===================================
-
-This section describes the lane with the RTL patch of functional ECO 1 taken in. The released
-RTL behaves as the sections above describe. Where the two differ, this section holds for the
-patched lane, and the ECO's bench runs test it.
-
-Packets taken before playout realigns
--------------------------------------
-
-After a lane enable or a loss of lock, the transmit side starts at BF 0 word 0 and realigns at
-the first hyperframe tick. Until then playout reads no jitter-buffer slot and sends zero IQ. The
-lane takes downlink packets from the first cycle in which running is 1, and checks them against
-the window as usual. Each frame of an accepted packet that falls after the realignment plays at
-its presentation time. A frame that falls before it is not sent. No counter counts such frames.
-
-While the transmit slot is more than one slot away from the slot count, the slot count clears
-the flags of each slot that it leaves. Once the transmit slot is within one slot, it clears them
-itself, one slot a step, and a jump of the transmit slot clears nothing.
-
-Offset changes and gaps on s_axis
----------------------------------
-
-The effective window and the offset that places a packet's first slot are both registers that
-follow ``OFFSET[c]``, a trim or ``WINDOW`` one cycle after the change. A packet checked in the
-cycle after a change is therefore placed with the offset that its window was formed with, and
-its first slot stays 5 to 50 frames ahead of the slot count.
-
-Gaps between a packet's beats delay its last beat, and the writer starts only after the last
-beat. The lane therefore looks at the lead again when the last payload beat arrives. A packet
-without gaps at the lower bound of 5 frames ends no later than cycle 6 of frame first − 4. A
-packet that ends later, with its first slot fewer than 4 frames ahead or 4 frames ahead after
-cycle 6, is dropped as late. Its beats are discarded and never reach the jitter buffer.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 14 22 64
-
-   * - Offset
-     - Register
-     - Counts a packet dropped at its last beat
-   * - 0x004
-     - ``DROPS_LATE``
-     - yes, once
-   * - 0x400 + 4 *c*
-     - ``DROPS[c]``
-     - yes, once
-   * - 0x00C
-     - ``DL_LENGTH_ERRORS``
-     - no, the length is not checked for it
-
-With these rules every packet that the writer stores has its last beat no later than a packet
-without gaps checked in the last cycle of the frame at the lower bound. The writer's bound from
-playout then rests on the writer's own latency after the last beat. The 12 cycles that the
-specification derives for packets without gaps were not derived again for a short packet whose
-last beat comes at the limit. ``test=gaps`` measured a closest approach of a write and a read of
-one word of 229.2 ns (28 cycles) on lanes 2 and 3 (run record ``eco1_bench_1``).
-
-Uplink packets given up
------------------------
-
-Proposed text, not yet in the specification: the uplink reader gives up a packet that it has not
-finished copying once the demapper has completed 31 frames counted from the packet's first frame.
-It then counts the packet in ``UL_OVERRUNS`` and moves on to the next container. A packet whose
-copy ends before that is offered whole. The limit keeps the reader one frame clear of the
-demapper, which writes the packet's half of the receive buffer again from frame 32 on.

@@ -171,8 +171,18 @@ boundary. The reader must copy all eight, 30 words each at *W* = 60, before the 
 writes the same half of each region again 16 BFs (512 cycles) later. The copies
 take 240 cycles, which leaves 272 cycles for the eight offers and the waits for
 the top's grants. A packet that completes while the staging buffer is busy
-waits. If the reader falls two packets behind, the oldest packet is overwritten
-before it is read, and ``UL_OVERRUNS`` counts it.
+waits. The reader takes the crossed count of completed frames through one more
+flop, so its count trails the demapper by the crossing. From a frame's last word
+at the PHY pins to the reader's count, ``test=giveup`` measured 22 to 23 cycles
+on lane 2. A packet is complete when this count shows 16 frames from the
+packet's first frame, and the reader gives it up when the count shows 31,
+whether its copy has not started or is still running. It counts the packet once
+in ``UL_OVERRUNS`` and moves on to the next container, and the rest of the
+packet's containers are given up in the same way. A packet whose copy ended
+before the count reached 31 stays in the staging buffer and is offered whole,
+however long it then waits for the top. The demapper writes the packet's half of
+the region again from frame first + 32 on, so the limit leaves one frame for the
+count's lag.
 
 In the top, each lane's ``ul`` stream passes through a register slice
 (``top_axis_slice``) beside the lane, and the top registers each lane's
@@ -222,10 +232,13 @@ slots first to first + 15 (mod 68), 64 bits a cycle, and splits the write at
 the end of the ring. Word *g* of the jitter buffer lives at *g*/2 in
 ``u_jbuf0`` when *g* is even and in ``u_jbuf1`` when *g* is odd, and bit masks
 write fields that do not fill a word. For each slot written, the writer sets a
-valid flag (8 × 68 flags on ``clk_core``). When the transmit read slot,
-crossed to ``clk_core``, moves past slot *s*, the flags of slot *s* are
-cleared. A slot with no current packet therefore plays zero IQ rather than the
-data of 68 frames earlier.
+valid flag (8 × 68 flags on ``clk_core``). The flags of a slot are cleared
+once playout has left it. While the transmit slot, crossed to ``clk_core``, is
+within one slot of the slot count, a step of one clears the slot that it leaves
+and a larger jump clears nothing. While the two are further apart, as before
+the first realignment after a reset or after a ``clk_tx`` stop, the slot count
+clears the slot that it leaves instead. A slot with no current packet therefore
+plays zero IQ rather than the data of 68 frames earlier.
 
 Playout runs on ``clk_tx``. A word counter (0 to 31), a BF counter (0 to 255)
 and a play slot (0 to 67) run freely, and the BF strobe is word counter 0.
@@ -246,16 +259,31 @@ playout reads the earlier of these from cycle 62 on, 12 cycles after the latest
 first write. Playout enables each macro only for the 32-bit words
 that hold the field, so the other word of a pair, which can belong to a slot
 that the writer fills in the same cycle, is not read. The bound assumes that
-``clk_tx`` runs at the frequency of ``clk_core`` and that a packet's beats
-arrive without gaps. With the lower bound of 3 that was first planned, the
-first word of a packet at the bound was written one ``clk_tx`` edge before
-playout read the slot before it.
+``clk_tx`` runs at the frequency of ``clk_core``. With the lower bound of 3 that
+was first planned, the first word of a packet at the bound was written one
+``clk_tx`` edge before playout read the slot before it.
 
-Two cases are not bounded. Gaps between the beats of a packet on ``s_axis``
-delay its last beat and therefore its first write by as much as the gaps last.
-In the cycle after an offset changes, by a trim or a register write, the
-effective window still holds the old offset while the slot is taken with the new
-one, so a packet checked in that cycle can land one frame outside either bound.
+Gaps between the beats of a packet on ``s_axis`` delay its last beat, and the
+writer starts on a packet only after its last beat. The ingress therefore looks
+at the lead again when the last payload beat arrives, as the number of frames
+by which the packet's first slot is still ahead of the slot count. A packet
+without gaps at the lower bound ends no later than cycle 6 of frame first − 4,
+with a lead of 4. A packet whose last beat comes with a lead below 4, or with a
+lead of 4 after cycle 6 of the frame, is dropped as late. It is counted once in
+``DROPS_LATE`` and in ``DROPS[c]``, not as a length error, and its beats never
+reach the jitter buffer. Every packet that the writer stores has then ended by
+cycle 38 counted from the start of frame first − 5, and its first beat, which
+passed the check, came by cycle 31 of that frame. The writer has therefore
+finished any packet ahead of it as early as without gaps, and writes its first
+word by cycle 50, 12 cycles before playout reads slot first − 1. ``test=gaps``
+measured a closest approach of a write and a read of one word of 229.2 ns (28
+cycles) on lanes 2 and 3 (run record ECO 1 bench 1).
+
+The effective window and the offset that places a packet's first slot are both
+registers that follow ``OFFSET[c]``, a trim or ``WINDOW`` one cycle after the
+change. A packet checked in the cycle after a change is therefore placed with
+the offset that its window was formed with, and its first slot stays 5 to 50
+frames ahead of the slot count.
 
 The play slot crosses to ``clk_core`` in a Gray code that is cyclic over 68
 values, the reflected code of play slot + 30. Successive codes, 67 to 0
@@ -270,11 +298,26 @@ transmit side realigns goes out without its marker, and the next one carries
 it. Otherwise playout keeps running, and the depth loop absorbs any clock
 offset.
 
+From a transmit reset (chip reset or lane enable) to its first realignment,
+playout reads no jitter-buffer slot and sends zero IQ blocks. The lane takes
+downlink packets from the first cycle in which it runs and checks them against
+the window as usual, so a packet can be accepted before playout has realigned.
+Such a packet is written like any other, and each of its frames that falls after
+the realignment plays at its presentation time. A frame that falls before it is
+not sent, and no counter counts it. A packet outside the window is dropped and
+counted as usual, in ``DROPS_LATE`` or ``DROPS_EARLY`` and in ``DROPS[c]``.
+
 The depth loop records ``depth[c]`` = (first + 16 − tx slot) mod 68 at each
 packet write. At each ``lt_hf_tick``, for each container with its loop enabled
 and a depth recorded since the previous tick, it lowers ``offset[c]`` by one frame when the depth is
 above the target and raises it when below, within −32 to 31. ``TRIMS`` counts
 the trims.
+
+Release 1.2 behaves otherwise in three cases, which the bench of functional ECO 1
+lists as misses of that release: a packet accepted before the first realignment
+after an enable can play as zeros, a packet whose gaps use up its lead is still
+written, and a packet checked in the cycle after an offset change lands one
+frame off its slot.
 
 Throughput
 ----------
@@ -316,8 +359,9 @@ Units
    * - ``lane_dl_ingress``
      - core (datapath)
      - Stages the ``dl`` stream (16 × 128 bits), checks presentation time in
-       one cycle, drops late and early packets before any buffer write,
-       checks the byte count and counts drops per container.
+       one cycle and the lead again at the last beat, drops late and early
+       packets before any buffer write, checks the byte count and counts
+       drops per container.
    * - ``lane_dl_writer``
      - core (datapath)
      - Writes each accepted packet into its container's ring, 64 bits a cycle
@@ -359,8 +403,9 @@ Units
    * - ``lane_ul_reader``
      - core (link, datapath)
      - Reads each complete packet into the staging buffer and offers it with
-       its capture time. The staging buffer and the ``ul`` output flops are on
-       the datapath reset.
+       its capture time, and gives up a packet 31 frames after its first.
+       The staging buffer and the ``ul`` output flops are on the datapath
+       reset.
    * - ``lane_regs``
      - core always-on (registers)
      - Mapping table and its bases, window, offsets, targets and counters.
@@ -966,6 +1011,34 @@ just after.
    * - ``test=restart +lane=3``
      - Uplink 71.55 us, playout 66.20 us
      - 133 us
+
+Functional ECO 1 adds four runs to the bench, which ``make eco-bench`` runs on a
+copy of the sources with the ECO's patches and on one with its tests alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Run
+     - Case
+   * - ``test=reenable``
+     - Each lane disabled for 24 us at full load and enabled 36 frames before
+       a hyperframe tick, with its last group of downlink packets offered from
+       the first cycle in which it takes them. Every frame from the
+       realignment on is checked.
+   * - ``test=gaps``
+     - Packets at the lower bound with gaps of 1 to 8 cycles between beats, in
+       every cycle of a BF, alone and behind a full packet, and packets with a
+       long gap before the last beat, on lanes 3 and 2
+   * - ``test=trim``
+     - Depth loops of lanes 2 and 3 trimming every hyperframe, with a packet at
+       the lower bound checked in the first cycle of a new offset
+   * - ``test=giveup``
+     - Lane 2 alone with the mixed map. ``m_axis`` is held from frame 3 of a
+       group until 4 to 10 cycles after the group two later has reached the
+       give-up lag, three times. No packet of that group may leave, every
+       packet of the next group must, and ``UL_OVERRUNS`` must count exactly
+       the packets that did not leave.
 
 The restart figures are measured by ``test=restart`` on the RTL. Known weaknesses of the design and of its checks stand
 as open rows in the Chinook-FHG design review.
