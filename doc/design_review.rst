@@ -403,12 +403,16 @@ closed by the rows they name, and O4, O6 and O7 are open.
    * - O4
      - Mutants that survive the bench.
      - low
-     - Three of the seven caught; the other four stand with their reasons in
-       C9. Three survivors on the top's draw (the uplink reader's frame count
-       bit 3, the depacketizer's quiet count reloaded on every beat, and its
-       countdown) are not tested either; the first moves the lag at which an
-       overrun packet is given up, which the specification does not give.
-     - C9
+     - Narrowed. Three of the seven caught; the other four stand with their
+       reasons in C9. Of the three survivors on the top's draw, the uplink
+       reader's frame count bit 3 moves the give-up lag from 31 frames, which
+       the specification now gives, to 32, and ``test=giveup`` catches it.
+       The depacketizer's quiet count reloaded on every beat is an equivalent
+       mutant, since the count is read only before a lane's next packet,
+       after the last beat has reloaded it in both versions. Its countdown
+       from 5 to 0 in one step is still not caught, because the lane's ready
+       covers the shorter quiet time at the top's ports.
+     - C9, ``test=giveup`` in ``make eco-bench``, ``eco1_bench_2``
    * - O5
      - The top's routed report on the lanes' shift models read scan-shift hold
        at −0.02 ns where flat timing read +0.042 ns.

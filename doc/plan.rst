@@ -173,8 +173,8 @@ take 240 cycles, which leaves 272 cycles for the eight offers and the waits for
 the top's grants. A packet that completes while the staging buffer is busy
 waits. The reader takes the crossed count of completed frames through one more
 flop, so its count trails the demapper by the crossing. From a frame's last word
-at the PHY pins to the reader's count, ``test=giveup`` measured 22 to 23 cycles
-on lane 2. A packet is complete when this count shows 16 frames from the
+at the PHY pins to the reader's count, a probe in ``test=giveup`` measured 22 to
+23 cycles on lane 2. A packet is complete when this count shows 16 frames from the
 packet's first frame, and the reader gives it up when the count shows 31,
 whether its copy has not started or is still running. It counts the packet once
 in ``UL_OVERRUNS`` and moves on to the next container, and the rest of the

@@ -1,0 +1,113 @@
+ECO 1 bench 2: uplink give-up lag and the top's surviving mutants
+==================================================================
+
+The specification now gives the uplink reader's give-up lag of 31 frames, so the three surviving
+mutants of the top's draw (run record ECO 1 bench 1) were taken up again. Each mutant was planted
+by hand in a scratch copy of the patched sources and run with the simulator.
+
+New run
+-------
+
+``test=giveup`` runs lane 2 alone with the mixed map and holds ``m_axis`` from frame 3 of a group
+until a few cycles after the group two later has reached the give-up lag, three times, with
+releases 4, 7 and 10 cycles after that moment. The bench takes the moment from the PHY source,
+as the last word of frame first + 30 at the pins plus 23 cycles, the latest delay seen to the
+reader's count. While ``m_axis`` is held the reader waits on container 0 of that group (16
+bits), whose copy takes about 13 cycles once the port moves. The run checks that no packet of
+the held group leaves, that every packet of the next group does, and that ``UL_OVERRUNS`` equals
+the number of packets that did not leave. It is in ``eco/eco1_runs.txt`` and in both ECO design
+files.
+
+.. list-table:: ``test=giveup``, packets sent of the four groups around each hold
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Copy
+     - Groups of frames 75, 91, 107, 123 (first hold)
+     - ``UL_OVERRUNS`` at the end, expected
+   * - Released RTL
+     - 6, 0, 0, 0, PASS
+     - 54, 54
+   * - Patched RTL
+     - 6, 0, 0, 0, PASS
+     - 54, 54
+   * - Patched RTL with survivor 11
+     - 6, 0, 0, 1, FAIL
+     - 51, 51
+
+The mutant's first failure::
+
+   ERROR 52318 ns: lane 2: 1 packets of frames 123.. sent, after the reader reached the give-up lag of 31 frames
+   first failing check at 52318 ns: lane 2: 1 packets of frames 123.. sent, after the reader reached the give-up lag of 31 frames
+
+The same check failed at 81509 ns and 110700 ns for the other two holds. A probe of the reader in
+the scratch copy (not committed) showed why. Frame 153's last word left the PHY source in cycle
+4928. The patched reader gave up the group of frame 123 in cycle 4951, and the mutant finished
+copying its container 0 in cycle 4967 and gave up the other five in cycle 4985, 32 frames on. The
+released RTL passes, since the ECO does not change the reader.
+
+Survivor 13 is an equivalent mutant
+-----------------------------------
+
+Survivor 13 ties ``emit_last`` to 1 where the depacketizer reloads ``quiet[lane]``, so the quiet
+count of a lane is reloaded with 5 on every payload beat sent to it instead of on its last beat.
+The count is read only through ``lane_free``, in a cycle with ``take_decision``. A decision is
+taken in the cycle of a packet's first emitted beat, which reads the count before that cycle's
+reload, and no decision is taken again until the cycle after the packet's last emitted beat,
+because ``decision_held`` stays set to the packet's last beat and ``flush_pending`` blocks a
+decision in its tail beat. Every packet that emits a beat to a lane ends with a beat that has
+``emit_last`` set, which reloads the count with 5 in both versions. The two counts therefore
+differ only between a packet's first and last beat, where nothing reads them, and no port can
+tell the mutant from the design. No test was added for it.
+
+Survivor 96 is not caught
+-------------------------
+
+Survivor 96 inverts bit 2 of ``quiet[lane] - 3'd1``, so the count steps from 5 to 0 and the top
+trusts a lane's ``dl_ready`` 1 cycle after the lane's last beat instead of 5. This breaks the
+lane port rule of the interface document (the next packet to a lane no earlier than 4 cycles
+after the previous one ended), which the top-level bench cannot see. Scratch runs sent 24
+packets of one 16-byte beat (length errors) back to back to each lane, and 24 more that
+alternated with full packets, with downlink traffic on all lanes. They passed on the mutant.
+
+.. list-table:: Scratch runs of one-beat packets back to back, probe of lane 2
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Patched RTL
+     - With survivor 96
+   * - Shortest spacing of two decisions for one lane
+     - 6 cycles
+     - 3 cycles
+   * - Most staging beats promised
+     - 14
+     - 17 of 16
+   * - Most packets queued
+     - 1
+     - 7 of 8
+   * - Bench verdict
+     - PASS
+     - PASS
+
+With the mutant, a beat lands on the staging entry of the oldest live beat. That beat is the first
+of the packet that the writer is writing, and the writer read it several cycles earlier, so no
+sample changes. The mutant changes only when ``s_axis_tready`` falls. No run was added, since none
+was seen to fail.
+
+Sign-off mutant run
+-------------------
+
+``signoff run signoff/fhg_top_eco1.toml --only mutants -j 4`` was started on the ECO's sources
+with ``test=giveup`` in the bench. Its result is recorded below once it ends.
+
+Not checked
+-----------
+
+The release offsets of ``test=giveup`` rest on the delay from a frame's last word to the reader's
+count measured on lane 2 (22 to 23 cycles). The design gave up the held group 4 to 10 cycles before
+the releases, and the mutant's copy ended 11 to 17 cycles before its own give-up. Frames played before the realignment are still not checked, although the
+specification now says they are zero. The writer's bound with gaps, first word by cycle 50 of
+frame first − 5, was derived in the specification from the writer's latencies and was checked only
+through the closest approach that ``test=gaps`` measures. The new run was not run in the sign-off
+command's Verilator build beyond the mutant run above.
