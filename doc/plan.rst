@@ -1024,7 +1024,8 @@ copy of the sources with the ECO's patches and on one with its tests alone.
    * - ``test=reenable``
      - Each lane disabled for 24 us at full load and enabled 36 frames before
        a hyperframe tick, with its last group of downlink packets offered from
-       the first cycle in which it takes them. Every frame from the
+       the first cycle in which it takes them. Every BF sent before the
+       hyperframe tick must carry zero IQ, and every frame from the
        realignment on is checked.
    * - ``test=gaps``
      - Packets at the lower bound with gaps of 1 to 8 cycles between beats, in

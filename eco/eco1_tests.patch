@@ -33,7 +33,7 @@ index 0d59593..c9f9347 100644
      function longint first_play_frame(input int lane, input int axc, input longint check_frame, input longint d);
        return check_frame + d + offset[lane][axc];
 diff --git a/tb/fhg_bench_pkg.sv b/tb/fhg_bench_pkg.sv
-index 629c233..8471982 100644
+index 629c233..2b65f85 100644
 --- a/tb/fhg_bench_pkg.sv
 +++ b/tb/fhg_bench_pkg.sv
 @@ -10,6 +10,11 @@ package fhg_bench_pkg;
@@ -82,15 +82,17 @@ index 629c233..8471982 100644
  
      // lane state as the bench has set it
      static bit verbose = 0;
-@@ -164,6 +182,7 @@ package fhg_bench_pkg;
+@@ -164,6 +182,9 @@ package fhg_bench_pkg;
      static bit lane_enabled[NUM_LANES];
      static longint lane_disabled_cycle[NUM_LANES] = '{default: 0};
      static bit lane_enable_unsure[NUM_LANES];
 +    static bit tx_align_armed[NUM_LANES] = '{default: 0};
++    static longint tx_zero_before[NUM_LANES] = '{default: -1};
++    static int tx_zero_prints[NUM_LANES] = '{default: 0};
  
      static function void fail(input string message);
        errors++;
-@@ -427,6 +446,8 @@ package fhg_bench_pkg;
+@@ -427,6 +448,8 @@ package fhg_bench_pkg;
          end
        end
        ul_next[lane][axc] = found + FRAMES_PER_PACKET;
@@ -99,10 +101,17 @@ index 629c233..8471982 100644
        ul_seen[flow]++;
        ul_seen_total++;
        ul_lane_bits[lane] += FRAMES_PER_PACKET * w;
-@@ -475,6 +496,13 @@ package fhg_bench_pkg;
+@@ -475,6 +498,20 @@ package fhg_bench_pkg;
        bad = 0;
        bits = 0;
        reason = "";
++
++      // zero IQ from a lane enable until playout realigns
++      if (cycle < tx_zero_before[lane] && block != '0) begin
++        if (tx_zero_prints[lane] < 4) fail($sformatf("lane %0d playout: basic frame %0d sent before the realignment carries IQ data", lane, index));
++        else errors++;
++        tx_zero_prints[lane]++;
++      end
 +
 +      // check every frame from the first one that playout sends aligned
 +      if (tx_mode[lane] == TX_SETTLING && tx_align_armed[lane] && lmod(frame, 256) == index && phase <= TX_WORD0_LATEST) begin
@@ -113,7 +122,7 @@ index 629c233..8471982 100644
        if (lmod(frame, 256) != index) begin
          bad = 1;
          reason = $sformatf("basic frame %0d sent during local frame %0d (index %0d)", index, frame, lmod(frame, 256));
-@@ -601,6 +629,12 @@ package fhg_bench_pkg;
+@@ -601,6 +638,12 @@ package fhg_bench_pkg;
        if (!lt_known) return;
        frame_early = frame_abs(cycle + DL_CHECK_EARLIEST);
        frame_late = frame_abs(cycle + DL_CHECK_LATEST);
@@ -126,7 +135,7 @@ index 629c233..8471982 100644
        verdict_early = model.classify(lane, axc, model.frame_difference(packet.pt_frame, frame_early));
        verdict_late = model.classify(lane, axc, model.frame_difference(packet.pt_frame, frame_late));
        if (verdict_early == verdict_late) begin
-@@ -614,8 +648,15 @@ package fhg_bench_pkg;
+@@ -614,8 +657,15 @@ package fhg_bench_pkg;
              model.lane_count[lane].drops_axc[axc].add_exact();
            end
            default: begin
@@ -144,7 +153,7 @@ index 629c233..8471982 100644
              dl_note_lead(model.frame_difference(packet.pt_frame, frame_late));
            end
          endcase
-@@ -630,6 +671,35 @@ package fhg_bench_pkg;
+@@ -630,6 +680,35 @@ package fhg_bench_pkg;
        end
      endfunction
  
@@ -181,7 +190,7 @@ index 629c233..8471982 100644
      static function FhgDlPacket dl_make(input int lane, input int axc, input longint pt_frame, input dl_kind_e kind,
                                             input bit vlan, input int low_bits);
 diff --git a/tb/fhg_test_pkg.sv b/tb/fhg_test_pkg.sv
-index 5ca11d8..139bc6d 100644
+index 5ca11d8..143188b 100644
 --- a/tb/fhg_test_pkg.sv
 +++ b/tb/fhg_test_pkg.sv
 @@ -54,6 +54,7 @@ package fhg_test_pkg;
@@ -301,7 +310,7 @@ index 5ca11d8..139bc6d 100644
        if (dl_burst_order) begin
          for (int lane = 0; lane < NUM_LANES; lane++) begin
            for (int c = 0; c < NUM_AXC; c++) if (dl_wanted(lane, c, pt_frame)) dl_push(lane, c, pt_frame);
-@@ -2321,6 +2347,359 @@ package fhg_test_pkg;
+@@ -2321,6 +2347,361 @@ package fhg_test_pkg;
        check_lane_status(4'hF, 4'h0, 4'hF);
      endtask
  
@@ -387,6 +396,7 @@ index 5ca11d8..139bc6d 100644
 +      ul_disturb(lane);
 +      for (int c = 0; c < NUM_AXC; c++) ul_expected[lane][c] = (model.width[lane][c] > 0) && ul_flow_enabled[lane * FLOWS_PER_LANE + c];
 +      tx_settle(lane);
++      tx_zero_before[lane] = tick;
 +      phy_relock(4'b0001 << lane, 0.0);
 +      for (int i = 0; i < 400 && !packet.done; i++) @(posedge vif.clk_core);
 +      progress($sformatf("lane %0d on: first packet (axc 0, frame %0d) taken %0d cycles after the write, %0d frames before the hyperframe tick",
@@ -398,6 +408,7 @@ index 5ca11d8..139bc6d 100644
 +      wait_cycle(tick + 64 * 32);
 +      if (tx_mode[lane] != TX_STRICT) fail($sformatf("lane %0d playout did not realign at the hyperframe tick", lane));
 +      tx_align_armed[lane] = 0;
++      tx_zero_before[lane] = -1;
 +    endtask
 +
 +    task test_reenable();
@@ -661,7 +672,7 @@ index 5ca11d8..139bc6d 100644
      // time from a clk_core rising edge to the next rising edge of a lane's clk_tx
      task measure_tx_phase(input int lane, output real phase_ns);
        realtime core_edge;
-@@ -2391,6 +2770,10 @@ package fhg_test_pkg;
+@@ -2391,6 +2772,10 @@ package fhg_test_pkg;
          "depth": test_depth();
          "regs": test_regs();
          "los": test_los();

@@ -66,9 +66,11 @@ Survivor 96 is not caught
 Survivor 96 inverts bit 2 of ``quiet[lane] - 3'd1``, so the count steps from 5 to 0 and the top
 trusts a lane's ``dl_ready`` 1 cycle after the lane's last beat instead of 5. This breaks the
 lane port rule of the interface document (the next packet to a lane no earlier than 4 cycles
-after the previous one ended), which the top-level bench cannot see. Scratch runs sent 24
-packets of one 16-byte beat (length errors) back to back to each lane, and 24 more that
-alternated with full packets, with downlink traffic on all lanes. They passed on the mutant.
+after the previous one ended). The top-level bench cannot see that rule, since a bench that the
+sign-off command runs must not reach inside the design. Scratch runs sent 24 packets of one
+16-byte beat (length errors) back to back to each lane, and 24 more that alternated with full
+packets, with downlink traffic on all lanes. Trains on lane 2 with the mixed map alternated
+one-beat packets with 16-bit and 18-bit packets and with full ones. All passed on the mutant.
 
 .. list-table:: Scratch runs of one-beat packets back to back, probe of lane 2
    :header-rows: 1
@@ -92,8 +94,10 @@ alternated with full packets, with downlink traffic on all lanes. They passed on
 
 With the mutant, a beat lands on the staging entry of the oldest live beat. That beat is the first
 of the packet that the writer is writing, and the writer read it several cycles earlier, so no
-sample changes. The mutant changes only when ``s_axis_tready`` falls. No run was added, since none
-was seen to fail.
+sample changes. The queue of packets has one entry to spare at its limit, and the trains reached
+at most 7 of its 8 entries. At the top's ports the mutant changes only when ``s_axis_tready``
+falls, which the specification leaves to the internal pipeline. No run was added, since none was
+seen to fail, and O4 stays open for this survivor.
 
 Sign-off mutant run
 -------------------
