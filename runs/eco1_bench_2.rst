@@ -46,6 +46,35 @@ the scratch copy (not committed) showed why. Frame 153's last word left the PHY 
 copying its container 0 in cycle 4967 and gave up the other five in cycle 4985, 32 frames on. The
 released RTL passes, since the ECO does not change the reader.
 
+Zero IQ before the realignment
+------------------------------
+
+``test=reenable`` now also checks that every BF whose word 0 leaves before the hyperframe tick
+after a lane enable carries zero IQ, which the specification states for the time before playout
+realigns. A scratch copy of the patched RTL in which playout reads slots before its first
+realignment (the ``aligned`` term taken out of ``lane_playout``'s reads) failed it, and so does
+the released RTL, where the run is a listed miss. The first failure moved from 219361 ns to an
+earlier frame::
+
+   ERROR 148277 ns: lane 0 playout: basic frame 22 sent before the realignment carries IQ data
+
+.. list-table:: ``test=reenable``
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Copy
+     - Verdict
+     - Frames with IQ before the tick
+   * - Released RTL
+     - FAIL, 110 errors, 22 port collisions
+     - on lanes 0, 1 and 2 (4 printed for each), none on lane 3
+   * - Patched RTL
+     - PASS
+     - 0
+   * - Patched RTL, playout reading before it realigns
+     - FAIL, 22 port collisions
+     - on lanes 0, 1 and 2, from 148277 ns
+
 Survivor 13 is an equivalent mutant
 -----------------------------------
 
@@ -110,8 +139,8 @@ Not checked
 
 The release offsets of ``test=giveup`` rest on the delay from a frame's last word to the reader's
 count measured on lane 2 (22 to 23 cycles). The design gave up the held group 4 to 10 cycles before
-the releases, and the mutant's copy ended 11 to 17 cycles before its own give-up. Frames played before the realignment are still not checked, although the
-specification now says they are zero. The writer's bound with gaps, first word by cycle 50 of
+the releases, and the mutant's copy ended 11 to 17 cycles before its own give-up. The writer's bound with gaps, first word by cycle 50 of
 frame first − 5, was derived in the specification from the writer's latencies and was checked only
-through the closest approach that ``test=gaps`` measures. The new run was not run in the sign-off
-command's Verilator build beyond the mutant run above.
+through the closest approach that ``test=gaps`` measures. The check of zero IQ covers only BFs whose word 0 leaves before the
+tick, not the few between the tick and the realignment. The new run and check were not run in the
+sign-off command's Verilator build beyond the mutant run above.
