@@ -1035,11 +1035,11 @@ copy of the sources with the ECO's patches and on one with its tests alone.
      - Depth loops of lanes 2 and 3 trimming every hyperframe, with a packet at
        the lower bound checked in the first cycle of a new offset
    * - ``test=giveup``
-     - Lane 2 alone with the mixed map. ``m_axis`` is held from frame 3 of a
-       group until 4 to 10 cycles after the group two later has reached the
-       give-up lag, three times. No packet of that group may leave, every
-       packet of the next group must, and ``UL_OVERRUNS`` must count exactly
-       the packets that did not leave.
+     - Each lane in turn alone, with the mixed map. ``m_axis`` is held from
+       frame 3 of a group until 4 or 10 cycles after the group two later has
+       reached the give-up lag, twice per lane. No packet of that group may
+       leave, every packet of the next group must, and ``UL_OVERRUNS`` must
+       count exactly the packets that did not leave.
 
 The restart figures are measured by ``test=restart`` on the RTL. Known weaknesses of the design and of its checks stand
 as open rows in the Chinook-FHG design review.

@@ -190,7 +190,7 @@ index 629c233..2b65f85 100644
      static function FhgDlPacket dl_make(input int lane, input int axc, input longint pt_frame, input dl_kind_e kind,
                                             input bit vlan, input int low_bits);
 diff --git a/tb/fhg_test_pkg.sv b/tb/fhg_test_pkg.sv
-index 5ca11d8..143188b 100644
+index 5ca11d8..d5a3ab8 100644
 --- a/tb/fhg_test_pkg.sv
 +++ b/tb/fhg_test_pkg.sv
 @@ -54,6 +54,7 @@ package fhg_test_pkg;
@@ -310,7 +310,7 @@ index 5ca11d8..143188b 100644
        if (dl_burst_order) begin
          for (int lane = 0; lane < NUM_LANES; lane++) begin
            for (int c = 0; c < NUM_AXC; c++) if (dl_wanted(lane, c, pt_frame)) dl_push(lane, c, pt_frame);
-@@ -2321,6 +2347,361 @@ package fhg_test_pkg;
+@@ -2321,6 +2347,363 @@ package fhg_test_pkg;
        check_lane_status(4'hF, 4'h0, 4'hF);
      endtask
  
@@ -608,71 +608,73 @@ index 5ca11d8..143188b 100644
 +      return ul_group_sent[lane].exists(first_frame) ? ul_group_sent[lane][first_frame] : 0;
 +    endfunction
 +
-+    // Hold m_axis from frame 3 of a group of lane 2 until the group after next has reached the
-+    // give-up lag, and release it a few cycles later. Only lane 2 runs, with the mixed map. While
++    // Hold m_axis from frame 3 of a group until the group after next has reached the give-up lag,
++    // and release it a few cycles later. Each lane in turn runs alone with the mixed map. While
 +    // m_axis is held the reader waits on container 0 (16 bits) of that group, a copy that would
 +    // end well inside the next frame, so a reader that gave up one frame late would send it.
 +    task test_giveup();
-+      int lane;
 +      int mapped;
 +      longint group;
 +      longint held_group;
 +      longint seen_cycle;
 +      longint expected;
 +      logic [31:0] overruns;
-+      int release_offset[3] = '{4, 7, 10};
-+      lane = 2;
-+      watchdog_ns = 400000.0;
-+      bring_up(4'b0100, 1, 5 * HYPERFRAME_CYCLES - 300);
-+      wait_uplink_running(4'b0100, 40.0);
-+      overruns_allowed[lane] = 1;
-+      ul_skips_allowed[lane] = 1;
-+      mapped = 0;
-+      for (int c = 0; c < NUM_AXC; c++) mapped += ul_expected[lane][c];
-+      expected = 0;
-+      for (int round = 0; round < 3; round++) begin
-+        for (int i = 0; i < 4000 && !(phy_last_index[lane] >= 0 && phy_last_index[lane] % FRAMES_PER_PACKET == 3); i++) @(posedge vif.clk_core);
-+        group = phy_next_seq[lane] - 4;
-+        held_group = group + 2 * FRAMES_PER_PACKET;
-+        sink.stall_left = 1000000;
-+        progress($sformatf("lane %0d: m_axis held from frame %0d, to be released %0d cycles after the group of frame %0d has reached the give-up lag",
-+                           lane, group + 3, release_offset[round], held_group));
-+
-+        // release a few cycles after the count of completed frames reaches the lag
-+        while (phy_next_seq[lane] <= held_group + UL_GIVE_UP_LAG - 1) @(posedge vif.clk_core);
-+        seen_cycle = hist_last_cycle[lane][int'(lmod(held_group + UL_GIVE_UP_LAG - 1, HISTORY))] + UL_FRAME_SEEN_DELAY;
-+        wait_cycle(seen_cycle + release_offset[round]);
++      int release_offset[2] = '{4, 10};
++      watchdog_ns = 800000.0;
++      for (int lane = 0; lane < NUM_LANES; lane++) lane_map[lane] = 1;
++      for (int lane = 0; lane < NUM_LANES; lane++) begin
 +        sink.stall_left = 0;
-+        wait_us(12.0);
++        bring_up(4'b0001 << lane, 0, 5 * HYPERFRAME_CYCLES - 300);
++        wait_uplink_running(4'b0001 << lane, 40.0);
++        overruns_allowed[lane] = 1;
++        ul_skips_allowed[lane] = 1;
++        mapped = 0;
++        for (int c = 0; c < NUM_AXC; c++) mapped += ul_expected[lane][c];
++        expected = 0;
++        for (int round = 0; round < 2; round++) begin
++          for (int i = 0; i < 4000 && !(phy_last_index[lane] >= 0 && phy_last_index[lane] % FRAMES_PER_PACKET == 3); i++) @(posedge vif.clk_core);
++          group = phy_next_seq[lane] - 4;
++          held_group = group + 2 * FRAMES_PER_PACKET;
++          sink.stall_left = 1000000;
++          progress($sformatf("lane %0d: m_axis held from frame %0d, to be released %0d cycles after the group of frame %0d has reached the give-up lag",
++                             lane, group + 3, release_offset[round], held_group));
 +
-+        // check the held group and the next one, and count what the reader gave up
-+        if (!model.ul_given_up(UL_GIVE_UP_LAG)) fail("model does not give up a packet at the lag");
-+        if (ul_group_count(lane, held_group) != 0) begin
-+          fail($sformatf("lane %0d: %0d packets of frames %0d.. sent, after the reader reached the give-up lag of %0d frames",
-+                         lane, ul_group_count(lane, held_group), held_group, UL_GIVE_UP_LAG));
++          // release a few cycles after the count of completed frames reaches the lag
++          while (phy_next_seq[lane] <= held_group + UL_GIVE_UP_LAG - 1) @(posedge vif.clk_core);
++          seen_cycle = hist_last_cycle[lane][int'(lmod(held_group + UL_GIVE_UP_LAG - 1, HISTORY))] + UL_FRAME_SEEN_DELAY;
++          wait_cycle(seen_cycle + release_offset[round]);
++          sink.stall_left = 0;
++          wait_us(12.0);
++
++          // check the held group and the next one, and count what the reader gave up
++          if (!model.ul_given_up(UL_GIVE_UP_LAG)) fail("model does not give up a packet at the lag");
++          if (ul_group_count(lane, held_group) != 0) begin
++            fail($sformatf("lane %0d: %0d packets of frames %0d.. sent, after the reader reached the give-up lag of %0d frames",
++                           lane, ul_group_count(lane, held_group), held_group, UL_GIVE_UP_LAG));
++          end
++          if (ul_group_count(lane, held_group + FRAMES_PER_PACKET) != mapped) begin
++            fail($sformatf("lane %0d: %0d of %0d packets of frames %0d.. sent after the release",
++                           lane, ul_group_count(lane, held_group + FRAMES_PER_PACKET), mapped, held_group + FRAMES_PER_PACKET));
++          end
++          for (longint g = group - FRAMES_PER_PACKET; g <= held_group; g += FRAMES_PER_PACKET) expected += mapped - ul_group_count(lane, g);
++          progress($sformatf("lane %0d: packets sent of the groups of frames %0d to %0d: %0d %0d %0d %0d", lane, group - FRAMES_PER_PACKET, held_group,
++                             ul_group_count(lane, group - FRAMES_PER_PACKET), ul_group_count(lane, group), ul_group_count(lane, held_group - FRAMES_PER_PACKET),
++                             ul_group_count(lane, held_group)));
 +        end
-+        if (ul_group_count(lane, held_group + FRAMES_PER_PACKET) != mapped) begin
-+          fail($sformatf("lane %0d: %0d of %0d packets of frames %0d.. sent after the release",
-+                         lane, ul_group_count(lane, held_group + FRAMES_PER_PACKET), mapped, held_group + FRAMES_PER_PACKET));
-+        end
-+        for (longint g = group - FRAMES_PER_PACKET; g <= held_group; g += FRAMES_PER_PACKET) expected += mapped - ul_group_count(lane, g);
-+        progress($sformatf("lane %0d: packets sent of the groups of frames %0d to %0d: %0d %0d %0d %0d", lane, group - FRAMES_PER_PACKET, held_group,
-+                           ul_group_count(lane, group - FRAMES_PER_PACKET), ul_group_count(lane, group), ul_group_count(lane, held_group - FRAMES_PER_PACKET),
-+                           ul_group_count(lane, held_group)));
++
++        // every packet not sent is counted once
++        axil_read(lane_addr(lane, LREG_UL_OVERRUNS), overruns);
++        progress($sformatf("lane %0d: UL_OVERRUNS %0d, expected %0d", lane, overruns, expected));
++        if (longint'(overruns) != expected) fail($sformatf("lane %0d UL_OVERRUNS reads %0d, expected %0d", lane, overruns, expected));
++        check_counters(0);
++        check_uplink_complete();
 +      end
-+
-+      // every packet not sent is counted once
-+      axil_read(lane_addr(lane, LREG_UL_OVERRUNS), overruns);
-+      progress($sformatf("lane %0d: UL_OVERRUNS %0d, expected %0d", lane, overruns, expected));
-+      if (longint'(overruns) != expected) fail($sformatf("lane %0d UL_OVERRUNS reads %0d, expected %0d", lane, overruns, expected));
-+      check_counters(0);
-+      check_uplink_complete();
 +    endtask
 +
      // time from a clk_core rising edge to the next rising edge of a lane's clk_tx
      task measure_tx_phase(input int lane, output real phase_ns);
        realtime core_edge;
-@@ -2391,6 +2772,10 @@ package fhg_test_pkg;
+@@ -2391,6 +2774,10 @@ package fhg_test_pkg;
          "depth": test_depth();
          "regs": test_regs();
          "los": test_los();

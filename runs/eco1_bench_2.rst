@@ -8,43 +8,46 @@ by hand in a scratch copy of the patched sources and run with the simulator.
 New run
 -------
 
-``test=giveup`` runs lane 2 alone with the mixed map and holds ``m_axis`` from frame 3 of a group
-until a few cycles after the group two later has reached the give-up lag, three times, with
-releases 4, 7 and 10 cycles after that moment. The bench takes the moment from the PHY source,
-as the last word of frame first + 30 at the pins plus 23 cycles, the latest delay seen to the
-reader's count. While ``m_axis`` is held the reader waits on container 0 of that group (16
-bits), whose copy takes about 13 cycles once the port moves. The run checks that no packet of
-the held group leaves, that every packet of the next group does, and that ``UL_OVERRUNS`` equals
-the number of packets that did not leave. It is in ``eco/eco1_runs.txt`` and in both ECO design
-files.
+``test=giveup`` runs each lane in turn alone, with the mixed map. It holds ``m_axis`` from frame
+3 of a group until a few cycles after the group two later has reached the give-up lag, twice per
+lane, with releases 4 and 10 cycles after that moment. The bench takes the moment from the PHY
+source, as the last word of frame first + 30 at the pins plus 23 cycles, the latest delay seen to
+the reader's count. While ``m_axis`` is held the reader waits on container 0 of that group (16
+bits), whose copy takes about 11 cycles once the port moves. The run checks that no packet of the
+held group leaves, that every packet of the next group does, and that ``UL_OVERRUNS`` equals the
+number of packets that did not leave. It is in ``eco/eco1_runs.txt`` and in both ECO design files.
 
-.. list-table:: ``test=giveup``, packets sent of the four groups around each hold
+A first version ran lane 2 alone. The sign-off command's mutant run (below) still listed survivor
+11, because it plants the mutant in ``u_lane0`` only, so the run now covers every lane.
+
+.. list-table:: ``test=giveup``, packets sent of the four groups around each hold, lane 0
    :header-rows: 1
    :widths: 30 35 35
 
    * - Copy
-     - Groups of frames 75, 91, 107, 123 (first hold)
-     - ``UL_OVERRUNS`` at the end, expected
+     - Groups of frames 67, 83, 99, 115 (first hold)
+     - ``UL_OVERRUNS`` of each lane, expected
    * - Released RTL
      - 6, 0, 0, 0, PASS
-     - 54, 54
+     - 36, 36
    * - Patched RTL
      - 6, 0, 0, 0, PASS
-     - 54, 54
-   * - Patched RTL with survivor 11
+     - 36, 36
+   * - Patched RTL with survivor 11 in every lane
      - 6, 0, 0, 1, FAIL
-     - 51, 51
+     - 34, 34
 
 The mutant's first failure::
 
-   ERROR 52318 ns: lane 2: 1 packets of frames 123.. sent, after the reader reached the give-up lag of 31 frames
-   first failing check at 52318 ns: lane 2: 1 packets of frames 123.. sent, after the reader reached the give-up lag of 31 frames
+   ERROR 50234 ns: lane 0: 1 packets of frames 115.. sent, after the reader reached the give-up lag of 31 frames
+   first failing check at 50234 ns: lane 0: 1 packets of frames 115.. sent, after the reader reached the give-up lag of 31 frames
 
-The same check failed at 81509 ns and 110700 ns for the other two holds. A probe of the reader in
-the scratch copy (not committed) showed why. Frame 153's last word left the PHY source in cycle
-4928. The patched reader gave up the group of frame 123 in cycle 4951, and the mutant finished
-copying its container 0 in cycle 4967 and gave up the other five in cycle 4985, 32 frames on. The
-released RTL passes, since the ECO does not change the reader.
+The same check failed at both holds of every lane. A probe of the readers in the scratch copy
+(not committed) showed why. At lane 0's first hold the patched reader gave up the held group in
+cycle 4696 and ``m_axis_tready`` rose in cycle 4701. The mutant finished copying container 0 in
+cycle 4712 and gave up the other five in cycle 4729, 32 frames on. Over the eight holds the design
+gave up the held group 4 to 11 cycles before the release, and the mutant's copy ended 11 to 17
+cycles before its own give-up. The released RTL passes, since the ECO does not change the reader.
 
 Zero IQ before the realignment
 ------------------------------
@@ -131,15 +134,20 @@ seen to fail, and O4 stays open for this survivor.
 Sign-off mutant run
 -------------------
 
-``signoff run signoff/fhg_top_eco1.toml --only mutants -j 4`` was started on the ECO's sources
-with ``test=giveup`` in the bench. Its result is recorded below once it ends.
+``signoff run signoff/fhg_top_eco1.toml --only mutants -j 4`` on the ECO's sources with the
+first, lane 2 version of ``test=giveup`` (666 s) passed the check and still named two survivors::
+
+   PASS  mutants      2 of 2 items passed, 666 s
+   survivor 11 (all): .../rtl/lane/lane_ul_reader.sv:78: u_lane0.u_uplink.u_reader.frames_seen[3] stuck at 0 in 'frames_seen - {read_packet, 4'd0}'
+   survivor 96 (control): .../rtl/top/top_depacketizer.sv:362: bit 2 of 'quiet[lane] - 3'd1' inverted in 'quiet[lane] <= quiet[lane] - 3'd1;'
+
+Survivor 13 was not named. The run after the change to every lane is recorded below.
 
 Not checked
 -----------
 
 The release offsets of ``test=giveup`` rest on the delay from a frame's last word to the reader's
-count measured on lane 2 (22 to 23 cycles). The design gave up the held group 4 to 10 cycles before
-the releases, and the mutant's copy ended 11 to 17 cycles before its own give-up. The writer's bound with gaps, first word by cycle 50 of
+count measured on lane 2 (22 to 23 cycles), which held on the other lanes too. The writer's bound with gaps, first word by cycle 50 of
 frame first − 5, was derived in the specification from the writer's latencies and was checked only
 through the closest approach that ``test=gaps`` measures. The check of zero IQ covers only BFs whose word 0 leaves before the
 tick, not the few between the tick and the realignment. The new run and check were not run in the
