@@ -150,5 +150,8 @@ The release offsets of ``test=giveup`` rest on the delay from a frame's last wor
 count measured on lane 2 (22 to 23 cycles), which held on the other lanes too. The writer's bound with gaps, first word by cycle 50 of
 frame first − 5, was derived in the specification from the writer's latencies and was checked only
 through the closest approach that ``test=gaps`` measures. The check of zero IQ covers only BFs whose word 0 leaves before the
-tick, not the few between the tick and the realignment. The new run and check were not run in the
-sign-off command's Verilator build beyond the mutant run above.
+tick, not the few between the tick and the realignment. A Verilator build of the patched copy (``--binary --timing``, the way
+the sign-off command builds the bench) passed all 16 runs, ``test=giveup`` in 4.5 s. The 16 runs
+took 46 s together while the mutant run loaded the machine, and the ECO's design files list 16
+runs, where the sign-off command's bench check allows twelve runs and 40 s. The bench check itself
+was not run.
