@@ -314,10 +314,10 @@ above the target and raises it when below, within −32 to 31. ``TRIMS`` counts
 the trims.
 
 Release 1.2 behaves otherwise in three cases, which the bench of functional ECO 1
-lists as misses of that release: a packet accepted before the first realignment
-after an enable can play as zeros, a packet whose gaps use up its lead is still
-written, and a packet checked in the cycle after an offset change lands one
-frame off its slot.
+lists as misses of that release: playout sends unaligned IQ before its first
+realignment after an enable and a packet accepted then can play as zeros, a
+packet whose gaps use up its lead is still written, and a packet checked in the
+cycle after an offset change lands one frame off its slot.
 
 Throughput
 ----------
