@@ -409,9 +409,11 @@ closed by the rows they name, and O4, O6 and O7 are open.
        the specification now gives, to 32, and ``test=giveup`` catches it.
        The depacketizer's quiet count reloaded on every beat is an equivalent
        mutant, since the count is read only before a lane's next packet,
-       after the last beat has reloaded it in both versions. Its countdown
-       from 5 to 0 in one step is still not caught, because the lane's ready
-       covers the shorter quiet time at the top's ports.
+       after the last beat has reloaded it in both versions, and the mutant
+       run sets it aside. Its countdown from 5 to 0 in one step is still not
+       caught. It breaks the lane port rule, which a top-level bench cannot
+       see, and the lane's ready covers the shorter quiet time at the top's
+       ports.
      - C9, ``test=giveup`` in ``make eco-bench``, ``eco1_bench_2``
    * - O5
      - The top's routed report on the lanes' shift models read scan-shift hold

@@ -141,7 +141,32 @@ first, lane 2 version of ``test=giveup`` (666 s) passed the check and still name
    survivor 11 (all): .../rtl/lane/lane_ul_reader.sv:78: u_lane0.u_uplink.u_reader.frames_seen[3] stuck at 0 in 'frames_seen - {read_packet, 4'd0}'
    survivor 96 (control): .../rtl/top/top_depacketizer.sv:362: bit 2 of 'quiet[lane] - 3'd1' inverted in 'quiet[lane] <= quiet[lane] - 3'd1;'
 
-Survivor 13 was not named. The run after the change to every lane is recorded below.
+The same command after ``test=giveup`` covered every lane (570 s) caught survivor 11 with that run
+and left survivor 96::
+
+   PASS  mutants      2 of 2 items passed, 570 s
+   note: all: set aside by rule, without proof, and redrawn: 13. Each changes only a RAM's idle pins, unused reads or order of words, or scan mode
+   note: survivor 96 (control): .../rtl/top/top_depacketizer.sv:362: bit 2 of 'quiet[lane] - 3'd1' inverted in 'quiet[lane] <= quiet[lane] - 3'd1;'
+
+.. list-table:: Mutants of the top's draw (from ``mutants.csv`` of each run)
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Run
+     - All, caught
+     - Control, caught
+     - Survivors
+   * - ``test=giveup`` on lane 2 only
+     - 29 of 30
+     - 19 of 20
+     - 11, 96
+   * - ``test=giveup`` on every lane
+     - 30 of 30
+     - 19 of 20
+     - 96
+
+In both runs the command set survivor 13 aside by its own rule and drew another mutant in its
+place, which agrees with the reasoning above.
 
 Not checked
 -----------
