@@ -56,8 +56,8 @@ Zero IQ before the realignment
 after a lane enable carries zero IQ, which the specification states for the time before playout
 realigns. A scratch copy of the patched RTL in which playout reads slots before its first
 realignment (the ``aligned`` term taken out of ``lane_playout``'s reads) failed it, and so does
-the released RTL, where the run is a listed miss. The first failure moved from 219361 ns to an
-earlier frame::
+the released RTL, where the run is a listed miss. The released run's first failure moved from
+219361 ns to an earlier frame::
 
    ERROR 148277 ns: lane 0 playout: basic frame 22 sent before the realignment carries IQ data
 
@@ -126,8 +126,8 @@ one-beat packets with 16-bit and 18-bit packets and with full ones. All passed o
 
 With the mutant, a beat lands on the staging entry of the oldest live beat. That beat is the first
 of the packet that the writer is writing, and the writer read it several cycles earlier, so no
-sample changes. The queue of packets has one entry to spare at its limit, and the trains reached
-at most 7 of its 8 entries. At the top's ports the mutant changes only when ``s_axis_tready``
+sample changes. The queue of packets has one entry to spare at its limit, and the runs reached at
+most 7 of its 8 entries. At the top's ports the mutant changes only when ``s_axis_tready``
 falls, which the specification leaves to the internal pipeline. No run was added, since none was
 seen to fail, and O4 stays open for this survivor.
 
@@ -168,15 +168,28 @@ and left survivor 96::
 In both runs the command set survivor 13 aside by its own rule and drew another mutant in its
 place, which agrees with the reasoning above.
 
+Results
+-------
+
+``make eco-bench`` ends with::
+
+   eco-bench: 3 listed misses on the released RTL
+   17 passed, 0 failed
+
+On the released copy ``test=giveup`` passes and ``test=reenable``, ``test=gaps`` and ``test=trim``
+fail as listed. On the patched copy all 16 runs pass. A Verilator build of the patched copy
+(``--binary --timing``, as the sign-off command builds the bench) also passed all 16 runs,
+``test=giveup`` in 4.5 s.
+
 Not checked
 -----------
 
 The release offsets of ``test=giveup`` rest on the delay from a frame's last word to the reader's
-count measured on lane 2 (22 to 23 cycles), which held on the other lanes too. The writer's bound with gaps, first word by cycle 50 of
-frame first − 5, was derived in the specification from the writer's latencies and was checked only
-through the closest approach that ``test=gaps`` measures. The check of zero IQ covers only BFs whose word 0 leaves before the
-tick, not the few between the tick and the realignment. A Verilator build of the patched copy (``--binary --timing``, the way
-the sign-off command builds the bench) passed all 16 runs, ``test=giveup`` in 4.5 s. The 16 runs
-took 46 s together while the mutant run loaded the machine, and the ECO's design files list 16
-runs, where the sign-off command's bench check allows twelve runs and 40 s. The bench check itself
-was not run.
+count, measured on lane 2 (22 to 23 cycles), which held on the other lanes too. The writer's bound
+with gaps, first word by cycle 50 of frame first − 5, was derived in the specification from the
+writer's latencies and was checked only through the closest approach that ``test=gaps`` measures.
+The check of zero IQ covers only BFs whose word 0 leaves before the tick, not the few between the
+tick and the realignment. The 16 runs took 46 s together in Verilator while the mutant run loaded
+the machine, and the ECO's design files list 16 runs, where the sign-off command's bench check
+allows twelve runs and 40 s. The bench check itself was not run, nor were synthesis, equivalence
+or timing of the patched lane.
