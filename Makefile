@@ -263,18 +263,24 @@ xcheck:
 	@$(call simulate_rtl,xcheck_tb,$(XCHECK_SOURCES) tests/xcheck/xcheck_tb.sv,$(XCHECK_BUILD)/sim.log) | grep --line-buffered -E "^(xcheck|ERROR|error)" || true
 	@$(call sim_verdict,xcheck $(TOP),$(XCHECK_BUILD)/sim.log)
 
-# Whole sign-off of both levels, then the project's own checks. Every step runs even when an earlier
-# one fails, and the target fails if any of them did. The sign-off command's own verdicts stand in
-# build/signoff/<level>/report.json.
+# Whole sign-off of both levels of release 1.2 and of functional ECO 1, then the project's own checks
+# on both. Every step runs even when an earlier one fails, and the target fails if any of them did.
+# The release's and the ECO's runs of a level go side by side, each with its log in build/; the
+# sign-off command's own verdicts stand in build/signoff/<configuration>/report.json.
 .PHONY: signoff handoff
 SIGNOFF_CORES ?= 8
+signoff_pair = $(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_CORES) > build/signoff_$(1).log 2>&1 & first=$$!; \
+  $(SIGNOFF) run signoff/$(2).toml -j $(SIGNOFF_CORES) > build/signoff_$(2).log 2>&1 & second=$$!; \
+  wait $$first || status=1; wait $$second || status=1; \
+  for name in $(1) $(2); do echo "signoff $$name: $$(tail -1 build/signoff_$$name.log)"; done
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory gds-lane views-lane route-lane || status=1; \
-	$(SIGNOFF) run signoff/$(LANE).toml -j $(SIGNOFF_CORES) || status=1; \
-	$(MAKE) --no-print-directory gds-top route-top || status=1; \
-	$(SIGNOFF) run signoff/$(TOP).toml -j $(SIGNOFF_CORES) || status=1; \
-	for check in flat-timing scan-sim-lane scan-sim-top xcheck; do \
+	$(MAKE) --no-print-directory eco-sources eco-lane eco-views || status=1; \
+	$(call signoff_pair,$(LANE),$(ECO_LANE)); \
+	$(MAKE) --no-print-directory gds-top route-top eco-top || status=1; \
+	$(call signoff_pair,$(TOP),$(TOP)_eco1); \
+	for check in flat-timing scan-sim-lane scan-sim-top xcheck eco-checks; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status

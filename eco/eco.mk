@@ -143,7 +143,7 @@ $(ECO_TOP_BUILD)/final.gds: $(ECO_TOP_BUILD)/gds.sha
 .PHONY: eco-flat-timing eco-checks
 eco-flat-timing: eco-lane route-top
 	@mkdir -p build/flat_eco1
-	@FLAT_BUILD=$(abspath build/flat_eco1) FLAT_LANE_BUILD=$(abspath $(ECO_LANE_BUILD)) \
+	@export FLAT_BUILD=$(abspath build/flat_eco1) FLAT_LANE_BUILD=$(abspath $(ECO_LANE_BUILD)); \
 	  $(call run_script,$(TOP),build/flat_eco1,flow/flat_timing.tcl,build/flat_eco1/flat_timing.log)
 ECO_TOP_SOURCES = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/$(TOP)_eco1.json"))["files"]))')
 eco-checks: eco-lane eco-sources
