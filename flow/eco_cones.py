@@ -7,8 +7,10 @@ import collections
 import fnmatch
 import json
 import math
+import os
 import random
 import re
+import subprocess
 import sys
 
 WIDTH = 4096
@@ -64,6 +66,109 @@ def compile_function(function):
     names = sorted(set(re.findall(r'\b[A-Z_][A-Z0-9_]*\b', expression)) - {'MASK'})
     code = compile(f'({expression}) & MASK', function, 'eval')
     return names, code
+
+
+# Boolean terms of SMT-LIB, built by the same compiled cell functions as the simulation
+class Term:
+    def __init__(self, text):
+        self.text = text
+
+    @staticmethod
+    def of(value):
+        if isinstance(value, Term):
+            return value
+        return Term('true' if value else 'false')
+
+    def __and__(self, other):
+        other = Term.of(other)
+        if other.text == 'true':
+            return self
+        return Term(f'(and {self.text} {other.text})')
+
+    def __or__(self, other):
+        return Term(f'(or {self.text} {Term.of(other).text})')
+
+    def __xor__(self, other):
+        return Term(f'(xor {self.text} {Term.of(other).text})')
+
+    def __invert__(self):
+        return Term(f'(not {self.text})')
+
+    __rand__ = __and__
+    __ror__ = __or__
+    __rxor__ = __xor__
+
+
+def smt_name(prefix, name):
+    return '|' + prefix + name.replace('|', '_').replace('\\', '') + '|'
+
+
+# Proves pairs of nets equal for every value of the registers, macros and inputs that both read
+# (one run of the solver for all pairs); a pair that is not proved within the time-out is unequal
+def prove_equal(pairs, new, layout, held, path, solver='z3', timeout_ms=5000):
+    if not pairs:
+        return {}
+    lines = ['(set-option :print-success false)', '(set-logic QF_UF)', f'(set-option :timeout {timeout_ms})']
+    declared = set()
+    defined = {}
+    functions = {}
+
+    def source(name):
+        symbol = smt_name('s_', name)
+        if symbol not in declared:
+            declared.add(symbol)
+            lines.append(f'(declare-const {symbol} Bool)')
+        return Term(symbol)
+
+    def define(netlist, prefix, start):
+        stack = [start]
+        while stack:
+            net = stack[-1]
+            key = (prefix, net)
+            if key in defined:
+                stack.pop()
+                continue
+            symbol = smt_name(prefix, net)
+            if net in held:
+                value = Term.of(held[net])
+            elif net not in netlist.driver:
+                value = source(net) if net in netlist.inputs else Term('false')
+            else:
+                name, pin = netlist.driver[net]
+                master, pins = netlist.cells[name]
+                if netlist.is_tie(name):
+                    value = Term.of(master.endswith('tiehi'))
+                elif netlist.is_state(name):
+                    value = source(f'{name}/{pin}')
+                else:
+                    if (master, pin) not in functions:
+                        functions[(master, pin)] = compile_function(netlist.liberty[master]['pins'][pin][1])
+                    names, code = functions[(master, pin)]
+                    missing = [pins[p] for p in names if p in pins and (prefix, pins[p]) not in defined]
+                    if missing:
+                        stack.extend(missing)
+                        continue
+                    scope = {'MASK': Term('true')}
+                    for input_pin in names:
+                        scope[input_pin] = Term(defined[(prefix, pins[input_pin])]) if input_pin in pins else Term('false')
+                    value = eval(code, scope)
+            lines.append(f'(define-fun {symbol} () Bool {value.text})')
+            defined[key] = symbol
+            stack.pop()
+        return defined[(prefix, start)]
+
+    for new_net, layout_net in pairs:
+        a = define(new, 'n_', new_net)
+        b = define(layout, 'l_', layout_net)
+        lines.append(f'(push 1)(assert (not (= {a} {b})))(check-sat)(pop 1)')
+    with open(path, 'w') as out:
+        out.write('\n'.join(lines) + '\n')
+    result = subprocess.run([solver, '-smt2', path], capture_output=True, text=True)
+    os.remove(path)
+    answers = result.stdout.split()
+    if len(answers) != len(pairs):
+        raise SystemExit(f'eco: the solver gave {len(answers)} answers for {len(pairs)} pairs: {result.stderr[:400]}')
+    return {pair: answer == 'unsat' for pair, answer in zip(pairs, answers)}
 
 
 # Structural netlist: ports, instances and their connections
@@ -127,6 +232,52 @@ class Netlist:
         for port in self.outputs:
             found[('port', port)] = port
         return found
+
+    # Registers, macros and inputs that a net's combinational cone reads, by name, held inputs aside
+    def support(self, start, held):
+        memo = self.__dict__.setdefault('_support', {})
+        stack = [start]
+        while stack:
+            net = stack[-1]
+            if net in memo:
+                stack.pop()
+                continue
+            if net not in self.driver:
+                memo[net] = frozenset() if net in held or net not in self.inputs else frozenset([net])
+                stack.pop()
+                continue
+            name, pin = self.driver[net]
+            if self.is_tie(name):
+                memo[net] = frozenset()
+                stack.pop()
+                continue
+            if self.is_state(name):
+                memo[net] = frozenset([f'{name}/{pin}'])
+                stack.pop()
+                continue
+            inputs = [other for other_pin, other in self.cells[name][1].items() if other != net]
+            missing = [other for other in inputs if other not in memo]
+            if missing:
+                stack.extend(missing)
+                continue
+            memo[net] = frozenset().union(*(memo[other] for other in inputs))
+            stack.pop()
+        return memo[start]
+
+    # Nets whose combinational fan-in reaches an output of the named cells
+    def reached_from(self, names):
+        start = [net for name in names for pin, net in self.cells[name][1].items() if self.driver.get(net) == (name, pin)]
+        reached = set(start)
+        while start:
+            net = start.pop()
+            for name, pin in self.loads.get(net, []):
+                if self.is_state(name):
+                    continue
+                for other in self.cells[name][1].values():
+                    if self.driver.get(other, (None,))[0] == name and other not in reached:
+                        reached.add(other)
+                        start.append(other)
+        return reached
 
     def skip_ports(self, patterns):
         self.outputs = [port for port in self.outputs if not any(fnmatch.fnmatch(port, p) for p in patterns.split(','))]
@@ -260,6 +411,10 @@ def main():
     # Sinks whose function differs, or that are new
     changed = []
     uncertain = 0
+    by_support = 0
+    alike = []
+    reads_added = new.reached_from(added_state)
+    reads_removed = layout.reached_from(removed_state)
     for (name, pin), net in sorted(new.sinks().items()):
         if name not in layout.cells and name != 'port':
             changed.append((name, pin))
@@ -275,16 +430,33 @@ def main():
         b = layout_values.get(other, 0)
         if a != b:
             changed.append((name, pin))
-        elif not entropy_ok(a) and new.driver.get(net) and not new.is_tie(new.driver[net][0]) and not new.is_state(new.driver[net][0]):
-            uncertain += 1
+        elif net in reads_added or other in reads_removed or new.support(net, held) != layout.support(other, held):
+            # Random values may not show a rare difference (a carry into the upper bits of a
+            # counter): a sink that reads other registers or inputs on the two sides is taken as
+            # changed, and the proof of equivalence decides the rest
+            changed.append((name, pin))
+            by_support += 1
+        else:
+            if not entropy_ok(a) and new.driver.get(net) and not new.is_tie(new.driver[net][0]) and not new.is_state(new.driver[net][0]):
+                uncertain += 1
+            if net != other or new.driver.get(net) != layout.driver.get(other):
+                alike.append(((net, other), (name, pin)))
+    # Sinks of equal values and the same reads: the solver decides, and one that it does not
+    # prove equal is taken as changed
+    answers = prove_equal(sorted({pair for pair, sink in alike}), new, layout, held, os.path.splitext(args.out)[0] + '.smt2')
+    by_solver = 0
+    for pair, sink in alike:
+        if not answers[pair]:
+            changed.append(sink)
+            by_solver += 1
+    log(f'{len(answers)} sinks of equal random values tried by the solver, {by_solver} not proved equal and taken as changed')
     new_sinks = [sink for sink in changed if sink[0] in added_state]
     modules = collections.Counter(re.sub(r'[.\[$].*', '', name.replace('u_downlink.', 'u_downlink/').replace('u_uplink.', 'u_uplink/')) + '/' + pin
                                   for name, pin in changed if name not in added_state)
     for module, count in sorted(modules.items()):
         log(f'  changed {module}: {count}')
     log(f'{len(changed)} sinks changed, {len(new_sinks)} of them on added registers; {uncertain} unchanged sinks of low-entropy logic')
-    if uncertain:
-        log('low-entropy sinks are left as they are: the proof of equivalence decides them')
+    log(f'{by_support} sinks changed only by what they read: other registers or inputs on the two sides')
 
     # Nets of the routed netlist by signature, for reuse
     by_signature = {}
@@ -309,10 +481,21 @@ def main():
         return args.prefix + 'net_' + re.sub(r'\W', '_', f'{name}_{pin}')
 
     # Nets of the routed netlist that can stand for a net of the patched synthesis
+    # A net of equal random values stands only if it also reads the same registers and inputs:
+    # values alone let a counter bit stand for its own next state, whose carry they rarely show
     def standing(net):
         word = new_values.get(net, 0)
         if word in by_signature and entropy_ok(word):
-            return by_signature[word]
+            reads = new.support(net, held)
+            same = [other for other in by_signature[word] if layout.support(other, held) == reads][:8]
+            # and the solver proves it equal; a pair not yet tried counts as equal for this round
+            for other in same:
+                if (net, other) not in proven:
+                    unknown.add((net, other))
+            same = [other for other in same if proven.get((net, other), True)]
+            if same:
+                return same
+            refused.add(net)
         if net in new.driver:
             name, pin = new.driver[net]
             if new.is_state(name) and not new.is_tie(name):
@@ -340,38 +523,51 @@ def main():
             return None
         return (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
 
-    copied = {}
-    copied_nets = {}
-    tie_nets = {}
-    connections = []
+    # Copy the cones until every net that stands for one of the patched synthesis is proved equal
+    proven = {}
     new_sink_nets = new.sinks()
-    sink_targets = []
-    work = []
-    for name, pin in changed:
-        net = new_sink_nets[(name, pin)]
-        near = places.get(name) if name in places else register_near(name)
-        work.append((net, near))
-        sink_targets.append((name, pin, net))
-    index = 0
-    while work:
-        net, near = work.pop()
-        if net in copied_nets or net in tie_nets or standing(net) is not None:
-            continue
-        if net not in new.driver:
-            raise SystemExit(f'eco: net {net} of the patched synthesis has no driver')
-        name, pin = new.driver[net]
-        if new.is_tie(name):
-            tie_nets[net] = name
-            continue
-        cell = args.prefix + 'c' + re.sub(r'\W', '_', name)
-        copied_nets[net] = f'{args.prefix}n{index}'
-        index += 1
-        master, pins = new.cells[name]
-        copied[cell] = (master, near)
-        for other_pin, other_net in pins.items():
-            connections.append((cell, other_pin, other_net))
-            if other_net != net:
-                work.append((other_net, near))
+    for round_number in range(1, 21):
+        unknown = set()
+        refused = set()
+        copied = {}
+        copied_nets = {}
+        tie_nets = {}
+        connections = []
+        sink_targets = []
+        work = []
+        for name, pin in changed:
+            net = new_sink_nets[(name, pin)]
+            near = places.get(name) if name in places else register_near(name)
+            work.append((net, near))
+            sink_targets.append((name, pin, net))
+        index = 0
+        while work:
+            net, near = work.pop()
+            if net in copied_nets or net in tie_nets or standing(net) is not None:
+                continue
+            if net not in new.driver:
+                raise SystemExit(f'eco: net {net} of the patched synthesis has no driver')
+            name, pin = new.driver[net]
+            if new.is_tie(name):
+                tie_nets[net] = name
+                continue
+            cell = args.prefix + 'c' + re.sub(r'\W', '_', name)
+            copied_nets[net] = f'{args.prefix}n{index}'
+            index += 1
+            master, pins = new.cells[name]
+            copied[cell] = (master, near)
+            for other_pin, other_net in pins.items():
+                connections.append((cell, other_pin, other_net))
+                if other_net != net:
+                    work.append((other_net, near))
+        if not unknown:
+            break
+        answers = prove_equal(sorted(unknown), new, layout, held, os.path.splitext(args.out)[0] + '.smt2')
+        proven.update(answers)
+        log(f'round {round_number}: {len(answers)} pairs of nets tried by the solver, {sum(1 for v in answers.values() if not v)} not equal')
+    else:
+        raise SystemExit('eco: the nets that stand for the patched logic did not settle in 20 rounds')
+    unknown = set()
 
     # Added registers: their cell from synthesis, the clock from a leaf of their own
     added = []
@@ -513,6 +709,7 @@ def main():
     }
     json.dump(plan, open(args.out, 'w'), indent=1)
     write_tcl(args.tcl, plan, args.new)
+    log(f'{len(refused)} nets of equal random values not reused, since they read other registers or inputs')
     log(f'{len(copied) - len(added)} logic cells copied, {len(reuse)} nets reused, {len(added)} registers added, '
         f'{len(clocks)} leaf buffers, {len(retargets)} sinks moved to new logic')
     log(f'wrote {args.out}')

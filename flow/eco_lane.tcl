@@ -48,6 +48,10 @@ proc eco_cell {name master x y} {
   if {$cell eq "NULL"} {
     error "flow: no cell $master for $name"
   }
+  # Brackets inside a name stand escaped in the database, as the netlist reader stores them
+  if {[string first "\\" $name] < 0} {
+    set name [string map {[ \\[ ] \\]} $name]
+  }
   set inst [odb::dbInst_create [block] $cell $name]
   if {$inst eq "NULL"} {
     error "flow: $name exists already"
@@ -192,6 +196,20 @@ proc pad_new_cells {} {
   set_placement_padding -instances [get_cells $names] -left $::ECO_PADDING -right $::ECO_PADDING
 }
 pad_new_cells
+
+# Place the new cells among the kept ones, which are held where they are: from the plan's spots,
+# global placement shortens the new cones' wires, which the plan's mean of each cell's pins left
+# long between a shared cone and its spread sinks
+proc place_new_cells {} {
+  foreach inst $::kept {
+    $inst setPlacementStatus FIRM
+  }
+  global_placement -skip_initial_place -density $::PLACE_DENSITY
+  foreach inst $::kept {
+    $inst setPlacementStatus PLACED
+  }
+}
+place_new_cells
 legalize
 save_stage eco_edit
 

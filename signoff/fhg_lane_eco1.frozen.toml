@@ -3,7 +3,7 @@
 [frozen]
 start = "build/fhg_lane/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-reason = "functional ECO 1 adds 166 registers and the logic named eco1_*, with a leaf clock buffer for each group of new registers; 1455 cells that the change left dead are removed, and 90 kept cells on repaired paths are resized, 46 of which the legalizer moved"
+reason = "functional ECO 1 adds 166 registers and the logic named eco1_*, with a leaf clock buffer for each group of new registers; 1554 cells that the change left dead are removed, and 48 kept cells on repaired paths are resized, 20 of which the legalizer moved"
 except = [
   'eco1_*',
   'u_downlink.u_ingress.lt_slot_last[0]$_DFF_PP0_',
@@ -172,9 +172,13 @@ except = [
   'u_downlink.u_slot_valid.lt_slot_last[4]$_DFF_PP0_',
   'u_downlink.u_slot_valid.lt_slot_last[5]$_DFF_PP0_',
   'u_downlink.u_slot_valid.lt_slot_last[6]$_DFF_PP0_',
-  '_039550_',
-  '_039551_',
+  '_039554_',
+  '_039562_',
+  '_039563_',
+  '_039565_',
+  '_039566_',
   '_039568_',
+  '_041388_',
   '_041389_',
   '_041392_',
   '_041393_',
@@ -222,16 +226,32 @@ except = [
   '_041458_',
   '_041459_',
   '_041460_',
-  '_041461_',
-  '_041462_',
   '_041463_',
   '_041464_',
-  '_041465_',
   '_041466_',
   '_041467_',
-  '_041468_',
   '_041470_',
   '_041471_',
+  '_041473_',
+  '_041474_',
+  '_041475_',
+  '_041477_',
+  '_041478_',
+  '_041481_',
+  '_041482_',
+  '_041485_',
+  '_041486_',
+  '_041487_',
+  '_041488_',
+  '_041489_',
+  '_041490_',
+  '_041492_',
+  '_041493_',
+  '_041494_',
+  '_041495_',
+  '_041496_',
+  '_041499_',
+  '_041500_',
   '_042290_',
   '_042298_',
   '_042307_',
@@ -309,6 +329,11 @@ except = [
   '_048951_',
   '_048952_',
   '_048953_',
+  '_061238_',
+  '_061283_',
+  '_061326_',
+  '_061492_',
+  '_061534_',
   '_069367_',
   '_069368_',
   '_069369_',
@@ -349,6 +374,7 @@ except = [
   '_069498_',
   '_069499_',
   '_069500_',
+  '_069506_',
   '_069507_',
   '_069508_',
   '_069509_',
@@ -382,6 +408,8 @@ except = [
   '_069577_',
   '_069578_',
   '_069579_',
+  '_069580_',
+  '_069581_',
   '_069583_',
   '_069584_',
   '_069585_',
@@ -397,6 +425,9 @@ except = [
   '_069604_',
   '_069605_',
   '_069606_',
+  '_069610_',
+  '_069611_',
+  '_069612_',
   '_069613_',
   '_069614_',
   '_069615_',
@@ -433,6 +464,8 @@ except = [
   '_069714_',
   '_069715_',
   '_069716_',
+  '_069717_',
+  '_069719_',
   '_069721_',
   '_069722_',
   '_069723_',
@@ -445,6 +478,8 @@ except = [
   '_069742_',
   '_069743_',
   '_069744_',
+  '_069748_',
+  '_069749_',
   '_069750_',
   '_069751_',
   '_069753_',
@@ -457,6 +492,8 @@ except = [
   '_069774_',
   '_069775_',
   '_069776_',
+  '_069777_',
+  '_069778_',
   '_069781_',
   '_069782_',
   '_069783_',
@@ -486,6 +523,8 @@ except = [
   '_069853_',
   '_069861_',
   '_069862_',
+  '_069863_',
+  '_069864_',
   '_069865_',
   '_069866_',
   '_069867_',
@@ -508,6 +547,9 @@ except = [
   '_069901_',
   '_069902_',
   '_069903_',
+  '_069904_',
+  '_069905_',
+  '_069906_',
   '_069907_',
   '_069908_',
   '_069909_',
@@ -518,6 +560,10 @@ except = [
   '_069920_',
   '_069921_',
   '_069923_',
+  '_069924_',
+  '_069925_',
+  '_069926_',
+  '_069927_',
   '_069928_',
   '_069929_',
   '_069930_',
@@ -530,6 +576,7 @@ except = [
   '_069949_',
   '_069950_',
   '_069952_',
+  '_069953_',
   '_069955_',
   '_069956_',
   '_069957_',
@@ -555,6 +602,7 @@ except = [
   '_069998_',
   '_069999_',
   '_070000_',
+  '_070001_',
   '_070003_',
   '_070004_',
   '_070007_',
@@ -1501,6 +1549,7 @@ except = [
   '_071011_',
   '_071012_',
   '_071013_',
+  '_071595_',
   '_074367_',
   '_074368_',
   '_074371_',
@@ -1571,6 +1620,8 @@ except = [
   'fanout12990',
   'fanout13033',
   'fanout13034',
+  'fanout13065',
+  'fanout13067',
   'fanout13098',
   'fanout13103',
   'fanout13109',
@@ -1584,9 +1635,12 @@ except = [
   'fanout13170',
   'fanout13180',
   'fanout13181',
+  'fanout13192',
   'fanout13287',
+  'rebuffer10246',
   'rebuffer10952',
   'rebuffer10984',
+  'rebuffer10990',
   'rebuffer11141',
   'rebuffer11217',
   'rebuffer11218',
@@ -1594,11 +1648,24 @@ except = [
   'rebuffer11222',
   'rebuffer11224',
   'rebuffer11308',
+  'rebuffer11411',
   'rebuffer13849',
   'rebuffer13850',
+  'rebuffer13879',
   'rebuffer14107',
+  'rebuffer14108',
   'rebuffer14109',
   'rebuffer15189',
+  'rebuffer15195',
+  'rebuffer15200',
+  'rebuffer15201',
+  'rebuffer15202',
+  'rebuffer15203',
+  'rebuffer15216',
+  'rebuffer15820',
+  'rebuffer15821',
+  'rebuffer15822',
+  'rebuffer15823',
   'rebuffer5858',
   'rebuffer5860',
   'rebuffer5861',
@@ -1606,11 +1673,38 @@ except = [
   'rebuffer5864',
   'rebuffer6051',
   'rebuffer6052',
+  'rebuffer6353',
+  'rebuffer6354',
   'rebuffer6356',
+  'rebuffer6359',
+  'rebuffer6363',
+  'rebuffer6369',
+  'rebuffer6370',
+  'rebuffer6371',
+  'rebuffer6372',
+  'rebuffer6378',
+  'rebuffer6379',
+  'rebuffer6387',
+  'rebuffer6388',
+  'rebuffer6389',
+  'rebuffer6394',
+  'rebuffer6395',
+  'rebuffer6396',
+  'rebuffer6403',
+  'rebuffer6409',
+  'rebuffer6418',
   'rebuffer6422',
-  'rebuffer6435',
-  'rebuffer6438',
+  'rebuffer6423',
+  'rebuffer6426',
+  'rebuffer6433',
+  'rebuffer6436',
+  'rebuffer6437',
+  'rebuffer6441',
+  'rebuffer6443',
   'rebuffer7713',
+  'rebuffer7714',
+  'rebuffer7716',
+  'rebuffer7718',
   'rebuffer7721',
   'rebuffer7750',
   'rebuffer7758',
@@ -1619,16 +1713,21 @@ except = [
   'rebuffer7770',
   'rebuffer7771',
   'rebuffer7782',
+  'rebuffer8256',
   'remap15485',
   'remap15486',
   'remap15487',
   'remap15498',
+  'remap15503',
+  'remap15505',
+  'remap15506',
+  'remap15507',
   'remap15533',
   'remap15534',
   'remap15584',
   'remap15591',
-  '_040372_',
-  '_040492_',
+  '_040431_',
+  '_040471_',
   '_040496_',
   '_042342_',
   '_042345_',
@@ -1636,41 +1735,15 @@ except = [
   '_042355_',
   '_071077_',
   '_071078_',
-  '_071256_',
-  'fanout12940',
-  'fanout13225',
-  'load_slew12671',
-  'load_slew15902',
-  'lt_slot_q\[0\]$_DFF_P_',
-  'lt_slot_q\[1\]$_DFF_P_',
-  'lt_slot_q\[2\]$_DFF_P_',
-  'lt_slot_q\[3\]$_DFF_P_',
-  'rebuffer10169',
-  'rebuffer10248',
-  'rebuffer10503',
-  'rebuffer11123',
+  'rebuffer10843',
+  'rebuffer10845',
+  'rebuffer10986',
   'rebuffer15138',
   'rebuffer15194',
-  'rebuffer15197',
-  'rebuffer15203',
+  'rebuffer15766',
   'rebuffer5269',
-  'rebuffer5938',
-  'rebuffer6360',
-  'rebuffer6361',
-  'rebuffer6363',
-  'rebuffer6418',
-  'rebuffer6431',
-  'rebuffer6433',
-  'rebuffer6439',
-  'rebuffer8208',
-  'rebuffer8292',
-  'rebuffer8338',
-  'rebuffer8339',
-  'rebuffer8397',
-  'rebuffer8411',
-  'rebuffer8428',
-  'rebuffer8432',
-  'remap15539',
-  'u_downlink.u_slot_sync.tx_slot\[1\]$_DFF_PP0_',
-  'u_downlink.u_slot_sync.tx_slot\[2\]$_DFF_PP0_'
+  'rebuffer6367',
+  'rebuffer6405',
+  'rebuffer6411',
+  'rebuffer6439'
 ]
