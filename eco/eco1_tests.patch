@@ -190,7 +190,7 @@ index 629c233..2b65f85 100644
      static function FhgDlPacket dl_make(input int lane, input int axc, input longint pt_frame, input dl_kind_e kind,
                                             input bit vlan, input int low_bits);
 diff --git a/tb/fhg_test_pkg.sv b/tb/fhg_test_pkg.sv
-index 5ca11d8..d5a3ab8 100644
+index 5ca11d8..0f73170 100644
 --- a/tb/fhg_test_pkg.sv
 +++ b/tb/fhg_test_pkg.sv
 @@ -54,6 +54,7 @@ package fhg_test_pkg;
@@ -674,14 +674,108 @@ index 5ca11d8..d5a3ab8 100644
      // time from a clk_core rising edge to the next rising edge of a lane's clk_tx
      task measure_tx_phase(input int lane, output real phase_ns);
        realtime core_edge;
-@@ -2391,6 +2774,10 @@ package fhg_test_pkg;
-         "depth": test_depth();
-         "regs": test_regs();
-         "los": test_los();
-+        "reenable": test_reenable();
-+        "gaps": test_gaps();
-+        "trim": test_trim();
-+        "giveup": test_giveup();
-         default: fail($sformatf("unknown test %s", test_name));
-       endcase
+@@ -2372,29 +2755,88 @@ package fhg_test_pkg;
+       if ($value$plusargs("tx_phase_ns=%f", tx_phase_ns)) begin
+         for (int lane = 0; lane < NUM_LANES; lane++) shift_tx_clock(lane, tx_phase_ns);
+       end
++      // +test= names one test, or several in turn separated by commas; a test may carry its lane
++      // after a colon (restart:2). Each test of a sequence starts from a chip reset in bring_up,
++      // with the knobs that tests set back at their defaults, and has its own watchdog.
++      split_tests(test_name);
+       fork
+         begin
+-          #(watchdog_ns);
+-          if (!finished) begin
+-            fail($sformatf("watchdog: test %s still running after %0t ns", test_name, watchdog_ns));
+-            finish_run();
++          while (!finished) begin
++            #(1000.0);
++            if (!finished && $realtime - test_started > watchdog_ns) begin
++              fail($sformatf("watchdog: test %s still running after %0t ns", test_now, watchdog_ns));
++              finish_run();
++            end
+           end
+         end
+       join_none
+-      case (test_name)
+-        "workload": test_workload();
+-        "restart": test_restart(test_lane);
+-        "resets": test_resets();
+-        "disable": test_disable();
+-        "window": test_window();
+-        "burst": test_burst();
+-        "depth": test_depth();
+-        "regs": test_regs();
+-        "los": test_los();
+-        default: fail($sformatf("unknown test %s", test_name));
+-      endcase
++      foreach (sequence_tests[i]) begin
++        if (i > 0) test_knobs_default();
++        test_now = sequence_tests[i];
++        test_started = $realtime;
++        if (sequence_tests.size() > 1) progress($sformatf("test %s lane %0d of the sequence %s", test_now, sequence_lanes[i], test_name));
++        case (test_now)
++          "workload": test_workload();
++          "restart": test_restart(sequence_lanes[i]);
++          "resets": test_resets();
++          "disable": test_disable();
++          "window": test_window();
++          "burst": test_burst();
++          "depth": test_depth();
++          "regs": test_regs();
++          "los": test_los();
++          "reenable": test_reenable();
++          "gaps": test_gaps();
++          "trim": test_trim();
++          "giveup": test_giveup();
++          default: fail($sformatf("unknown test %s", test_now));
++        endcase
++      end
        finish_run();
+     endtask
++
++    // The tests of +test=, in order, each with its lane (+lane= where none is given)
++    string sequence_tests[$];
++    int sequence_lanes[$];
++    string test_now = "";
++    realtime test_started = 0.0;
++
++    function void split_tests(input string text);
++      string item;
++      int colon;
++      int lane;
++      sequence_tests.delete();
++      sequence_lanes.delete();
++      item = "";
++      for (int i = 0; i <= text.len(); i++) begin
++        if (i == text.len() || text[i] == ",") begin
++          colon = -1;
++          for (int k = 0; k < item.len(); k++) if (item[k] == ":") colon = k;
++          lane = test_lane;
++          if (colon >= 0) begin
++            lane = item.substr(colon + 1, item.len() - 1).atoi();
++            item = item.substr(0, colon - 1);
++          end
++          sequence_tests.push_back(item);
++          sequence_lanes.push_back(lane);
++          item = "";
++        end else begin
++          item = {item, text.substr(i, i)};
++        end
++      end
++    endfunction
++
++    // Knobs that single tests set, back at their declared values before the next test of a sequence
++    function void test_knobs_default();
++      watchdog_ns = 400000.0;
++      dl_tick_quiet = '0;
++      for (int lane = 0; lane < NUM_LANES; lane++) begin
++        lane_map[lane] = -1;
++        dl_axc_mask[lane] = '1;
++        overruns_allowed[lane] = 0;
++        ul_skips_allowed[lane] = 0;
++      end
++    endfunction
+   endclass
+ 
+ endpackage
