@@ -439,7 +439,11 @@ def main():
         else:
             if not entropy_ok(a) and new.driver.get(net) and not new.is_tie(new.driver[net][0]) and not new.is_state(new.driver[net][0]):
                 uncertain += 1
-            if net != other or new.driver.get(net) != layout.driver.get(other):
+            # Only the same register output or input on both sides goes unproved: a gate of the same
+            # name in both netlists may differ, since synthesis numbers its cells anew
+            source = new.driver.get(net)
+            same_source = source is not None and source == layout.driver.get(other) and new.is_state(source[0])
+            if not (same_source or (net == other and net in new.inputs)):
                 alike.append(((net, other), (name, pin)))
     # Sinks of equal values and the same reads: the solver decides, and one that it does not
     # prove equal is taken as changed
