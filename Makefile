@@ -286,11 +286,14 @@ signoff:
 	exit $$status
 
 # Reduced pictures of the routed levels for the documents
-.PHONY: doc-images
+.PHONY: doc-images doc-images-eco
 doc-images: gds-lane gds-top
 	@convert $(LANE_BUILD)/routed.png -resize 600x -colors 64 doc/images/lane_routed.png
 	@convert $(TOP_BUILD)/routed.png -resize 1000x -colors 64 doc/images/top_routed.png
 	@echo "doc-images: doc/images/lane_routed.png doc/images/top_routed.png"
+doc-images-eco: eco-lane
+	@convert $(ECO_LANE_BUILD)/routed.png -resize 600x -colors 64 doc/images/lane_eco1_routed.png
+	@echo "doc-images-eco: doc/images/lane_eco1_routed.png"
 
 # Hand-off views of both levels: GDS, abstract, timing models, netlists, parasitics and constraints
 # The routed timing stages write the parasitics of each corner.
