@@ -5,9 +5,11 @@ Chinook-FHG design review
 The plan was reviewed against the requirements before design work began, by
 working concrete cases through it and recomputing its budgets. D1 to D10 are the
 findings of that review. S1 to S6 come from a second review of the changed
-architecture. C1 to C22 are faults found once the RTL and the layouts existed.
-Every fix is part of the Chinook-FHG specification. O1 to O3, O5, O8 and O9 are
-closed by the rows they name, and O4, O6 and O7 are open.
+architecture. C1 to C25 are faults found once the RTL and the layouts existed.
+Every fix is part of the Chinook-FHG specification. O1 to O3, O5, O6, O8 and O9 are
+closed by the rows they name, and O4 and O7 are open. C23 to C25 are mended by functional ECO 1
+on the lane (``eco/``), whose layout starts from release 1.2's routed lane; release 1.2's own
+lane keeps C23 and C24.
 
 .. list-table::
    :header-rows: 1
@@ -208,7 +210,7 @@ closed by the rows they name, and O4, O6 and O7 are open.
        and the two cases it does not cover (gaps inside a packet on
        ``s_axis``, and the cycle after an offset changes). The sweep at the
        bound does not send container 0 with *W* below 32, the case with the
-       least room (12 cycles).
+       least room (12 cycles). C24 covers both cases in the ECO'd lane.
      - Port check in the two-port SRAM wrapper in every bench run (0
        collisions, closest 212.9 ns), ``test=window`` at two ``clk_tx``
        phases, ``bench_2``
@@ -381,6 +383,55 @@ closed by the rows they name, and O4, O6 and O7 are open.
      - The chain is kept by cell name, and a pending swap follows the cell
        that was put back.
      - ``port_hold_1`` (``top_route_13`` to ``top_route_16``)
+   * - C23
+     - After a lane is disabled and enabled again, downlink packets taken
+       before playout's first realignment played as zeros (lanes 1 and 2 in
+       ``test=reenable``, 39 errors): until the first hyperframe tick the
+       crossed transmit slot walks the ring at its own offset and clears the
+       flags of each slot it leaves (lane 1 axc 0: slot 25 at 215,732 ns,
+       ``clk_core`` cycle 26,509), and its jump at the realignment clears one
+       more. Unaligned playout also read words that the writer was filling
+       (22 port collisions).
+     - medium
+     - Functional ECO 1: the flags are cleared by the slot count while the
+       transmit slot is more than one slot from it, and by the transmit slot
+       only on a step of one; playout reads no slot before its first
+       realignment. The specification gives the outcome (played at its
+       presentation time).
+     - ``test=reenable`` (a listed miss on release 1.2's RTL, passes
+       patched), ``eco1_bench_1``, sign-off of ``fhg_lane_eco1``
+   * - C24
+     - The writer's bound from playout did not hold with gaps inside an
+       ``s_axis`` packet or in the cycle after the depth loop changes an
+       offset: a packet whose gaps delay its last beat was written after its
+       first slots had been read (lane 3 axc 0, 10 errors in
+       ``test=gaps``), and a packet checked in the cycle after a trim took its
+       window from the old offset and its slot from the new one and played one
+       frame early (lane 2 axc 0, 68 errors in ``test=trim``).
+     - medium
+     - Functional ECO 1: a packet is placed with the registered offset that
+       its window uses, and one whose last beat comes later than a packet
+       without gaps at the lower bound could end is dropped as late. The
+       specification states the bound with gaps and offset changes
+       included.
+     - ``test=gaps`` and ``test=trim`` at both ``clk_tx`` phases, with the
+       SRAM wrapper's port check (listed misses on release 1.2's RTL, pass
+       patched; closest approach 229.2 ns), ``eco1_bench_1``, sign-off of
+       ``fhg_lane_eco1``
+   * - C25
+     - The ECO plan took a routed net for one of the patched synthesis by
+       equal random values alone: the length error counter's bits 19 to 31
+       kept their old increment, one taking its own output as its next
+       state, and ``s1_late`` read an unequal net. New registers were created
+       with brackets unescaped, and the sign-off's extraction missed 392 of
+       their nets.
+     - high
+     - The plan takes a sink as changed when it reads other registers or
+       inputs on the two sides, reuses a net only when the solver proves it
+       equal, and proves every unchanged sink; new names are escaped as the
+       database keeps them.
+     - Sign-off ``equiv``, ``rtl`` and ``parasitics`` of ``fhg_lane_eco1``,
+       ``eco1_layout_1``
    * - O1
      - Jitter-buffer word collisions between the writer and playout.
      - —
@@ -429,16 +480,11 @@ closed by the rows they name, and O4, O6 and O7 are open.
        before playout's first realignment can play as zeros: the slot flags
        appear to be cleared by the transmit slot while it is still unaligned.
        Seen in a probe that kept lane 3 disabled for 24 us.
-     - medium
-     - Open in the released RTL. Cause: until the first realignment the
-       crossed transmit slot walks the ring at its own offset and clears the
-       flags of every slot it leaves, and its jump at the realignment clears
-       one more. The RTL patch of functional ECO 1 clears the flags by the
-       slot count until the transmit slot is within one slot of it, and
-       playout reads nothing before it realigns. ``test=disable`` still keeps
-       lane 3's downlink off until playout has realigned.
-     - ``test=reenable`` in ``make eco-bench`` (fails on the released RTL,
-       passes patched), ``eco1_bench_1``
+     - —
+     - Closed by C23 in the ECO'd lane. Release 1.2's lane keeps it;
+       ``test=disable`` still keeps lane 3's downlink off until playout has
+       realigned.
+     - C23
    * - O8
      - Scan-shift hold at the fast corner: flat timing read the ``m_axis`` and
        lane 1 PHY outputs 0.097 ns short, where the flow and sign-off took a
