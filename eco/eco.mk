@@ -85,10 +85,10 @@ $(ECO_LANE_BUILD)/eco_plan.tcl: $(ECO_LANE_BUILD)/plan.sha
 
 # Apply them, repair the new logic and route what changed
 $(ECO_LANE_BUILD)/final.sha: $(ECO_LANE_BUILD)/eco_plan.tcl FORCE
-	@$(call stamp,$@,$(ECO_LANE_BUILD)/eco_plan.tcl $(ECO_LANE_START) flow/eco_lane.tcl $(ECO_LANE_CFG) $(LANE_CFG) $(LANE_SDC) $(FLOW_COMMON))
+	@$(call stamp,$@,$(ECO_LANE_BUILD)/eco_plan.tcl $(ECO_LANE_START) flow/eco_lane.tcl $(ECO_LANE_CFG) $(LANE_CFG) $(LANE_SDC) $(FLOW_COMMON) $(ECO_HOOKS))
 $(ECO_LANE_BUILD)/final.odb $(ECO_LANE_BUILD)/final.def $(ECO_LANE_BUILD)/final.v &: $(ECO_LANE_BUILD)/final.sha
 	@echo "eco $(ECO_LANE)"; start=$$(date +%s); \
-	ECO_START=$(ECO_LANE_START) ECO_PLAN=$(ECO_LANE_BUILD)/eco_plan.tcl $(call run_stage_in,$(LANE),$(ECO_LANE_BUILD),flow/eco_lane.tcl,eco); \
+	ECO_START=$(ECO_LANE_START) ECO_PLAN=$(ECO_LANE_BUILD)/eco_plan.tcl ECO_HOOKS=$(ECO_HOOKS) $(call run_stage_in,$(LANE),$(ECO_LANE_BUILD),flow/eco_lane.tcl,eco); \
 	grep -E "^flow: .*(added|removed|route again|kept cells)" $(ECO_LANE_BUILD)/eco.log; \
 	touch $(ECO_LANE_BUILD)/final.odb $(ECO_LANE_BUILD)/final.def $(ECO_LANE_BUILD)/final.v; \
 	echo "eco $(ECO_LANE): $$(( $$(date +%s) - start )) s"

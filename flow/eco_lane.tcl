@@ -2,6 +2,12 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join $root flow $level.eco1.cfg.tcl]
 
+# Options that the router adds to the ECO's repair, from a hook of the tool's own
+set ::ECO_HOLD_ARGS {}
+if {[info exists ::env(ECO_HOOKS)] && $::env(ECO_HOOKS) ne ""} {
+  source $::env(ECO_HOOKS)
+}
+
 set ::clock_tree_built 1
 set corners {slow fast}
 read_corner_views $corners
@@ -218,7 +224,7 @@ save_stage eco_edit
 proc repair_new {} {
   repair_design -slew_margin $::ROUTED_SLEW_MARGIN -cap_margin $::ROUTED_SLEW_MARGIN
   repair_timing -setup -setup_margin $::ECO_SETUP_MARGIN
-  repair_timing -hold -hold_margin $::ECO_HOLD_MARGIN
+  repair_timing -hold -hold_margin $::ECO_HOLD_MARGIN {*}$::ECO_HOLD_ARGS
   repair_timing -setup -setup_margin $::ECO_SETUP_MARGIN
   report_corner_slack $::corners
 

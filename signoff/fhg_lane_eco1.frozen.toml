@@ -3,7 +3,7 @@
 [frozen]
 start = "build/fhg_lane/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-reason = "functional ECO 1 adds 166 registers and the logic named eco1_*, with a leaf clock buffer for each group of new registers; 1554 cells that the change left dead are removed, and 48 kept cells on repaired paths are resized, 20 of which the legalizer moved"
+reason = "functional ECO 1 adds 166 registers and the logic named eco1_*, with a leaf clock buffer for each group of new registers; 1554 cells that the change left dead are removed, and 47 kept cells on repaired paths are resized, 20 of which the legalizer moved"
 except = [
   'eco1_*',
   'u_downlink.u_ingress.lt_slot_last[0]$_DFF_PP0_',
