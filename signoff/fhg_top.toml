@@ -20,16 +20,45 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 name = "fhg_lane"
 lef = "build/fhg_lane/views/fhg_lane.lef"
 gds = "build/fhg_lane/final.gds"
-lib = { slow = "build/fhg_lane/views/fhg_lane_slow.lib", typical = "build/fhg_lane/views/fhg_lane_typ.lib", fast = "build/fhg_lane/views/fhg_lane_fast.lib" }
+# Functional models at the kit's corners, shift models at the shift mode's own corners
+lib = { slow_1p08V_125C = "build/fhg_lane/views/fhg_lane_slow.lib", typ_1p20V_25C = "build/fhg_lane/views/fhg_lane_typ.lib", fast_1p32V_m40C = "build/fhg_lane/views/fhg_lane_fast.lib", shift_slow = "build/fhg_lane/views/fhg_lane_shift_slow.lib", shift_fast = "build/fhg_lane/views/fhg_lane_shift_fast.lib" }
 report = "build/signoff/fhg_lane/report.json"
 
 [[mode]]
 name = "func"
 sdc = ["constraints/fhg_top.func.sdc"]
+corners = ["slow_1p08V_125C", "typ_1p20V_25C", "fast_1p32V_m40C"]
 
+# The shift mode is timed at corners of its own, the kit's slow and fast cells with the lanes'
+# shift-mode models, so that its slack takes in the lanes' scan paths
 [[mode]]
 name = "shift"
 sdc = ["constraints/fhg_top.shift.sdc"]
+corners = ["shift_slow", "shift_fast"]
+
+[[corner]]
+name = "slow_1p08V_125C"
+role = "slow"
+
+[[corner]]
+name = "typ_1p20V_25C"
+role = "typical"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+role = "fast"
+
+[[corner]]
+name = "shift_slow"
+role = "slow"
+rc = "max"
+lib = "/opt/orfs/flow/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
+
+[[corner]]
+name = "shift_fast"
+role = "fast"
+rc = "min"
+lib = "/opt/orfs/flow/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"
 
 # Scan ports in functional mode carry no test data: a plain tester pin's 2.0 ns outside
 [[timing.port]]
