@@ -5,9 +5,9 @@ Chinook-FHG design review
 The plan was reviewed against the requirements before design work began, by
 working concrete cases through it and recomputing its budgets. D1 to D10 are the
 findings of that review. S1 to S6 come from a second review of the changed
-architecture. C1 to C25 are faults found once the RTL and the layouts existed.
+architecture. C1 to C26 are faults found once the RTL and the layouts existed.
 Every fix is part of the Chinook-FHG specification. O1 to O3, O5, O6, O8 and O9 are
-closed by the rows they name, and O4 and O7 are open. C23 to C25 are mended by functional ECO 1
+closed by the rows they name, O7 by a setting of the sign-off configurations, and O4 is open. C23 to C26 are mended by functional ECO 1
 on the lane (``eco/``), whose layout starts from release 1.2's routed lane; release 1.2's own
 lane keeps C23 and C24.
 
@@ -432,6 +432,17 @@ lane keeps C23 and C24.
        database keeps them.
      - Sign-off ``equiv``, ``rtl`` and ``parasitics`` of ``fhg_lane_eco1``,
        ``eco1_layout_1``
+   * - C26
+     - The ECO stage's hold repair padded 141 of the lane's output ports that
+       met its margin, which took ``ul_keep[11]`` from 4.047 to 4.182 ns after
+       the clock in the lane's slow view; the lane passed its own sign-off, and
+       the top on it missed setup by 0.0003 ns at lane 3's ``ul_keep[11]``.
+     - medium
+     - The ECO's hold repair works only on ends that miss its margin: 21
+       hold buffers, all before new registers, and the ports keep release
+       1.2's timing.
+     - Top timing on the ECO'd lane's views (``--only``, setup +0.107 ns),
+       ``eco1_layout_1``
    * - O1
      - Jitter-buffer word collisions between the writer and playout.
      - —
@@ -502,7 +513,10 @@ lane keeps C23 and C24.
    * - O7
      - The sign-off command times a hardened lane by one Liberty in every mode,
        so the top's shift-mode slack leaves out the lanes' scan paths.
-     - low
-     - Open, a limit of the command (``signoff/pending``). Flat timing in shift
-       mode stands in.
-     - ``make flat-timing``
+     - —
+     - Closed. The command takes corners for each mode: both top
+       configurations time the shift mode at corners of its own, with the
+       kit's slow and fast cells and the lanes' shift models. Their timing
+       checks passed with ``--only`` (shift hold +0.172 ns on release 1.2's
+       lanes, +0.168 ns on the ECO'd lanes); no whole run has used them yet.
+     - ``eco1_layout_1``, ``make flat-timing``

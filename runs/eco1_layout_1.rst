@@ -19,8 +19,9 @@ All on one machine (15 cores), layout threads pinned at 4, from release 1.2's ro
 - ``make eco-checks``: flat timing of release 1.2's top with four ECO'd lanes, the scan shift
   simulations of the ECO'd lane and of the top on it, and the four-state check on the patched RTL.
 
-Three layouts were made. ``eco1_lane_1`` and ``eco1_lane_2`` failed sign-off and were replaced;
-``eco1_lane_3`` is the ECO's layout.
+Four layouts were made. ``eco1_lane_1`` and ``eco1_lane_2`` failed the lane's sign-off,
+``eco1_lane_3`` passed it and failed the top's timing by 0.0003 ns, and ``eco1_lane_4`` is the
+ECO's layout.
 
 eco1_lane_1: nets reused by random values
 -----------------------------------------
@@ -71,62 +72,83 @@ eco1_lane_3: new cells placed
 
 The ECO stage now runs global placement on the new cells alone, from the plan's spots, with every
 kept cell held (FIRM) at the lane's placement density of 0.60, before legalizing and repairing. A
-trial on the edited database read +0.15 ns after repair; the stage then gave:
+trial on the edited database read +0.15 ns after repair. The routed layout read +0.27 ns slow
+setup and +0.10 ns fast hold, with 2 gcell edges over the adjusted capacity (eco1_lane_2: 796).
+
+Its whole sign-off run (``signoff run signoff/fhg_lane_eco1.toml -j 12 --record``, 3,836 s, DRC
+last, beside a CI run of the project) ended in SIGNOFF PASS (30 checks; frozen figures
+cells_added 2,481, cells_removed 1,554, cells_resized 48, cells_moved 20, nets_rerouted 6,940).
+The top's whole run on it then failed slack: setup −0.0003 ns at the slow corner, from lane 3's
+``ul_keep[11]`` to the top's uplink slice (flat timing read +0.060 ns on the same path). The
+ECO's hold repair had put 239 hold buffers in for 21 failing ends, 141 of them on the lane's
+output ports, since the router's hold repair also pads ends that meet the margin; the lane's
+slow view took ``ul_keep[11]`` from 4.047 to 4.182 ns after the clock. The lane's own port budget
+(the top's side 60 % of the period) did not show it. The top's run was stopped there.
+
+eco1_lane_4: hold repair where it misses
+----------------------------------------
+
+``tools/eco_hooks.tcl`` gives the ECO stage's hold repair the router's option to repair only ends
+that miss the margin. The stage then added 21 hold buffers, all before the new registers, and
+the lane's output ports kept release 1.2's 30 hold buffers.
 
 ==========================================  ===================
-Figure                                      eco1_lane_3
+Figure                                      eco1_lane_4
 ==========================================  ===================
 Registers added                             166 (non-scan)
 Cells added by the plan                     2,088 (copies, registers, 21 leaf clock buffers, ties)
 Cells removed as dead                       1,554
-Cells added in all (with repair)            2,484
-Kept cells resized                          48
-Kept cells moved                            0 (20 moved in the frozen check's count: resized ones that legalizing shifted)
-Kept cells where they were                  53,566
-Nets routed again                           5,647, then 4,872
-Global route after each round               2 gcell edges over the adjusted capacity (eco1_lane_2: 796)
+Cells added in all (with repair)            2,257
+Kept cells resized                          47
+Kept cells where they were                  53,567
+Nets routed again                           5,256, then 4,470
+Global route after each round               2, then 3 gcell edges over the adjusted capacity
 Router's own DRC, antenna check             0, 0 (both rounds)
 Routed slow setup, hold (func)              +0.27 ns, +0.22 ns (release 1.2: +0.26, +0.23)
-Routed fast hold (func), shift fast hold    +0.10 ns, +0.07 ns
-clk_core at the lane's registers, slow      3.345 to 3.714 ns, skew 0.369 ns (release 1.2: 0.259)
-ECO stage time                              51 s
+Routed fast hold (func), shift fast hold    +0.06 ns, +0.06 ns
+clk_core at the lane's registers, slow      3.344 to 3.712 ns, skew 0.368 ns (release 1.2: 0.259)
+ECO stage time                              46 s
 ==========================================  ===================
 
-Its ``final.def`` has sha256 ``78e53ac5...`` and its GDS ``aad08b30...``; the sources are those of
-commit ``2cb9cb4`` (the plan of that commit came out the same byte for byte as the one the stage
-ran on). The lane's LEF for the top differs from release 1.2's only in its antenna figures.
+Its ``final.def`` has sha256 ``53125ef1...`` and its GDS ``a5a8c46a...``, built from commit
+``0adf4b5``. The lane's LEF for the top differs from release 1.2's only in its antenna figures.
 
-Flat timing (``make eco-flat-timing``) of release 1.2's top with four ECO'd lanes passes every
-figure: functional setup +0.060 ns (release 1.2: +0.090; from lane 3's uplink ``ul_keep[11]`` to
-the top's uplink slice), hold +0.219 ns slow and +0.097 ns fast; shift setup +3.914 ns, hold
-+0.219 ns slow and +0.041 ns fast; clk_core 4.704 to 5.001 ns at every flop, mean 4.830, skew
-0.297 ns; the 651 port registers at 4.916 to 5.001 ns. ``make scan-sim-lane`` and ``make
-scan-sim-top`` on the ECO'd netlists pass (19 and 92 chains); ``make xcheck`` on the patched RTL
-passes (678 cycles).
+Flat timing (``make eco-flat-timing``) of release 1.2's top with four eco1_lane_4 lanes passes
+every figure: functional setup +0.090 ns (release 1.2: +0.090), hold +0.216 ns slow and +0.063 ns
+fast (0.096); shift setup +3.918 ns, hold +0.216 ns slow and +0.042 ns fast (0.047); clk_core
+4.703 to 5.001 ns at every flop, mean 4.830, skew 0.298 ns; the 651 port registers at 4.916 to
+5.001 ns. ``make scan-sim-lane`` and ``make scan-sim-top`` on the ECO'd netlists pass (19 and 92
+chains); ``make xcheck`` on the patched RTL passes (678 cycles).
+
+The top's timing on eco1_lane_4's views (``signoff run signoff/fhg_top_eco1.toml -j 4 --only
+corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions``, 611 s) passed all eight
+checks, SIGNOFF PARTIAL: setup +0.107 ns and hold +0.174 ns in the functional mode (as release
+1.2), and in the shift mode, now timed at corners of its own with the lanes' shift models,
+setup +2.418 ns and hold +0.168 ns (fast, ``scan_in[41]`` to ``u_lane2/scan_in[3]``).
 
 Sign-off of the lane
 --------------------
 
-``signoff run signoff/fhg_lane_eco1.toml -j 12 --record`` (whole, 3,836 s, DRC last, started
-21:18 UTC beside a CI run of the project) wrote the configuration's figures to
-``runs/signoff.csv`` and ended::
+``signoff run signoff/fhg_lane_eco1.toml -j 11 --record`` (whole, 4815 s, DRC last, beside the top's
+timing run and a CI run of the project) wrote the configuration's figures to ``runs/signoff.csv``
+and ended::
 
-   PASS  equiv        6 of 6 items passed, 195 s
-   PASS  slack        42 of 42 items passed, 209 s
-   PASS  frozen       7 of 7 items passed, 407 s
-   PASS  rtl          7 of 7 items passed, 1318 s
-   PASS  mutants      2 of 2 items passed, 1522 s
-   PASS  gatesim      24 of 24 items passed, 1575 s
-   PASS  drc          3 of 3 items passed, 3836 s
+   PASS  equiv        6 of 6 items passed, 229 s
+   PASS  slack        42 of 42 items passed, 243 s
+   PASS  frozen       7 of 7 items passed, 566 s
+   PASS  rtl          7 of 7 items passed, 1278 s
+   PASS  lvs          10 of 10 items passed, 1582 s
+   PASS  gatesim      24 of 24 items passed, 2079 s
+   PASS  mutants      2 of 2 items passed, 2126 s
+   PASS  drc          3 of 3 items passed, 4815 s
    N/A   record       16 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS fhg_lane_eco1: 30 passed; not applicable: rebuilt, levels, faults, record
 
 Frozen against release 1.2's routed lane: ports, pins, pin order, outline, clock tree and
-placement 0 changes, every ``except`` name matched; figures cells_added 2,481, cells_removed
-1,554, cells_resized 48, cells_moved 20, nets_rerouted 6,940. Setup +0.277 ns and hold
-+0.093 ns (release 1.2: +0.272, +0.091), power 64.80 mW (63.61), IR drop 0.069 %, mutants 27 of
-30 and 19 of 20, lines 99.6 % and branches 98.8 %, DRC 0 markers over 862 rules with the kit's
-extra rule sets, LVS 10 of 10, cell area 1,029,700 um² (release 1.2: 1,013,700).
+placement 0 changes, every ``except`` name matched; figures 2,254 cells added, 1,554 removed, 47 resized, 20 moved and 6,482 nets rerouted. Setup +0.277 ns and
+hold +0.057 ns (release 1.2: +0.272, +0.091), power 64.79 mW (63.61), IR drop 0.069 %, mutants
+27 of 30 and 19 of 20, lines 99.6 % and branches 98.8 %, cell area 1,027,966 um² (release 1.2:
+1,013,700).
 
 Not checked, and weaknesses
 ---------------------------

@@ -47,6 +47,7 @@ top_route_2         2026-12-23  top    detailed route  0.09    0.000     −0.02
 `eco1_lane_1`_      2026-12-24  lane   ECO, routed     0.15    0.000     0.06      796       0      not taken
 `eco1_lane_2`_      2026-12-24  lane   ECO, routed     −1.33   not kept  0.06      not kept  0      not taken
 `eco1_lane_3`_      2026-12-24  lane   ECO, routed     0.27    0.000     0.07      2         0      1,029,700
+`eco1_lane_4`_      2026-12-24  lane   ECO, routed     0.27    0.000     0.06      3         0      1,028,000
 ==================  ==========  =====  ==============  ======  ========  ========  ========  =====  ===========
 
 lane_route_3 is the run after the fix of lane_route_2, and lane_route_5 the run after the fix of
@@ -102,6 +103,7 @@ global route stage padded for functional hold; sign-off read top_route_11 at −
 .. _eco1_lane_1: eco1_layout_1.rst
 .. _eco1_lane_2: eco1_layout_1.rst
 .. _eco1_lane_3: eco1_layout_1.rst
+.. _eco1_lane_4: eco1_layout_1.rst
 
 lane_route_8 is the lane at its outline as placed, with the Metal1 strip at the SRAM pin edges;
 its overflow counts gcell edges over the adjusted capacity. top_route_3 is the last of the top's
@@ -119,10 +121,10 @@ read top_route_14's functional setup at −0.089 ns and top_route_15's at −0.0
 outputs, where the flow's own report times them against a top register. top_route_16 is release
 1.2's top.
 
-eco1_lane_1 to eco1_lane_3 are functional ECO 1's layouts on release 1.2's routed lane, each the
+eco1_lane_1 to eco1_lane_4 are functional ECO 1's layouts on release 1.2's routed lane, each the
 ECO stage's own routed report; their overflow counts the gcell edges over the adjusted capacity
-after the ECO's incremental global route, and eco1_lane_3 is the ECO's layout. eco1_lane_2 missed
-setup at 427 endpoints.
+after the ECO's incremental global route, and eco1_lane_4 is the ECO's layout. eco1_lane_2 missed
+setup at 427 endpoints, and the top on eco1_lane_3's views missed setup by 0.0003 ns.
 
 Besides the layout runs, runs/ records the whole sign-off runs (signoff_lane_1, signoff_top_1,
 signoff_lane_2, signoff_top_2, signoff_lane_3, signoff_lane_4, signoff_top_3), the release's

@@ -18,19 +18,19 @@ fhg_lane,wire_length_um,3.30088e+06
 fhg_lane_eco1,bench_fabric_in_load_pct,56.2
 fhg_lane_eco1,bench_fabric_out_load_pct,56.2
 fhg_lane_eco1,bench_lane_iq_mbps,1843.2
-fhg_lane_eco1,cell_area_um2,1.02966e+06
+fhg_lane_eco1,cell_area_um2,1.02797e+06
 fhg_lane_eco1,core_area_um2,2.75152e+06
 fhg_lane_eco1,die_area_um2,2.79386e+06
 fhg_lane_eco1,excepted_endpoints,266
 fhg_lane_eco1,exceptions,22
-fhg_lane_eco1,hold_slack_ns,0.093029
+fhg_lane_eco1,hold_slack_ns,0.057459
 fhg_lane_eco1,max_delays_ns,8.138
 fhg_lane_eco1,period_ns,8.138
-fhg_lane_eco1,power_mw,64.7997
-fhg_lane_eco1,setup_slack_ns,0.277193
+fhg_lane_eco1,power_mw,64.7917
+fhg_lane_eco1,setup_slack_ns,0.277196
 fhg_lane_eco1,synth_cells,47651
 fhg_lane_eco1,timed_endpoints,44250
-fhg_lane_eco1,wire_length_um,3.39047e+06
+fhg_lane_eco1,wire_length_um,3.38553e+06
 fhg_top,bench_fabric_in_load_pct,56.2
 fhg_top,bench_fabric_out_load_pct,56.2
 fhg_top,bench_lane_iq_mbps,1843.2
