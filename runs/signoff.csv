@@ -47,3 +47,19 @@ fhg_top,setup_slack_ns,0.107313
 fhg_top,synth_cells,33644
 fhg_top,timed_endpoints,37952
 fhg_top,wire_length_um,7.47505e+06
+fhg_top_eco1,bench_fabric_in_load_pct,56.2
+fhg_top_eco1,bench_fabric_out_load_pct,56.2
+fhg_top_eco1,bench_lane_iq_mbps,1843.2
+fhg_top_eco1,cell_area_um2,979669
+fhg_top_eco1,core_area_um2,1.4821e+07
+fhg_top_eco1,die_area_um2,1.49545e+07
+fhg_top_eco1,excepted_endpoints,64
+fhg_top_eco1,exceptions,12
+fhg_top_eco1,hold_slack_ns,0.167795
+fhg_top_eco1,max_delays_ns,8.138
+fhg_top_eco1,period_ns,8.138
+fhg_top_eco1,power_mw,329.07
+fhg_top_eco1,setup_slack_ns,0.107313
+fhg_top_eco1,synth_cells,33644
+fhg_top_eco1,timed_endpoints,39348
+fhg_top_eco1,wire_length_um,7.47505e+06
