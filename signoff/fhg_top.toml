@@ -3,6 +3,9 @@ include = "signoff/fhg_top.limits.toml"
 design = "design.json"
 # clk_cfg is clk_core divided by two with aligned edges, timed as one family
 related_clocks = [["clk_core", "clk_cfg"]]
+# The kit's extra DRC rule sets run one process on one thread each; at the top level two of them
+# ran over 180 minutes, the time-out at the default patience of 3 (runs/release_1.3_try_1.rst)
+patience = 6
 
 [files]
 synth = "build/fhg_top/1_synth.v"
