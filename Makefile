@@ -263,26 +263,37 @@ xcheck:
 	@$(call simulate_rtl,xcheck_tb,$(XCHECK_SOURCES) tests/xcheck/xcheck_tb.sv,$(XCHECK_BUILD)/sim.log) | grep --line-buffered -E "^(xcheck|ERROR|error)" || true
 	@$(call sim_verdict,xcheck $(TOP),$(XCHECK_BUILD)/sim.log)
 
-# Whole sign-off of both levels of release 1.2 and of functional ECO 1, then the project's own checks
-# on both. Every step runs even when an earlier one fails, and the target fails if any of them did.
-# The release's and the ECO's runs of a level go side by side, each with its log in build/; the
-# sign-off command's own verdicts stand in build/signoff/<configuration>/report.json.
-.PHONY: signoff handoff
+# Sign-off of functional ECO 1: release 1.2 and the ECO are built to GDS, then the ECO'd lane's whole
+# sign-off runs, with the project's own checks beside it, and then the top's on the ECO'd lanes.
+# Every step runs even when an earlier one fails, and the target fails if any of them did. Each
+# run's log is in build/; the sign-off command's own verdicts stand in
+# build/signoff/<configuration>/report.json. signoff-1.2 runs release 1.2's two configurations whole
+# (the top's with the kit's extra DRC rule sets, which take hours at that level).
+.PHONY: signoff signoff-1.2 signoff-checks handoff
 SIGNOFF_CORES ?= 8
-signoff_pair = $(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_CORES) > build/signoff_$(1).log 2>&1 & first=$$!; \
-  $(SIGNOFF) run signoff/$(2).toml -j $(SIGNOFF_CORES) > build/signoff_$(2).log 2>&1 & second=$$!; \
-  wait $$first || status=1; wait $$second || status=1; \
-  for name in $(1) $(2); do echo "signoff $$name: $$(tail -1 build/signoff_$$name.log)"; done
+SIGNOFF_CHECKS := flat-timing scan-sim-lane scan-sim-top xcheck eco-checks
+signoff_whole = $(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_CORES) > build/signoff_$(1).log 2>&1
+signoff_verdict = echo "signoff $(1): $$(tail -1 build/signoff_$(1).log)"
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory gds-lane views-lane route-lane || status=1; \
 	$(MAKE) --no-print-directory eco-sources eco-lane eco-views || status=1; \
-	$(call signoff_pair,$(LANE),$(ECO_LANE)); \
 	$(MAKE) --no-print-directory gds-top route-top eco-top || status=1; \
-	$(call signoff_pair,$(TOP),$(TOP)_eco1); \
-	for check in flat-timing scan-sim-lane scan-sim-top xcheck eco-checks; do \
+	$(call signoff_whole,$(ECO_LANE)) & lane=$$!; \
+	$(MAKE) --no-print-directory signoff-checks || status=1; \
+	wait $$lane || status=1; $(call signoff_verdict,$(ECO_LANE)); \
+	$(call signoff_whole,$(TOP)_eco1) || status=1; $(call signoff_verdict,$(TOP)_eco1); \
+	exit $$status
+signoff-checks:
+	@status=0; for check in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
-	done; \
+	done; exit $$status
+signoff-1.2:
+	@status=0; \
+	$(MAKE) --no-print-directory gds-lane views-lane route-lane || status=1; \
+	$(call signoff_whole,$(LANE)) || status=1; $(call signoff_verdict,$(LANE)); \
+	$(MAKE) --no-print-directory gds-top route-top || status=1; \
+	$(call signoff_whole,$(TOP)) || status=1; $(call signoff_verdict,$(TOP)); \
 	exit $$status
 
 # Reduced pictures of the routed levels for the documents
