@@ -8,8 +8,8 @@ findings of that review. S1 to S6 come from a second review of the changed
 architecture. C1 to C26 are faults found once the RTL and the layouts existed.
 Every fix is part of the Chinook-FHG specification. O1 to O3, O5, O6, O8 and O9 are
 closed by the rows they name, O7 by a setting of the sign-off configurations, and O4 is open. C23 to C26 are mended by functional ECO 1
-on the lane (``eco/``), whose layout starts from release 1.2's routed lane; release 1.2's own
-lane keeps C23 and C24.
+on the lane (``eco/``), whose layout starts from release 1.2's routed lane; release 1.3 carries
+that layout, and release 1.2's own lane keeps C23 and C24.
 
 .. list-table::
    :header-rows: 1

@@ -128,7 +128,7 @@ setup at 427 endpoints, and the top on eco1_lane_3's views missed setup by 0.000
 
 Besides the layout runs, runs/ records the whole sign-off runs (signoff_lane_1, signoff_top_1,
 signoff_lane_2, signoff_top_2, signoff_lane_3, signoff_lane_4, signoff_top_3), the release's
-whole and release runs of both levels (release_1.0, release_1.1, release_1.2), the first try at release 1.3 (release_1.3_try_1), the hand-off views (handoff_1), functional ECO 1's bench runs (eco1_bench_1, eco1_bench_2) and layout (eco1_layout_1), the bench's first
+whole and release runs of both levels (release_1.0, release_1.1, release_1.2), the first try at release 1.3 (release_1.3_try_1) and release 1.3 itself (release_1.3), the hand-off views (handoff_1), functional ECO 1's bench runs (eco1_bench_1, eco1_bench_2) and layout (eco1_layout_1), the bench's first
 full pass (bench_1), the bench's collision, assertion and mutant work of closure (bench_2) and the
 lane's container count at its first synthesis (lane_synth_num_axc). ``runs/signoff.csv`` holds the figures that
 the sign-off command wrote in its recorded runs.
