@@ -115,7 +115,7 @@ extra2                                             2,069 s     0
 extra3                                             1,910 s     0
 extra4     latch-up (LU.c, LU.c1)                  12,987 s    0
 extra5     metals, among them M3.d                 1,162 s     1 (M3.d)
-extra0                                             EXTRA0_T    EXTRA0_M
+extra0                                             over 3.7 h  not ended at 10:50 UTC
 =========  ======================================  ==========  ==========================
 
 The M3.d marker (Metal3 area under 0.144 um2) is the polygon (7145.695, 1386.16; 7145.985,
