@@ -102,7 +102,8 @@ The ECO'd top's configuration before this release (commit ``9f07ea2``, patience 
 extra rule sets. Its ``drc`` check alone was run on the first try's clean clone, whose layouts are
 the same byte for byte: ``signoff run signoff/fhg_top_eco1.toml --only drc -j 4 --out
 /var/cache/chinook-measure/top_eco1_drc``, started at 06:51 UTC beside the release's runs. The
-KLayout logs of its rule sets, read in that folder's ``drc/``:
+KLayout logs of its rule sets, read in that folder's ``drc/`` at 11:10 UTC; the session's end
+stopped the run before ``extra0`` ended, so the check itself gave no verdict:
 
 =========  ======================================  ==========  ==========================
 Rule set   Rules                                   Time        Markers
@@ -115,7 +116,7 @@ extra2                                             2,069 s     0
 extra3                                             1,910 s     0
 extra4     latch-up (LU.c, LU.c1)                  12,987 s    0
 extra5     metals, among them M3.d                 1,162 s     1 (M3.d)
-extra0                                             over 3.7 h  not ended at 10:50 UTC
+extra0                                             over 4.1 h  not ended at 11:10 UTC
 =========  ======================================  ==========  ==========================
 
 The M3.d marker (Metal3 area under 0.144 um2) is the polygon (7145.695, 1386.16; 7145.985,
