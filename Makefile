@@ -263,48 +263,35 @@ xcheck:
 	@$(call simulate_rtl,xcheck_tb,$(XCHECK_SOURCES) tests/xcheck/xcheck_tb.sv,$(XCHECK_BUILD)/sim.log) | grep --line-buffered -E "^(xcheck|ERROR|error)" || true
 	@$(call sim_verdict,xcheck $(TOP),$(XCHECK_BUILD)/sim.log)
 
-# Sign-off of functional ECO 1: release 1.2 and the ECO are built to GDS, then the ECO'd lane's whole
-# sign-off runs, with the project's own checks beside it, and then the top's on the ECO'd lanes.
-# Every step runs even when an earlier one fails, and the target fails if any of them did. Each
-# run's log is in build/; the sign-off command's own verdicts stand in
-# build/signoff/<configuration>/report.json. signoff-1.2 runs release 1.2's two configurations whole
-# (the top's with the kit's extra DRC rule sets, which take hours at that level).
-.PHONY: signoff signoff-1.2 signoff-checks handoff
+# Sign-off: both levels are built to GDS, then the lane's whole sign-off runs, with the project's
+# own checks beside it, and then the top's. Every step runs even when an earlier one fails, and the
+# target fails if any of them did. Each run's log is in build/; the sign-off command's own verdicts
+# stand in build/signoff/<configuration>/report.json.
+.PHONY: signoff signoff-checks handoff
 SIGNOFF_CORES ?= 8
-SIGNOFF_CHECKS := flat-timing scan-sim-lane scan-sim-top xcheck eco-checks
+SIGNOFF_CHECKS := flat-timing scan-sim-lane scan-sim-top xcheck
 signoff_whole = $(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_CORES) > build/signoff_$(1).log 2>&1
 signoff_verdict = echo "signoff $(1): $$(tail -1 build/signoff_$(1).log)"
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory gds-lane views-lane route-lane || status=1; \
-	$(MAKE) --no-print-directory eco-sources eco-lane eco-views || status=1; \
-	$(MAKE) --no-print-directory gds-top route-top eco-top || status=1; \
-	$(call signoff_whole,$(ECO_LANE)) & lane=$$!; \
+	$(MAKE) --no-print-directory gds-top route-top || status=1; \
+	$(call signoff_whole,$(LANE)) & lane=$$!; \
 	$(MAKE) --no-print-directory signoff-checks || status=1; \
-	wait $$lane || status=1; $(call signoff_verdict,$(ECO_LANE)); \
-	$(call signoff_whole,$(TOP)_eco1) || status=1; $(call signoff_verdict,$(TOP)_eco1); \
+	wait $$lane || status=1; $(call signoff_verdict,$(LANE)); \
+	$(call signoff_whole,$(TOP)) || status=1; $(call signoff_verdict,$(TOP)); \
 	exit $$status
 signoff-checks:
 	@status=0; for check in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; exit $$status
-signoff-1.2:
-	@status=0; \
-	$(MAKE) --no-print-directory gds-lane views-lane route-lane || status=1; \
-	$(call signoff_whole,$(LANE)) || status=1; $(call signoff_verdict,$(LANE)); \
-	$(MAKE) --no-print-directory gds-top route-top || status=1; \
-	$(call signoff_whole,$(TOP)) || status=1; $(call signoff_verdict,$(TOP)); \
-	exit $$status
 
 # Reduced pictures of the routed levels for the documents
-.PHONY: doc-images doc-images-eco
+.PHONY: doc-images
 doc-images: gds-lane gds-top
 	@convert $(LANE_BUILD)/routed.png -resize 600x -colors 64 doc/images/lane_routed.png
 	@convert $(TOP_BUILD)/routed.png -resize 1000x -colors 64 doc/images/top_routed.png
 	@echo "doc-images: doc/images/lane_routed.png doc/images/top_routed.png"
-doc-images-eco: eco-lane
-	@convert $(ECO_LANE_BUILD)/routed.png -resize 600x -colors 64 doc/images/lane_eco1_routed.png
-	@echo "doc-images-eco: doc/images/lane_eco1_routed.png"
 
 # Hand-off views of both levels: GDS, abstract, timing models, netlists, parasitics and constraints
 # The routed timing stages write the parasitics of each corner.
@@ -379,5 +366,3 @@ ci-early: $(LANE_BUILD)/placed.def
 	$(call signoff_step,$(TOP).early,signoff/$(TOP).toml,--early $(TOP_BUILD)/1_synth.v -j $(CI_EARLY_CORES) --out $(CI_BUILD)/$(TOP).early) || status=1; \
 	exit $$status
 
-# Functional ECO 1
-include eco/eco.mk

@@ -136,17 +136,17 @@
   "seconds": 40,
   "plusargs": [
    "+test=workload",
-   "+test=restart +lane=0",
-   "+test=restart +lane=1",
-   "+test=restart +lane=2",
-   "+test=restart +lane=3",
+   "+test=restart:0,restart:1,restart:2,restart:3",
    "+test=resets",
    "+test=disable",
    "+test=window",
    "+test=burst",
    "+test=depth",
    "+test=regs",
-   "+test=los"
+   "+test=los",
+   "+test=reenable",
+   "+test=gaps,trim",
+   "+test=giveup"
   ]
  },
  "spec": "doc/plan.rst",

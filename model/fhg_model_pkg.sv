@@ -16,6 +16,7 @@ package fhg_model_pkg;
   localparam int SLOTS = 68;
   localparam int FRAMES_PER_PACKET = 16;
   localparam int JB_FRAMES = 1024;
+  localparam int UL_GIVE_UP_LAG = 31;
 
   typedef logic [7:0] byte_q_t[$];
 
@@ -350,6 +351,21 @@ package fhg_model_pkg;
       if (d < window_lo(lane, axc)) return DL_LATE;
       if (d > window_hi(lane, axc)) return DL_EARLY;
       return DL_ACCEPT;
+    endfunction
+
+    // Second look at the lead when the last payload beat reaches the lane. A packet without gaps at
+    // the lower bound of 5 frames ends by cycle 6 of frame first - 4 at the latest, and one that
+    // ends later is dropped as late.
+    function bit late_at_last_beat(input longint first_frame, input longint frame, input int phase);
+      longint lead;
+      lead = first_frame - frame;
+      return (lead < 4) || (lead == 4 && phase > 6);
+    endfunction
+
+    // An uplink packet whose copy has not ended is given up once the demapper has completed
+    // UL_GIVE_UP_LAG frames counted from the packet's first frame.
+    function bit ul_given_up(input longint frames_completed);
+      return frames_completed >= UL_GIVE_UP_LAG;
     endfunction
 
     // first playout frame of an accepted packet (slot = lt_slot + d + offset, slot follows frame)

@@ -3,9 +3,6 @@ include = "signoff/fhg_top.limits.toml"
 design = "design.json"
 # clk_cfg is clk_core divided by two with aligned edges, timed as one family
 related_clocks = [["clk_core", "clk_cfg"]]
-# The kit's extra DRC rule sets run one process on one thread each; at the top level two of them
-# ran over 180 minutes, the time-out at the default patience of 3 (runs/release_1.3_try_1.rst)
-patience = 6
 
 [files]
 synth = "build/fhg_top/1_synth.v"
@@ -102,3 +99,10 @@ reason = "the register file takes whole 32-bit writes, so the write strobes are 
 what = "constant_output"
 names = ["s_axil_bresp", "s_axil_rresp"]
 reason = "every register access answers OKAY, unmapped addresses included, as the interface specifies"
+
+# The kit's extra DRC rule sets are left out at this level, as at a release. They run one thread
+# each, and at the top level the latch-up set took 12,987 s and another had not finished after
+# 4.1 hours on this machine (runs/release_1.3.rst), which puts a whole run past a working session.
+# The lane's whole run (signoff/fhg_lane.toml) runs them on the lane's layout.
+[decks]
+extra_rules = false

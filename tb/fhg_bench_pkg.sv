@@ -10,6 +10,11 @@ package fhg_bench_pkg;
   localparam int LT_SLACK = 4;
   localparam int DL_CHECK_EARLIEST = -3;
   localparam int DL_CHECK_LATEST = 24;
+
+  // The lane sees a packet's last payload beat this many cycles after the bench hands the last
+  // s_axis beat over, on a fabric without other traffic
+  localparam int DL_LAST_EARLIEST = 2;
+  localparam int DL_LAST_LATEST = 8;
   localparam int MAX_PRINTED_ERRORS = 40;
 
   // The synchronized hyperframe tick sets the transmit word counter to the word of local time, and
@@ -37,6 +42,10 @@ package fhg_bench_pkg;
     longint first_cycle;
     longint queued_cycle;
     bit done;
+    int gaps[int];
+    int check_delay;
+    bit deferred;
+    longint play_frame;
 
     function new();
       bytes = {};
@@ -47,6 +56,14 @@ package fhg_bench_pkg;
       first_cycle = -1;
       queued_cycle = -1;
       done = 0;
+      check_delay = -1;
+      deferred = 0;
+      play_frame = 0;
+    endfunction
+
+    // idle cycles on s_axis ahead of a beat
+    function int gap_before(input int beat);
+      return gaps.exists(beat) ? gaps[beat] : 0;
     endfunction
   endclass
 
@@ -156,6 +173,7 @@ package fhg_bench_pkg;
     static bit overruns_allowed[NUM_LANES] = '{default: 0};
     static bit ul_skips_allowed[NUM_LANES] = '{default: 0};
     static longint ul_count_base = 0;
+    static int ul_group_sent[NUM_LANES][longint];
 
     // lane state as the bench has set it
     static bit verbose = 0;
@@ -164,6 +182,9 @@ package fhg_bench_pkg;
     static bit lane_enabled[NUM_LANES];
     static longint lane_disabled_cycle[NUM_LANES] = '{default: 0};
     static bit lane_enable_unsure[NUM_LANES];
+    static bit tx_align_armed[NUM_LANES] = '{default: 0};
+    static longint tx_zero_before[NUM_LANES] = '{default: -1};
+    static int tx_zero_prints[NUM_LANES] = '{default: 0};
 
     static function void fail(input string message);
       errors++;
@@ -427,6 +448,8 @@ package fhg_bench_pkg;
         end
       end
       ul_next[lane][axc] = found + FRAMES_PER_PACKET;
+      if (ul_group_sent[lane].exists(found)) ul_group_sent[lane][found]++;
+      else ul_group_sent[lane][found] = 1;
       ul_seen[flow]++;
       ul_seen_total++;
       ul_lane_bits[lane] += FRAMES_PER_PACKET * w;
@@ -475,6 +498,20 @@ package fhg_bench_pkg;
       bad = 0;
       bits = 0;
       reason = "";
+
+      // zero IQ from a lane enable until playout realigns
+      if (cycle < tx_zero_before[lane] && block != '0) begin
+        if (tx_zero_prints[lane] < 4) fail($sformatf("lane %0d playout: basic frame %0d sent before the realignment carries IQ data", lane, index));
+        else errors++;
+        tx_zero_prints[lane]++;
+      end
+
+      // check every frame from the first one that playout sends aligned
+      if (tx_mode[lane] == TX_SETTLING && tx_align_armed[lane] && lmod(frame, 256) == index && phase <= TX_WORD0_LATEST) begin
+        tx_mode[lane] = TX_STRICT;
+        tx_align_armed[lane] = 0;
+        progress($sformatf("lane %0d playout aligned at basic frame %0d (local frame %0d), every frame checked from here", lane, index, frame));
+      end
       if (lmod(frame, 256) != index) begin
         bad = 1;
         reason = $sformatf("basic frame %0d sent during local frame %0d (index %0d)", index, frame, lmod(frame, 256));
@@ -601,6 +638,12 @@ package fhg_bench_pkg;
       if (!lt_known) return;
       frame_early = frame_abs(cycle + DL_CHECK_EARLIEST);
       frame_late = frame_abs(cycle + DL_CHECK_LATEST);
+
+      // a packet sent alone on the fabric reaches the check after a known delay
+      if (packet.check_delay >= 0) begin
+        frame_early = frame_abs(cycle + packet.check_delay);
+        frame_late = frame_early;
+      end
       verdict_early = model.classify(lane, axc, model.frame_difference(packet.pt_frame, frame_early));
       verdict_late = model.classify(lane, axc, model.frame_difference(packet.pt_frame, frame_late));
       if (verdict_early == verdict_late) begin
@@ -614,8 +657,15 @@ package fhg_bench_pkg;
             model.lane_count[lane].drops_axc[axc].add_exact();
           end
           default: begin
-            if (packet.kind == DL_BAD_LENGTH) model.lane_count[lane].length_errors.add_exact();
-            else model.jb_write(lane, axc, packet.pt_frame + model.offset[lane][axc], packet.pt_frame, 0);
+            if (packet.kind == DL_BAD_LENGTH) begin
+              model.lane_count[lane].length_errors.add_exact();
+            end else if (packet.gaps.size() > 0) begin
+              // decide at the last beat whether gaps have used up the lead
+              packet.deferred = 1;
+              packet.play_frame = packet.pt_frame + model.offset[lane][axc];
+            end else begin
+              model.jb_write(lane, axc, packet.pt_frame + model.offset[lane][axc], packet.pt_frame, 0);
+            end
             dl_note_lead(model.frame_difference(packet.pt_frame, frame_late));
           end
         endcase
@@ -627,6 +677,35 @@ package fhg_bench_pkg;
         model.lane_count[lane].drops_axc[axc].add_maybe();
         if (packet.kind == DL_BAD_LENGTH) model.lane_count[lane].length_errors.add_maybe();
         else model.jb_write(lane, axc, packet.pt_frame + model.offset[lane][axc], packet.pt_frame, 1);
+      end
+    endfunction
+
+    // downlink packet with gaps: model the lane's second look at the lead at its last beat
+    static function void dl_last_beat(input FhgDlPacket packet, input longint cycle);
+      bit late_early;
+      bit late_late;
+      int lane;
+      int axc;
+      if (!packet.deferred) return;
+      packet.deferred = 0;
+      lane = packet.lane;
+      axc = packet.axc;
+      late_early = model.late_at_last_beat(packet.play_frame, frame_abs(cycle + DL_LAST_EARLIEST),
+                                           int'(lmod(lt_abs(cycle + DL_LAST_EARLIEST), 32)));
+      late_late = model.late_at_last_beat(packet.play_frame, frame_abs(cycle + DL_LAST_LATEST),
+                                          int'(lmod(lt_abs(cycle + DL_LAST_LATEST), 32)));
+      if (late_early && late_late) begin
+        model.lane_count[lane].drops_late.add_exact();
+        model.lane_count[lane].drops_axc[axc].add_exact();
+        if (verbose) progress($sformatf("lane %0d axc %0d packet for frame %0d ends too late and is dropped", lane, axc, packet.pt_frame));
+      end else if (!late_early && !late_late) begin
+        model.jb_write(lane, axc, packet.play_frame, packet.pt_frame, 0);
+      end else begin
+        progress($sformatf("note: lane %0d axc %0d packet for frame %0d ends at the limit of its lead (last beat in cycle %0d of the frame), outcome left open",
+                           lane, axc, packet.pt_frame, lmod(lt_abs(cycle), 32)));
+        model.lane_count[lane].drops_late.add_maybe();
+        model.lane_count[lane].drops_axc[axc].add_maybe();
+        model.jb_write(lane, axc, packet.play_frame, packet.pt_frame, 1);
       end
     endfunction
 

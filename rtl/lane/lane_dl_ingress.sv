@@ -49,6 +49,7 @@ module lane_dl_ingress #(
   logic signed [7:0] offset_table [16];
   logic signed [7:0] lo_eff [16];
   logic signed [7:0] hi_eff [16];
+  logic signed [7:0] offset_eff [16];
 
   for (genvar c = 0; c < 16; c++) begin : g_table
     if (c < NUM_AXC) begin : g_used
@@ -61,6 +62,8 @@ module lane_dl_ingress #(
   end
 
   // fold the offset into the window, one cycle behind a change
+  // The slot takes the same registered offset, so that a packet checked in the cycle after a
+  // change is placed by the offset its window was formed with.
   // The first slot stays at least 5 frames ahead. At 3 the writer's first word, which also holds
   // the end of the slot before, was written one clk_tx edge before playout read that slot.
   function automatic logic signed [7:0] lower_bound(input logic signed [7:0] window,
@@ -88,11 +91,13 @@ module lane_dl_ingress #(
       for (int c = 0; c < 16; c++) begin
         lo_eff[c] <= 8'sd5;
         hi_eff[c] <= 8'sd50;
+        offset_eff[c] <= 8'sd0;
       end
     end else begin
       for (int c = 0; c < 16; c++) begin
         lo_eff[c] <= lower_bound($signed(cfg_win_lo), offset_table[c]);
         hi_eff[c] <= upper_bound($signed(cfg_win_hi), offset_table[c]);
+        offset_eff[c] <= offset_table[c];
       end
     end
   end
@@ -170,7 +175,7 @@ module lane_dl_ingress #(
   assign unused_cycle_bits = ^{dl_time[4:0], lt_time[4:0]};
 
   logic signed [7:0] slot_base;
-  assign slot_base = $signed({1'b0, lt_slot}) + offset_table[dl_axc];
+  assign slot_base = $signed({1'b0, lt_slot}) + offset_eff[dl_axc];
 
   // beat accounting
   logic       beat_accept;
@@ -235,12 +240,50 @@ module lane_dl_ingress #(
 
   assign dl_idle = !in_packet && !dl_valid;
 
+  // second look at the lead at the last beat
+  // A packet without gaps at the lower bound of 5 frames ends by cycle 6 of frame first - 4. One
+  // whose gaps on s_axis make it end later is dropped as late, because the writer starts only
+  // after the last beat and could then meet playout on the packet's first words.
+  logic signed [7:0] check_lead;
+  logic signed [7:0] s1_lead;
+  logic signed [7:0] packet_lead;
+  logic [6:0]        lt_slot_last;
+  logic [5:0]        packet_steps;
+  logic              slot_step;
+  logic signed [8:0] end_lead;
+  logic              end_late;
+
+  assign check_lead = check_frames + offset_eff[dl_axc];
+  assign slot_step = lt_slot != lt_slot_last;
+  assign end_lead = 9'(s1_first ? s1_lead : packet_lead) - 9'(packet_steps) - 9'(slot_step);
+  assign end_late = dl_valid && dl_last && !first_beat && packet_accept
+                 && ((end_lead < 9'sd4) || ((end_lead == 9'sd4) && (lt_time[4:0] > 5'd6)));
+
+  always_ff @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      packet_lead <= 8'sd0;
+      lt_slot_last <= 7'd0;
+      packet_steps <= 6'd0;
+    end else begin
+      lt_slot_last <= lt_slot;
+      if (s1_first) begin
+        packet_lead <= s1_lead;
+      end
+      if (first_beat) begin
+        packet_steps <= 6'd0;
+      end else if (slot_step && (packet_steps != 6'd63)) begin
+        packet_steps <= packet_steps + 6'd1;
+      end
+    end
+  end
+
   // decision stage
   logic               s1_check;
   logic               s1_store;
   logic               s1_first;
   logic               s1_last;
   logic               s1_late;
+  logic               s1_end_late;
   logic               s1_early;
   logic [3:0]         s1_axc;
   logic signed [7:0]  s1_frames;
@@ -256,6 +299,8 @@ module lane_dl_ingress #(
       s1_first <= 1'b0;
       s1_last <= 1'b0;
       s1_late <= 1'b0;
+      s1_end_late <= 1'b0;
+      s1_lead <= 8'sd0;
       s1_early <= 1'b0;
       s1_axc <= 4'd0;
       s1_frames <= 8'sd0;
@@ -268,7 +313,9 @@ module lane_dl_ingress #(
       s1_store <= beat_store;
       s1_first <= first_beat && check_accept;
       s1_last <= dl_valid && dl_last && beat_accept;
-      s1_late <= first_beat && check_late;
+      s1_late <= (first_beat && check_late) || end_late;
+      s1_end_late <= end_late;
+      s1_lead <= check_lead;
       s1_early <= first_beat && !check_accept && !check_late;
       s1_axc <= axc_now;
       s1_frames <= check_frames;
@@ -340,22 +387,26 @@ module lane_dl_ingress #(
   logic       s2_push;
   logic [3:0] s2_beats;
   logic       s2_len_ok;
+  logic       s2_end_late;
 
   always_ff @(posedge clk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin
       s2_push <= 1'b0;
       s2_beats <= 4'd0;
       s2_len_ok <= 1'b0;
+      s2_end_late <= 1'b0;
     end else begin
       s2_push <= s1_last;
       if (s1_last) begin
         s2_beats <= s1_beats;
         s2_len_ok <= !s1_oversize && (s1_bytes == {1'b0, width_table[s1_axc], 1'b0});
+        s2_end_late <= s1_end_late;
       end
     end
   end
 
-  assign ev_len_err = s2_push && !s2_len_ok;
+  // a packet dropped as late at its last beat is not also counted as a length error
+  assign ev_len_err = s2_push && !s2_len_ok && !s2_end_late;
 
   // packet queue
   // An entry opens at the first beat, so that the writer can prepare the packet while its
@@ -394,7 +445,7 @@ module lane_dl_ingress #(
     end
     if (s2_push) begin
       queue_beats[queue_done[2:0]] <= s2_beats;
-      queue_len_ok[queue_done[2:0]] <= s2_len_ok;
+      queue_len_ok[queue_done[2:0]] <= s2_len_ok && !s2_end_late;
     end
   end
 

@@ -155,6 +155,7 @@ module lane_downlink #(
     .set_valid  (done_valid),
     .set_axc    (done_axc),
     .set_first  (done_first),
+    .lt_slot    (lt_slot),
     .tx_slot    (tx_slot),
     .slot_valid (slot_valid)
   );

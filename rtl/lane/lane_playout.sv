@@ -208,8 +208,8 @@ module lane_playout #(
         mem_addr <= field_bit[14:6];
         // Enable a macro only for a 32-bit word that holds the field. The other word of the pair can
         // belong to a slot that the writer fills in the same cycle, and reading it collided there.
-        mem_read[0] <= (b_width != 6'd0) && (field_bit[5:0] < 6'd32);
-        mem_read[1] <= (b_width != 6'd0) && (7'(field_bit[5:0]) + 7'(b_width) > 7'd32);
+        mem_read[0] <= aligned && (b_width != 6'd0) && (field_bit[5:0] < 6'd32);
+        mem_read[1] <= aligned && (b_width != 6'd0) && (7'(field_bit[5:0]) + 7'(b_width) > 7'd32);
         c_shift <= field_bit[5:0];
         c_width <= b_width;
         c_start <= b_start;
@@ -226,10 +226,12 @@ module lane_playout #(
         b_base <= a_base;
         b_offset <= 12'(read_slot) * 12'(a_width);
         // flags of the slot being read change only when it is at least two frames away
-        b_valid <= valid_row[read_slot];
+        // Before the first realignment the play slot is not that of the writer, so nothing is read
+        // and the IQ block stays zero.
+        b_valid <= aligned && valid_row[read_slot];
         mem_addr <= mem_addr + 9'd1;
-        mem_read[0] <= (c_width != 6'd0) && (7'(c_shift) + 7'(c_width) > 7'd64);
-        mem_read[1] <= (c_width != 6'd0) && (7'(c_shift) + 7'(c_width) > 7'd96);
+        mem_read[0] <= aligned && (c_width != 6'd0) && (7'(c_shift) + 7'(c_width) > 7'd64);
+        mem_read[1] <= aligned && (c_width != 6'd0) && (7'(c_shift) + 7'(c_width) > 7'd96);
         f_part <= 90'(e_field) << e_start[4:0];
         f_word <= e_start[8:5];
       end

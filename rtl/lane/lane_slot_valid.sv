@@ -8,6 +8,7 @@ module lane_slot_valid #(
   input  logic                   set_valid,
   input  logic [3:0]             set_axc,
   input  logic [6:0]             set_first,
+  input  logic [6:0]             lt_slot,
   input  logic [6:0]             tx_slot,
   output logic [NUM_AXC*68-1:0]  slot_valid
 );
@@ -26,23 +27,37 @@ module lane_slot_valid #(
   end
 
   // clear the slot that the transmit side has just left
+  // Until playout has realigned after a reset its slot runs at an offset of its own and would
+  // clear the slots of packets still to be played, so the slot count clears them then. A jump of
+  // the transmit slot at the realignment clears nothing.
   logic [6:0]       tx_slot_last;
-  logic             tx_moved;
+  logic [6:0]       lt_slot_last;
+  logic [6:0]       tx_slot_next;
+  logic [7:0]       slot_gap;
+  logic             tx_near;
+  logic             clear_valid;
+  logic [6:0]       clear_slot;
   logic [SLOTS-1:0] clear_slots;
 
-  assign tx_moved = tx_slot != tx_slot_last;
+  assign tx_slot_next = (tx_slot_last == 7'(SLOTS - 1)) ? 7'd0 : tx_slot_last + 7'd1;
+  assign slot_gap = (tx_slot >= lt_slot) ? 8'(tx_slot - lt_slot) : 8'(tx_slot) + 8'(SLOTS) - 8'(lt_slot);
+  assign tx_near = (slot_gap <= 8'd1) || (slot_gap == 8'(SLOTS - 1));
+  assign clear_valid = tx_near ? (tx_slot == tx_slot_next) : (lt_slot != lt_slot_last);
+  assign clear_slot = tx_near ? tx_slot_last : lt_slot_last;
 
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
-      clear_slots[s] = tx_moved && (tx_slot_last == 7'(s));
+      clear_slots[s] = clear_valid && (clear_slot == 7'(s));
     end
   end
 
   always_ff @(posedge clk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin
       tx_slot_last <= 7'd0;
+      lt_slot_last <= 7'd0;
     end else begin
       tx_slot_last <= tx_slot;
+      lt_slot_last <= lt_slot;
     end
   end
 
