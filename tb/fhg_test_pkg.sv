@@ -2795,6 +2795,11 @@ package fhg_test_pkg;
       finish_run();
     endtask
 
+    // Tests of the transmit side's alignment, the lane disable's drain and the frame lengths
+    `include "fhg_test_transmit.svh"
+    `include "fhg_test_drain.svh"
+    `include "fhg_test_frames.svh"
+
     // The tests of +test=, in order, each with its lane (+lane= where none is given)
     string sequence_tests[$];
     int sequence_lanes[$];

@@ -1,0 +1,1 @@
+// Lane drain and link reset tests

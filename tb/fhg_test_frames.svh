@@ -1,0 +1,1 @@
+// Short Ethernet frame tests
