@@ -302,8 +302,9 @@ below are those of the Chinook-FHG specification, section Resets.
        sequencer, datapath, link, receive and transmit logic. All lanes then
        come up disabled. The flow context is not cleared.
    * - ``phyN_los``
-     - any pulse. The link reset holds until the input has been low for 2
-       ``clk_core`` cycles, the receive reset for 2 ``clk_rxN`` cycles.
+     - high for one ``clk_core`` period (8.138 ns). The link reset holds until
+       the input has been low for 2 ``clk_core`` cycles, the receive reset for
+       2 ``clk_rxN`` cycles.
      - Lane *N*'s uplink reader and its read position, the completed-frame
        synchronizer, the framer, the demapper and its carry registers. The
        downlink, playout, staged uplink packet and registers are kept.

@@ -160,7 +160,7 @@ PHY budgets from the clock at the pin. *N* is the lane number, 0 to 3.
      - 1
      - in
      - async
-     - any pulse
+     - high for at least one ``clk_core`` period (8.138 ns)
    * - ``test_mode``, ``scan_en``
      - 1
      - in
@@ -239,15 +239,16 @@ to 8 *b*.
 On ``m_axis`` (uplink) the flowID is 16 × lane + container and the destination
 MAC comes from the flow's context entry. The time is the local time (in
 ``clk_core`` cycles modulo 9,830,400) of the cycle in which the lane saw the
-packet complete. It lies within 1 us after the packet's last IQ word entered
-the PHY pins. Uplink packets carry the VLAN tag when ``ROE`` bit 16 is set.
+packet complete. It lies within 1 us after the last PHY word that holds the
+packet's bits entered the pins. Uplink packets carry the VLAN tag when ``ROE`` bit 16 is set.
 
 On ``s_axis`` (downlink) the time is the presentation time of the packet's first
 BF. Bits [4:0] are ignored, and bits [23:5] give its frame number. A packet may
 carry a VLAN tag whatever ``ROE`` bit 16 is. The top discards and counts in
 ``DL_DISCARDS`` a packet whose EtherType (after an optional tag) is not 0xFC3D,
 whose subType differs from ``ROE`` bits [7:0], whose flow entry has downlink
-valid clear, or whose lane is not running. The top checks neither the
+valid clear, whose lane is not running, or that carries no payload byte. The
+top checks neither the
 destination MAC nor the length field. The lane drops a packet whose payload is
 not 2 *W* bytes and counts it in ``DL_LENGTH_ERRORS``. A packet for a container
 that is off, or numbered 8 to 15, has *W* = 0 and is always dropped, as late or
@@ -337,7 +338,9 @@ Register map
 ============
 
 Addresses are byte addresses on 16 bits, and data is 32 bits. Every response is
-OKAY. Unmapped addresses read 0 and ignore writes. Write strobes are ignored,
+OKAY. Unmapped addresses read 0 and ignore writes. The top's registers ignore
+address bits [1:0]. Bits outside the fields read 0, and ``OFFSET`` reads back
+as 8 bits. Write strobes are ignored,
 so each write writes a whole word. Writes to read-only registers are ignored,
 except that a write to a counter clears it. Counters are 32 bits, saturate at
 0xFFFFFFFF and reset to 0.
@@ -416,8 +419,9 @@ together, and when both are presented in the same cycle the write goes first.
    * - 0x003C
      - ``FLOWCTX_CMD``
      - RW
-     - Write 1 reads the entry into the data registers, write 2 writes the data
-       registers to the entry. Other values are ignored. Reads return [0] busy.
+     - Bits [1:0] give the command: 1 reads the entry into the data registers,
+       2 writes the data registers to the entry, 0 and 3 do nothing. Bits
+       [31:2] are ignored. Reads return [0] busy.
    * - 0x0040
      - ``LOCAL_TIME``
      - RO
@@ -498,7 +502,8 @@ then too.
    * - 0x014
      - ``TRIMS``
      - counter
-     - Offset trims by the depth loop
+     - Offset trims by the depth loop, each decision counted, also one that
+       the clamp leaves without effect
    * - 0x100 + 4 *c*
      - ``MAP[c]``
      - RW
@@ -605,6 +610,10 @@ Requests that meet
        is offered whole once the port moves.
    * - ``PULSE_OFFSET`` written between pulses
      - The new value is used from the next pulse.
+   * - A write to ``SRC_MAC_LO``, ``SRC_MAC_HI``, ``ROE`` or ``VLAN_TCI``
+       while uplink packets are built
+     - Each header field of a packet built then takes the old or the new
+       value.
    * - Two or more lanes with a packet ready
      - Granted round robin. The order between lanes is free, and each lane's
        packets keep their order.
@@ -635,8 +644,9 @@ ends is taken normally, though ready may still be low in that cycle.
        stay 0 and their downlink packets are discarded and counted. Local time
        counts from 0 until the first ``tu_frame_pulse``.
    * - ``phyN_los``
-     - any pulse. The lane stays in reset until ``phyN_los`` has been low for 2
-       ``clk_core`` and 2 ``clk_rxN`` cycles.
+     - high for one ``clk_core`` period (8.138 ns). The lane stays in reset
+       until ``phyN_los`` has been low for 2 ``clk_core`` and 2 ``clk_rxN``
+       cycles.
      - PHY words of lane *N* are ignored, link up is 0 and ``LANE_STATUS``
        shows the loss of lock. No new uplink packet is staged. The downlink,
        ``phyN_tx_data`` and the registers go on unchanged.
@@ -650,7 +660,9 @@ ends is taken normally, though ready may still be low in that cycle.
        sequence ``phyN_tx_data`` and ``phyN_tx_k`` are 0. The lane's registers
        stay readable and writable.
      - On enable, the gate opens, the resets release 2 cycles later and
-       running rises 3 cycles after that. Transmit starts at BF 0 word 0 with
+       running rises 3 cycles after that. Running does not wait for
+       ``clk_txN``. With the clock stopped, the transmit side leaves reset
+       when it returns. Transmit starts at BF 0 word 0 with
        zero IQ and realigns at the first hyperframe tick. Downlink packets
        accepted before the realignment play their frames from it on.
 

@@ -595,11 +595,13 @@ logic behind a port is in reset, the port accepts no transfer.
 
 ``rst_n`` must stay low for at least 100 ns. This covers the two-flop release
 on the slowest functional clock (two ``clk_cfg`` periods, 32.6 ns) and the
-``clk_cfg`` to ``clk_core`` request toggles, with margin. ``phy_los`` resets
-the lane link and rx logic on any pulse, however short, because it asserts the
-synchronizers asynchronously. The link reset stays asserted until ``phy_los``
-has been low for two ``clk_core`` cycles, and the rx reset until it has been
-low for two ``clk_rx`` cycles.
+``clk_cfg`` to ``clk_core`` request toggles, with margin. ``phy_los`` asserts
+the lane link and rx reset synchronizers asynchronously and must stay high for
+at least one ``clk_core`` period (8.138 ns). That covers the reset pins'
+minimum pulse width (under 1 ns at the slow corner) through the lane's
+distribution with margin, so both synchronizers see the same pulse. The link
+reset stays asserted until ``phy_los`` has been low for two ``clk_core`` cycles,
+and the rx reset until it has been low for two ``clk_rx`` cycles.
 
 The top core, top cfg and lane register resets come only from ``rst_n``, and
 the lane datapath reset never comes without the link, rx and tx resets. A reset
@@ -625,8 +627,9 @@ effects.
   inside a packet. It asserts the datapath, link, rx and tx resets, waits 4
   cycles and closes the clock gate. ``lane_regs`` keeps its contents.
 * On enable the sequencer opens the gate, waits 2 cycles, releases the four
-  resets and raises ``lane_running`` 3 cycles later, once the synchronizers
-  have released. After a ``MAP`` write the enable waits until the register
+  resets and raises ``lane_running`` 3 cycles later. Running does not wait for
+  ``clk_tx``. With the clock stopped, the transmit side leaves reset when it
+  returns. After a ``MAP`` write the enable waits until the register
   block has finished computing the bases. An enable during the 8-cycle guard
   or the wait for idle streams takes the lane straight back to running. An
   enable after the resets have been asserted lets the disable finish and then
