@@ -263,13 +263,27 @@ xcheck:
 	@$(call simulate_rtl,xcheck_tb,$(XCHECK_SOURCES) tests/xcheck/xcheck_tb.sv,$(XCHECK_BUILD)/sim.log) | grep --line-buffered -E "^(xcheck|ERROR|error)" || true
 	@$(call sim_verdict,xcheck $(TOP),$(XCHECK_BUILD)/sim.log)
 
+# Flops outside a lane's link reset that load from flops it clears, in the flattened RTL of the top
+.PHONY: link-reset-check
+LINK_RESET_BUILD ?= build/link_reset
+LINK_RESET_MACROS := RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist sg13g2_slgcp_1 sg13g2_mux2_2
+link-reset-check:
+	@echo "link-reset $(TOP): loads from the link reset's domain"; rm -rf $(LINK_RESET_BUILD); mkdir -p $(LINK_RESET_BUILD)
+	@yosys -q -l $(LINK_RESET_BUILD)/elaborate.log -p "read_slang -D SYNTHESIS --allow-use-before-declare --ignore-assertions \
+	  $(addprefix --blackboxed-module ,$(LINK_RESET_MACROS)) $(SRAM_MODELS) tb/fhg_cell_models.sv $(XCHECK_SOURCES) --top $(TOP); \
+	  hierarchy -top $(TOP); proc; flatten; opt_clean; write_json $(LINK_RESET_BUILD)/$(TOP).json" || \
+	  { echo "link-reset $(TOP): FAIL (elaboration, see $(LINK_RESET_BUILD)/elaborate.log)"; exit 1; }
+	@python3 tests/reset_domains/link_reset_paths.py --netlist $(LINK_RESET_BUILD)/$(TOP).json \
+	  --accepted tests/cases/link_reset_loads.txt > $(LINK_RESET_BUILD)/check.log; status=$$?; \
+	  grep -vE "^link-reset: (stage|reloaded) " $(LINK_RESET_BUILD)/check.log; exit $$status
+
 # Sign-off: both levels are built to GDS, then the lane's whole sign-off runs, with the project's
 # own checks beside it, and then the top's. Every step runs even when an earlier one fails, and the
 # target fails if any of them did. Each run's log is in build/; the sign-off command's own verdicts
 # stand in build/signoff/<configuration>/report.json.
 .PHONY: signoff signoff-checks handoff
 SIGNOFF_CORES ?= 8
-SIGNOFF_CHECKS := flat-timing scan-sim-lane scan-sim-top xcheck
+SIGNOFF_CHECKS := flat-timing scan-sim-lane scan-sim-top xcheck link-reset-check
 signoff_whole = $(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_CORES) > build/signoff_$(1).log 2>&1
 signoff_verdict = echo "signoff $(1): $$(tail -1 build/signoff_$(1).log)"
 signoff:
@@ -313,7 +327,7 @@ CI_BUILD := build/ci
 CI_CORES ?= 8
 CI_EARLY_CORES ?= 4
 CI_FUNCTION_CHECKS := lock,design,bench,coverage,mutants
-CI_STEPS := ci-flow ci-floorplan ci-early ci-equiv
+CI_STEPS := ci-flow ci-floorplan ci-early ci-equiv link-reset-check
 
 .PHONY: ci ci-function ci-flow ci-equiv ci-early ci-floorplan equiv-lane
 
