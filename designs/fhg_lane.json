@@ -20,6 +20,7 @@
   "rtl/lane/lane_rx_framer.sv",
   "rtl/lane/lane_sequencer.sv",
   "rtl/lane/lane_slot_valid.sv",
+  "rtl/lane/lane_tx_watch.sv",
   "rtl/lane/lane_ul_reader.sv",
   "rtl/lane/lane_uplink.sv"
  ],
@@ -95,9 +96,9 @@
    "+test=depth",
    "+test=regs",
    "+test=los",
-   "+test=reenable",
-   "+test=gaps,trim",
-   "+test=giveup"
+   "+test=reenable,gaps,trim,giveup",
+   "+test=realign,txstop,ltstep,trimstop:1",
+   "+test=drain,frames"
   ]
  },
  "spec": "doc/plan.rst",

@@ -5,11 +5,11 @@ Chinook-FHG design review
 The plan was reviewed against the requirements before design work began, by
 working concrete cases through it and recomputing its budgets. D1 to D10 are the
 findings of that review. S1 to S6 come from a second review of the changed
-architecture. C1 to C26 are faults found once the RTL and the layouts existed.
+architecture. C1 to C33 are faults found once the RTL and the layouts existed.
 Every fix is part of the Chinook-FHG specification. O1 to O3, O5, O6, O8 and O9 are
-closed by the rows they name, O7 by a setting of the sign-off configurations, and O4 is open. C23 to C26 are mended by functional ECO 1
-on the lane (``eco/``), whose layout starts from release 1.2's routed lane; release 1.3 carries
-that layout, and release 1.2's own lane keeps C23 and C24.
+closed by the rows they name, O7 by a setting of the sign-off configurations, and O4
+and O10 to O13 are open. C25 and C26 concern the stage of functional ECO 1 on
+release 1.2's routed lane (``eco/``), which runs at commit ``c1c0667``.
 
 .. list-table::
    :header-rows: 1
@@ -393,13 +393,11 @@ that layout, and release 1.2's own lane keeps C23 and C24.
        more. Unaligned playout also read words that the writer was filling
        (22 port collisions).
      - medium
-     - Functional ECO 1: the flags are cleared by the slot count while the
-       transmit slot is more than one slot from it, and by the transmit slot
-       only on a step of one; playout reads no slot before its first
+     - The flags are cleared by the slot count until the transmit side
+       tracks local time (C29), and playout reads no slot before its first
        realignment. The specification gives the outcome (played at its
        presentation time).
-     - ``test=reenable`` (a listed miss on release 1.2's RTL, passes
-       patched), ``eco1_bench_1``, sign-off of ``fhg_lane_eco1``
+     - ``test=reenable``, ``eco1_bench_1``
    * - C24
      - The writer's bound from playout did not hold with gaps inside an
        ``s_axis`` packet or in the cycle after the depth loop changes an
@@ -409,15 +407,12 @@ that layout, and release 1.2's own lane keeps C23 and C24.
        window from the old offset and its slot from the new one and played one
        frame early (lane 2 axc 0, 68 errors in ``test=trim``).
      - medium
-     - Functional ECO 1: a packet is placed with the registered offset that
-       its window uses, and one whose last beat comes later than a packet
+     - A packet is placed with the registered offset that its window uses, and one whose last beat comes later than a packet
        without gaps at the lower bound could end is dropped as late. The
        specification states the bound with gaps and offset changes
        included.
      - ``test=gaps`` and ``test=trim`` at both ``clk_tx`` phases, with the
-       SRAM wrapper's port check (listed misses on release 1.2's RTL, pass
-       patched; closest approach 229.2 ns), ``eco1_bench_1``, sign-off of
-       ``fhg_lane_eco1``
+       SRAM wrapper's port check, ``eco1_bench_1``
    * - C25
      - The ECO plan took a routed net for one of the patched synthesis by
        equal random values alone: the length error counter's bits 19 to 31
@@ -443,6 +438,80 @@ that layout, and release 1.2's own lane keeps C23 and C24.
        1.2's timing.
      - Top timing on the ECO'd lane's views (``--only``, setup +0.107 ns),
        ``eco1_layout_1``
+   * - C27
+     - At each realignment of the transmit side, BF 1 of the realigned
+       hyperframe played fields read for the old play slot: ``read_slot`` was
+       set at word 29 from the old slot and not reloaded, and the jump to word
+       5 cut the reads of containers 0 to 3, which had started before it
+       (lane 0 axc 0, frame 615,937 played zero in ``test=realign``).
+     - medium
+     - At a realignment playout clears its read pipeline and IQ blocks, takes
+       the slot of BF 1 for its reads and reads containers 0 to 3 again in the
+       windows of containers 12 to 15.
+     - ``test=realign``
+   * - C28
+     - The transmit side judged its alignment only by the play slot modulo 68
+       with a tolerance of one slot. A ``clk_txN`` stop of 68 *n* frames, less
+       0 or 1, was never realigned, and after a stop or a step of local time
+       playout read with a stale phase, so it met the writer on a word
+       (``u_lane3.u_downlink.u_jbuf1``, 39 collisions in ``test=txstop``) and
+       played the field written 68 frames earlier in empty slots
+       (``test=ltstep``).
+     - high
+     - The tick checks the whole position (BF counter, word counter within
+       four words, play slot). A watch on ``clk_core`` drops the alignment at
+       a step of local time and at a ``clk_tx`` stop, the latter through an
+       asynchronous clear that acts with the clock stopped. From then to the
+       next tick playout sends zero IQ and reads no word.
+     - ``test=txstop``, ``test=ltstep``, the SRAM wrapper's port check
+   * - C29
+     - With ``clk_txN`` stopped in slot *s*, the frozen crossed transmit slot
+       came within one of the slot count, so only a transmit step could clear
+       flags and none came: slots *s* − 2 to *s* kept their flags and replayed
+       68 *n* frames later (lane 2 axc 0 in ``test=txstop``).
+     - medium
+     - A clear pointer trails the transmit slot only while the transmit side
+       is tracking local time (its alignment crossed back), and the slot count
+       otherwise, clearing up to two slots behind its leader.
+     - ``test=txstop``, ``test=ltstep``
+   * - C30
+     - The depth loop recorded each packet's depth against the crossed
+       transmit slot whether or not the transmit side was aligned, so during a
+       ``clk_txN`` stop, and until the realignment after one, it trimmed the
+       offsets at every hyperframe tick toward a depth that did not exist.
+     - medium
+     - The depth is recorded only while the transmit side is tracking.
+     - ``test=trimstop``
+   * - C31
+     - A lane disabled while the tail of one uplink packet sat in the top's
+       second slice and the next packet's first beat in the first never ended
+       its disable sequence: the one flag for both slices was cleared by the
+       tail's last beat, the gate closed to the lane and the slice never
+       drained (24 of 91 cases in ``test=drain``).
+     - high
+     - The top counts the packets inside both slices and keeps granting a
+       stopped lane until the count is zero.
+     - ``test=drain``
+   * - C32
+     - Containers of 16 to 18 bits gave uplink frames of 54 to 58 bytes, below
+       the Ethernet minimum, and padded downlink frames for them were all
+       dropped as length errors, because the top ignored the length field.
+     - medium
+     - The packetizer pads to 60 bytes, and the depacketizer sends the lane
+       only the bytes that the length field gives. A length field that is not
+       2 *W* or exceeds the frame still counts as a length error.
+     - ``test=frames``
+   * - C33
+     - Flops outside the link reset loaded from flops that it clears
+       asynchronously, so a ``phyN_los`` edge inside a ``clk_core`` capture
+       window could split them: ``offer_pending`` and the staged packet's
+       container, time and last keep, ``UL_OVERRUNS``, and the register
+       file's read of ``lane_link_up``.
+     - medium
+     - Each such load goes through one flop outside the link reset that loads
+       a single flop of the link logic. The staged packet's fields follow the
+       fill's registers while nothing is pending.
+     - ``make link-reset-check`` (25 failing loads before, 0 after)
    * - O1
      - Jitter-buffer word collisions between the writer and playout.
      - —
@@ -476,7 +545,7 @@ that layout, and release 1.2's own lane keeps C23 and C24.
        caught. It breaks the lane port rule, which a top-level bench cannot
        see, and the lane's ready covers the shorter quiet time at the top's
        ports.
-     - C9, ``test=giveup`` in ``make eco-bench``, ``eco1_bench_2``
+     - C9, ``test=giveup``, ``eco1_bench_2``
    * - O5
      - The top's routed report on the lanes' shift models read scan-shift hold
        at −0.02 ns where flat timing read +0.042 ns.
@@ -492,9 +561,8 @@ that layout, and release 1.2's own lane keeps C23 and C24.
        appear to be cleared by the transmit slot while it is still unaligned.
        Seen in a probe that kept lane 3 disabled for 24 us.
      - —
-     - Closed by C23 in the ECO'd lane. Release 1.2's lane keeps it;
-       ``test=disable`` still keeps lane 3's downlink off until playout has
-       realigned.
+     - Closed by C23. ``test=disable`` keeps lane 3's downlink off until
+       playout has realigned.
      - C23
    * - O8
      - Scan-shift hold at the fast corner: flat timing read the ``m_axis`` and
@@ -520,3 +588,44 @@ that layout, and release 1.2's own lane keeps C23 and C24.
        checks passed with ``--only`` (shift hold +0.172 ns on release 1.2's
        lanes, +0.168 ns on the ECO'd lanes); no whole run has used them yet.
      - ``eco1_layout_1``, ``make flat-timing``
+   * - O10
+     - The transmit side sees a ``clk_txN`` stop only after 6 ``clk_core``
+       cycles without a step of the crossed word counter. A shorter stop
+       leaves playout late by as much, which the next tick corrects when that
+       is more than four words, and a stop that ends 6 to 10 cycles after it
+       began can let the asynchronous clear of the alignment meet a running
+       ``clk_tx`` at the read enables and the IQ blocks.
+     - low
+     - Open. The plan states the window. No test stops ``clk_txN`` for under
+       38 frames.
+     - ``test=txstop``
+   * - O11
+     - In the testbench a lane can lock to its PHY stream's own marker when
+       that marker reaches the lane between its enable or ``phy_los`` release
+       and the relock that the test sends, and the uplink checker then counts
+       groups from the wrong frame. The stream timing of today's runs keeps
+       clear of it, and between the tests of one run every PHY stream starts
+       again at BF 0. Seen with other starting BF numbers in a copy of the
+       bench.
+     - low
+     - Open, a weakness of the bench only. The framer does what the interface
+       specifies.
+     - ``test=drain,frames``, ``test=los``
+   * - O12
+     - At full load a container's recorded depth reads one frame off for one
+       packet group in 17, so a settled loop trims once and back when a tick
+       falls on such a group (lane 1 axc 2 and 6 in ``test=trimstop``). The
+       cause was not traced.
+     - low
+     - Open. ``test=trimstop`` predicts the trims from the depths it reads.
+     - ``test=trimstop``
+   * - O13
+     - ``make link-reset-check`` reads the RTL as the open synthesis tool
+       elaborates it, not the synthesized netlist, and its reloaded loads
+       rest on the reasons written in ``tests/cases/link_reset_loads.txt``
+       rather than a proof. Flops after the three single-flop stages can go
+       metastable for part of a cycle at a ``phyN_los`` edge.
+     - low
+     - Open. Each stage loads one flop, so every later load sees one settled
+       value.
+     - ``make link-reset-check``

@@ -441,8 +441,9 @@ Drive ``tu_frame_pulse`` high for exactly one ``clk_core`` cycle at each 10 ms
 radio-frame boundary, with ``tu_tod`` holding the number of the frame that
 starts. Both have an input delay of 4.1 ns. With pulses exactly 1,228,800
 cycles apart, each pulse leaves local time unchanged. A pulse at another
-spacing steps local time, but the jitter-buffer slot count is never moved by
-it. ``PULSE_OFFSET`` sets the phase of local time against the pulse.
+spacing steps local time. The jitter-buffer slot count keeps its value, and
+each lane's transmit side sends zero IQ blocks from the step to its
+realignment at the next hyperframe tick. ``PULSE_OFFSET`` sets the phase of local time against the pulse.
 
 Bring-up
 ========
@@ -469,17 +470,18 @@ Loss of lock and restart
 
 When a PHY loses lock, its clocks may stop and ``phyN_los`` rises. The lane's
 receive side is reset. A packet already being sent on the fabric finishes, and
-no partial packet is sent. The lane keeps transmitting whatever its jitter
-buffer holds, so the far end can keep or regain lock. The other lanes are not
-affected.
+no partial packet is sent. While ``clk_txN`` runs, the lane keeps transmitting
+whatever its jitter buffer holds, so the far end can keep or regain lock. The
+other lanes are not affected.
 
 When lock returns and ``phyN_los`` falls, the receive side acquires at the next
 hyperframe marker and sends its first uplink packet 16 basic frames later. The
 transmit side realigns to local time at the first hyperframe start after its
-clock returns. The hyperframe in which it realigns goes out without its
-marker. You need not write any register. The lane has resumed within two
-hyperframes (133 us) of word lock, and the four restart runs on the RTL
-measured at most 71.55 us. The runs and their figures are in the Chinook-FHG
+clock returns. From the stop to that realignment it sends zero IQ blocks and
+reads no jitter-buffer word, and the hyperframe in which it realigns goes out
+without its marker unless its counters were still in phase. You need not write any register. The lane has resumed
+within two hyperframes (133 us) of word lock, and the four restart runs on the
+RTL measured at most 71.55 us. The runs and their figures are in the Chinook-FHG
 restart results.
 
 Not checked

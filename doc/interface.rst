@@ -241,6 +241,9 @@ MAC comes from the flow's context entry. The time is the local time (in
 ``clk_core`` cycles modulo 9,830,400) of the cycle in which the lane saw the
 packet complete. It lies within 1 us after the last PHY word that holds the
 packet's bits entered the pins. Uplink packets carry the VLAN tag when ``ROE`` bit 16 is set.
+A packet below the Ethernet minimum of 60 bytes (*W* of 16 to 18, or 16 with the
+tag) is padded with zero bytes to 60 bytes, and its length field still gives
+2 *W*.
 
 On ``s_axis`` (downlink) the time is the presentation time of the packet's first
 BF. Bits [4:0] are ignored, and bits [23:5] give its frame number. A packet may
@@ -248,9 +251,11 @@ carry a VLAN tag whatever ``ROE`` bit 16 is. The top discards and counts in
 ``DL_DISCARDS`` a packet whose EtherType (after an optional tag) is not 0xFC3D,
 whose subType differs from ``ROE`` bits [7:0], whose flow entry has downlink
 valid clear, whose lane is not running, or that carries no payload byte. The
-top checks neither the
-destination MAC nor the length field. The lane drops a packet whose payload is
-not 2 *W* bytes and counts it in ``DL_LENGTH_ERRORS``. A packet for a container
+top does not check the destination MAC. The payload is as long as the length
+field gives, and the bytes after it, such as the pad of a frame below 60 bytes,
+are ignored. The lane drops a packet whose length field is not 2 *W*, or is
+longer than the frame after its header, and counts it in ``DL_LENGTH_ERRORS``.
+A packet for a container
 that is off, or numbered 8 to 15, has *W* = 0 and is always dropped, as late or
 early when it lies outside the window and otherwise as a length error.
 
@@ -320,10 +325,22 @@ While a lane runs, ``phyN_tx_data`` and ``phyN_tx_k`` send hyperframes without
 a break. In BF *x*, word 0 is 16'h50BC with K set when *x* = 0 and
 {8'h00, *x*\[7:0\]} with K clear otherwise, word 1 is zero, and words 2 to 31
 are the IQ block. All other words have K clear. From the ``clk_tx`` BF strobe to
-word 0 at the pins takes at most 6 ``clk_tx`` cycles. When the transmit side
-realigns to local time, at start or after a ``clk_txN`` stop, the hyperframe in
-which it realigns goes out without its marker. After a lane enable the IQ
-blocks are zero until that realignment.
+word 0 at the pins takes at most 6 ``clk_tx`` cycles.
+
+The transmit side realigns to local time at the first hyperframe tick after a
+lane enable, a ``clk_txN`` stop or a step of local time, and at any tick that
+finds its basic frames more than four words away from those of local time. The
+hyperframe in which it realigns goes out without its marker, unless its
+counters were still in phase. After a lane
+enable the IQ blocks are zero until that realignment. At a step of local time
+at a frame pulse, and when the lane sees a ``clk_txN`` stop, the transmit side
+drops its alignment. From then to the realignment its IQ blocks are zero and it
+reads no jitter-buffer word, while the hyperframes go on without a break as
+long as ``clk_txN`` runs. The lane sees a stop within 10 ``clk_core`` cycles
+of its start. A stop of less than about 6 cycles can pass unseen, and the next
+tick realigns the transmit side if it left it more than four words late. A
+downlink packet accepted before the realignment plays only its frames that fall
+after it.
 
 Timing unit
 ===========
@@ -491,8 +508,9 @@ then too.
    * - 0x00C
      - ``DL_LENGTH_ERRORS``
      - counter
-     - Downlink packets dropped because the payload is not 2 *W* bytes, not
-       counting packets dropped as late at their last beat
+     - Downlink packets dropped because the length field is not 2 *W* or is
+       longer than the frame, not counting packets dropped as late at their
+       last beat
    * - 0x010
      - ``UL_OVERRUNS``
      - counter
@@ -519,7 +537,8 @@ then too.
      - ``DEPTH[c]``
      - RW, RO
      - [6:0] target depth in frames (0), [8] loop enable (0), [22:16] last
-       measured depth (RO, 0 after the lane's datapath reset)
+       measured depth (RO, 0 after the lane's datapath reset). A depth is
+       measured only while the transmit side is aligned to local time.
    * - 0x400 + 4 *c*
      - ``DROPS[c]``
      - counter

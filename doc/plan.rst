@@ -120,6 +120,11 @@ bytes, so a packet has 22 or 26 bytes of header. On the uplink the flow ID is
 16 × lane + container and orderingInfo carries the capture time. On the
 downlink orderingInfo carries the presentation time of the packet's first BF.
 
+Ethernet frames are at least 60 bytes without FCS. The packetizer pads a
+shorter uplink packet (*W* of 16 to 18, or 16 with a VLAN tag) with zero bytes
+to 60, and the length field still gives 2 *W*. Its 54 to 58 bytes take 4 beats
+as 60 bytes do, so the pad adds no fabric load.
+
 Local time and slot count
 -------------------------
 
@@ -136,9 +141,13 @@ cycles. With pulses exactly 1,228,800 cycles apart, the load leaves ``lt``
 unchanged.
 
 The slot count runs from 0 to 67. It advances by one in the cycle in which
-``lt[4:0]`` wraps from 31 to 0, starts at 0 after reset and is never loaded, so
-a step of ``lt`` at a pulse does not move it. Jitter-buffer slots are always
-taken from this count and not from a modulo of binary time. A frame number
+``lt[4:0]`` wraps from 31 to 0, starts at 0 after reset and is never loaded. A
+step of ``lt`` at a pulse therefore keeps the count's value but moves its frame
+boundaries by the low five bits of the step. A step back over a boundary makes
+the count advance once more, and a step forward over one makes it skip an
+advance. The transmit side drops its alignment at every step and realigns at
+the next hyperframe tick (see Downlink). Jitter-buffer slots are always taken
+from this count and not from a modulo of binary time. A frame number
 modulo 68 would fail because 2\ :sup:`19` mod 68 = 8 and 38,400 mod 68 = 48, so
 frames on either side of a wrap or a reload would share slots.
 
@@ -188,7 +197,11 @@ In the top, each lane's ``ul`` stream passes through a register slice
 (``top_axis_slice``) beside the lane, and the top registers each lane's
 ``lane_running`` beside it as well. New packets enter the slice only while the
 registered flag is set, and a packet whose first beat has entered the slice is
-always sent whole. The packetizer grants lanes round robin among those with a
+always sent whole. A second slice beside the packetizer follows, and the two
+can hold the tail of one packet and the head of the next. The top therefore
+counts the packets inside both slices, from a first beat in to a last beat out,
+and the packetizer keeps granting a stopped lane until that count is zero.
+The packetizer grants lanes round robin among those with a
 packet in their slice. It reads flow entry 16 × lane + container from
 ``u_flowctx``, builds the header, sends header and payload back to back on
 ``m_axis`` and writes the entry back with its packet count incremented. A flow
@@ -199,9 +212,13 @@ Downlink
 
 The depacketizer parses each packet from ``s_axis``, looks up its flow entry,
 strips the header, aligns the payload to byte 0 and sends it on the addressed
-lane's ``dl`` stream with the container number and presentation time. Packets
-with a wrong EtherType or subType, an invalid flow or a lane that is not
-running are discarded and counted.
+lane's ``dl`` stream with the container number and presentation time. It sends
+only as many payload bytes as the length field gives, so the pad of a short
+frame never reaches the lane. A frame that ends before that count is sent with
+a single byte in its last beat, and a length field of 0 as one byte, because
+the lane's byte count is then odd and never 2 *W*. Packets with a wrong
+EtherType or subType, an invalid flow or a lane that is not running are
+discarded and counted.
 
 The lane's downlink ingress stages 16 beats of 128 bits, room for two 120-byte
 payloads of 8 beats. At a packet's first beat it checks the presentation time
@@ -233,12 +250,17 @@ the end of the ring. Word *g* of the jitter buffer lives at *g*/2 in
 ``u_jbuf0`` when *g* is even and in ``u_jbuf1`` when *g* is odd, and bit masks
 write fields that do not fill a word. For each slot written, the writer sets a
 valid flag (8 × 68 flags on ``clk_core``). The flags of a slot are cleared
-once playout has left it. While the transmit slot, crossed to ``clk_core``, is
-within one slot of the slot count, a step of one clears the slot that it leaves
-and a larger jump clears nothing. While the two are further apart, as before
-the first realignment after a reset or after a ``clk_tx`` stop, the slot count
-clears the slot that it leaves instead. A slot with no current packet therefore
-plays zero IQ rather than the data of 68 frames earlier.
+once playout has left it. A clear pointer trails the transmit slot, crossed to
+``clk_core``, while the transmit side tracks local time, and trails the slot
+count otherwise, as before a realignment, while ``clk_tx`` is stopped and after
+a step of local time. The lane takes the transmit side as tracking once its
+alignment flag, crossed back to ``clk_core``, has been set for 8 cycles, and no
+longer as soon as the crossed flag falls. The pointer clears the slot one or
+two behind its leader, one slot a cycle, so the slots that a change of leader
+leaves behind are cleared as well. It moves to a leader three or more slots
+ahead without clearing, because the writer can already have set those slots
+for their next round. A slot with no current packet therefore plays zero IQ
+rather than the data of 68 frames earlier.
 
 Playout runs on ``clk_tx``. A word counter (0 to 31), a BF counter (0 to 255)
 and a play slot (0 to 67) run freely, and the BF strobe is word counter 0.
@@ -259,7 +281,9 @@ playout reads the earlier of these from cycle 62 on, 12 cycles after the latest
 first write. Playout enables each macro only for the 32-bit words
 that hold the field, so the other word of a pair, which can belong to a slot
 that the writer fills in the same cycle, is not read. The bound assumes that
-``clk_tx`` runs at the frequency of ``clk_core``. With the lower bound of 3 that
+``clk_tx`` runs at the frequency of ``clk_core`` and that playout's frames start
+within a few cycles of the slot count's, which the alignment below keeps to four
+words at each tick. With the lower bound of 3 that
 was first planned, the first word of a packet at the bound was written one
 ``clk_tx`` edge before playout read the slot before it.
 
@@ -289,35 +313,62 @@ The play slot crosses to ``clk_core`` in a Gray code that is cyclic over 68
 values, the reflected code of play slot + 30. Successive codes, 67 to 0
 included, differ in one bit. The hyperframe tick crosses to ``clk_tx`` as a
 toggle through a two-flop synchronizer, together with a snapshot of ``lt_slot``
-held for the hyperframe. At each synchronized tick the transmit side computes
-the expected play slot. If its own differs by more than one, as after a
-``clk_tx`` stop or at start, it realigns by loading the play slot, setting the
-BF counter to 0 and the word counter to the matching word. The synchronized
-tick arrives about five words into BF 0, so the hyperframe in which the
-transmit side realigns goes out without its marker, and the next one carries
-it. Otherwise playout keeps running, and the depth loop absorbs any clock
-offset.
+held for the hyperframe. At each synchronized tick the transmit side checks
+its whole position. It is aligned when its BF counter is 0, its word counter is
+within four words of ``ALIGN_WORD`` − 1 (word 4) and its play slot equals the
+snapshot. The four words cover the tick's synchronizer and a small clock offset.
+If the position differs, or the transmit side has dropped its alignment, it
+realigns by loading the play slot, setting the BF counter to 0 and the word
+counter to ``ALIGN_WORD`` (5). The synchronized tick arrives about five words
+into BF 0, so the hyperframe in which the transmit side realigns goes out
+without its marker, unless its counters were still in phase, and the next one
+carries it. Otherwise playout keeps
+running. A clock offset makes it drift against local time until a tick finds it
+more than four words off and realigns it, and the depth loop absorbs the offset
+in the buffer depth.
 
-From a transmit reset (chip reset or lane enable) to its first realignment,
-playout reads no jitter-buffer slot and sends zero IQ blocks. The lane takes
-downlink packets from the first cycle in which it runs and checks them against
-the window as usual, so a packet can be accepted before playout has realigned.
+The jump to word 5 cuts the reads for BF 1, which start at word 29 of the BF
+before. At the realignment playout therefore clears its IQ blocks and its read
+pipeline, takes the slot of BF 1 for its reads, and reads containers 0 to 3
+again in the read windows of containers 12 to 15. Those windows hold no
+container while ``NUM_AXC`` is at most 12. BF 0 of the realigned hyperframe
+carries zero IQ from the jump on, and BF 1 plays its own slot like every later
+BF.
+
+The transmit side drops its alignment at a step of local time and at a
+``clk_tx`` stop. A watch on ``clk_core`` (``lane_tx_watch``) sees a step as an
+``lt_time`` other than the previous one plus one, modulo 9,830,400, and toggles
+a request that playout takes through a two-flop synchronizer. Playout then
+clears its alignment flag, its read pipeline and its IQ blocks in one ``clk_tx``
+cycle. The watch sees a stop when bit 1 of the word counter, crossed to
+``clk_core``, has not changed for 6 cycles, about 9 cycles after the stop began.
+While the crossed alignment flag is set, it then sets a request flop that clears
+the same state asynchronously through a reset synchronizer on ``clk_tx``
+(``u_align_reset``). The clear acts with ``clk_tx`` stopped, so playout reads
+nothing at its first edges when the clock returns, and it releases on
+``clk_tx``. The request ends when the cleared flag has crossed back, which needs
+no ``clk_tx`` edge. Playout's counters keep running, so the hyperframes go on
+while ``clk_tx`` runs. A stop of less than about 6 cycles is not seen and leaves
+playout late by as much, which the next tick corrects when that is more than
+four words. A stop that ends while the watch is seeing it, 6 to 10 cycles
+long, can let the asynchronous clear meet a running ``clk_tx``.
+
+From a transmit reset (chip reset or lane enable), and from a dropped alignment,
+to the next realignment, playout reads no jitter-buffer slot and sends zero IQ
+blocks. The lane takes downlink packets from the first cycle in which it runs
+and checks them against the window as usual, so a packet can be accepted before
+playout has realigned.
 Such a packet is written like any other, and each of its frames that falls after
 the realignment plays at its presentation time. A frame that falls before it is
 not sent, and no counter counts it. A packet outside the window is dropped and
 counted as usual, in ``DROPS_LATE`` or ``DROPS_EARLY`` and in ``DROPS[c]``.
 
 The depth loop records ``depth[c]`` = (first + 16 − tx slot) mod 68 at each
-packet write. At each ``lt_hf_tick``, for each container with its loop enabled
+packet write while the transmit side tracks local time, and records nothing
+while it does not, since the transmit slot is then not the slot count's. At each ``lt_hf_tick``, for each container with its loop enabled
 and a depth recorded since the previous tick, it lowers ``offset[c]`` by one frame when the depth is
 above the target and raises it when below, within −32 to 31. ``TRIMS`` counts
 the trims.
-
-Release 1.2 behaves otherwise in three cases, which the bench of functional ECO 1
-lists as misses of that release: playout sends unaligned IQ before its first
-realignment after an enable and a packet accepted then can play as zeros, a
-packet whose gaps use up its lead is still written, and a packet checked in the
-cycle after an offset change lands one frame off its slot.
 
 Throughput
 ----------
@@ -635,6 +686,22 @@ effects.
   enable after the resets have been asserted lets the disable finish and then
   starts the enable.
 
+The link reset can assert at any point of a ``clk_core`` cycle, so flops that
+load from a flop it clears could take different values at that edge. No flop
+outside the link reset does, except three single flops on the datapath reset,
+each of which loads one flop of the link logic. ``offer_pending`` takes
+``fill_done``, set a cycle after a packet's last word is staged,
+``ev_ul_overrun`` takes the reader's overrun flag for ``UL_OVERRUNS``, and
+``lane_link_up`` takes the synchronized link state for the register file. Each
+settles to one value within its cycle, so every later load sees that value. The
+staged packet's container, time and last keep follow the fill's registers while
+nothing is pending and hold once ``offer_pending`` is set. The fill's own
+registers without a reset and the staging buffer also load from the link logic,
+but the fill writes them again before any use after a link reset.
+``make link-reset-check`` lists every such load in the flattened RTL of the top
+and fails on one that ``tests/cases/link_reset_loads.txt`` does not give with
+its reason.
+
 After a ``clk_rx`` and ``clk_tx`` stop with loss of lock, the framer acquires
 at the first marker after ``phy_los`` falls, at most one hyperframe (66.67 us)
 later, and the first uplink packet follows 16 BFs (4.17 us) after that. The
@@ -928,8 +995,9 @@ Verification
 
 The testbench drives all four PHY lanes, the fabric, the timing unit and the
 AXI4-Lite port and checks the outputs against a reference model. It drives
-every synchronous input 1 ns after the clock edge. It has twelve runs, listed
-in ``tests/cases/bench_runs.txt``, and all twelve pass on the RTL. In the
+every synchronous input 1 ns after the clock edge. Its twelve runs, listed in
+``tests/cases/bench_runs.txt``, hold the tests below, several of them in turn
+in one run, and all pass on the RTL. In the
 ``los``, ``resets``, ``disable``, ``window``, ``depth`` and ``regs`` runs, lane
 0 carries eight containers in an order other than their index, with varied
 widths and start bits, so that packets end with different fills of their last
@@ -952,7 +1020,7 @@ just after.
      - Four lanes at full load both ways with eight 60-bit containers. Prints
        ``FIGURE lane_iq_mbps``, the lowest lane and direction IQ rate over
        whole BFs in steady state, and the fabric load each way.
-   * - ``test=restart +lane=0`` to ``+lane=3`` (four runs)
+   * - ``test=restart:0`` to ``restart:3`` (one run)
      - One lane's ``clk_rx`` and ``clk_tx`` stop for 20 us at full load, at a
        different phase of the hyperframe for each of lanes 0 to 2, and with
        word lock just after a K28.5 for lane 3. ``clk_tx`` restarts on the
@@ -1015,8 +1083,9 @@ just after.
      - Uplink 71.55 us, playout 66.20 us
      - 133 us
 
-Functional ECO 1 adds four runs to the bench, which ``make eco-bench`` runs on a
-copy of the sources with the ECO's patches and on one with its tests alone.
+The other tests cover lane re-enables, gaps and offset changes on the
+downlink, the transmit side's alignment, the streams at a lane disable and
+short frames.
 
 .. list-table::
    :header-rows: 1
@@ -1043,6 +1112,48 @@ copy of the sources with the ECO's patches and on one with its tests alone.
        reached the give-up lag, twice per lane. No packet of that group may
        leave, every packet of the next group must, and ``UL_OVERRUNS`` must
        count exactly the packets that did not leave.
+   * - ``test=drain``
+     - Lane disables with ``m_axis_tready`` low while the lane's packets pile
+       up in the top. First all four lanes with eight 60-bit containers, the
+       stall starting 100 to 320 cycles after a group of the lane has left,
+       the disable 170 to 400 cycles later and ``m_axis_tready`` back 0 to 400
+       cycles after that. Then each lane alone, the stall starting at beat 2
+       to 8 of its packet. The resets must assert within 128 cycles of the
+       later of the disable and the return of ``m_axis_tready``, the transmit
+       outputs must then stay 0, ``LANE_STATUS`` must show running and link
+       up 0, a ``MAP`` write must take effect and no packet of the lane may
+       start later.
+   * - ``test=realign``
+     - All lanes enabled 44 to 50 frames before a hyperframe tick, at several
+       phases of a frame, with packets for three groups offered at once. BF 1
+       of the realigned hyperframe is decoded from the PHY words and checked
+       field by field, every BF before the tick must carry zero IQ, and every
+       frame from the tick on is checked.
+   * - ``test=txstop``
+     - ``clk_txN`` stops at full load: of 68 and 136 frames less 0 or 1 just
+       after a tick, one per lane, six stops of lane 3 of 38 and 106 frames
+       with leads of 8 to 46 frames, and on lane 2, with its packets stopped,
+       stops of 68 + 5 and 68 + 40 frames that end 4 frames before a tick.
+       Zero IQ from the return to the next tick, realignment at that tick, no
+       two-port collision and zero IQ in every slot without a packet.
+   * - ``test=ltstep``
+     - Steps of local time by ``PULSE_OFFSET`` writes, 22 cycles back within a
+       frame and 29 cycles back over a frame edge, each followed by packets at
+       the lower bound in every cycle of a frame on every lane, then three
+       steps of 13 to 16 cycles at full load with slots left empty. Same
+       checks as ``test=txstop``.
+   * - ``test=trimstop``
+     - The depth loops of all four lanes settled at their targets, then one
+       lane's ``clk_txN`` stopped for 1,024 frames while the fabric keeps
+       sending its packets. The stopped lane must count no trim and keep its
+       offsets from the stop to its realignment, the other lanes trim as
+       their depths predict, and the stopped lane's loop trims again after
+       the realignment.
+   * - ``test=frames``
+     - Containers of 16, 18 and 20 bits with and without the VLAN tag. Every
+       uplink frame must be at least 60 bytes with a zero pad, padded
+       downlink frames must play, and padded frames whose length field is
+       wrong, zero or longer than the frame must count as length errors.
 
 The restart figures are measured by ``test=restart`` on the RTL. Known weaknesses of the design and of its checks stand
 as open rows in the Chinook-FHG design review.

@@ -15,6 +15,7 @@ package fhg_model_pkg;
   localparam int CYCLES_PER_RADIO_FRAME = 1228800;
   localparam int SLOTS = 68;
   localparam int FRAMES_PER_PACKET = 16;
+  localparam int FRAME_BYTES_MIN = 60;
   localparam int JB_FRAMES = 1024;
   localparam int UL_GIVE_UP_LAG = 31;
 
@@ -319,6 +320,12 @@ package fhg_model_pkg;
                             input logic [47:0] dst, input bit vlan, ref logic [7:0] bytes[$]);
       build_header(dst, src_mac, vlan, vlan_tci, subtype, 8'(lane * FLOWS_PER_LANE + axc), 2 * width[lane][axc], capture, bytes);
       ul_payload(lane, axc, seq0, bytes);
+      pad_frame(bytes);
+    endfunction
+
+    // pad a frame with zero bytes to the Ethernet minimum without FCS
+    function void pad_frame(ref logic [7:0] bytes[$]);
+      while (bytes.size() < FRAME_BYTES_MIN) bytes.push_back(8'h00);
     endfunction
 
     // downlink payload for presentation frame first_frame

@@ -99,6 +99,25 @@ modes = ["func"]
 reason = "slot snapshot held stable for a hyperframe and taken on clk_tx only after its toggle has passed the synchronizer"
 
 [[crossing]]
+scheme = "reset"
+from = ["u_downlink.u_tx_watch.unalign"]
+to = ["u_downlink.u_align_reset.stage1", "u_downlink.u_align_reset.stage2"]
+modes = ["func"]
+reason = "a clk_tx stop seen on clk_core clears the transmit alignment asynchronously while the clock is stopped; the clear releases through its own synchronizer on clk_tx"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_downlink.u_playout.aligned", "u_downlink.u_playout.word_count"]
+modes = ["func"]
+reason = "transmit alignment, and bit 1 of the word counter that shows clk_tx running, each a single bit read on clk_core"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_downlink.u_tx_watch.drop_toggle"]
+modes = ["func"]
+reason = "request to drop the transmit alignment at a step of local time, a toggle taken on clk_tx"
+
+[[crossing]]
 scheme = "static"
 from = ["u_regs.map_width", "u_regs.map_start", "u_regs.jb_base", "u_regs.rx_base"]
 modes = ["func"]

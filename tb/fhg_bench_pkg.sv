@@ -186,6 +186,11 @@ package fhg_bench_pkg;
     static longint tx_zero_before[NUM_LANES] = '{default: -1};
     static int tx_zero_prints[NUM_LANES] = '{default: 0};
 
+    // raw transmit words of a lane and their clk_core cycles, kept while a test records them
+    static bit tx_record_on[NUM_LANES] = '{default: 0};
+    static logic [16:0] tx_record_word[NUM_LANES][$];
+    static longint tx_record_cycle[NUM_LANES][$];
+
     static function void fail(input string message);
       errors++;
       if (errors == 1) begin
@@ -346,6 +351,7 @@ package fhg_bench_pkg;
       int axc;
       int w;
       int length;
+      int frame_bytes;
       logic [47:0] dst;
       logic [47:0] src;
       logic [23:0] capture;
@@ -397,9 +403,16 @@ package fhg_bench_pkg;
       if (bytes[type_at + 2] != model.subtype) fail($sformatf("%s: subType %02h, expected %02h", tag, bytes[type_at + 2], model.subtype));
       length = {bytes[type_at + 4], bytes[type_at + 5]};
       if (length != 2 * w) fail($sformatf("%s: length field %0d, expected %0d", tag, length, 2 * w));
-      if (bytes.size() != header + 2 * w) begin
-        fail($sformatf("%s: packet of %0d bytes, expected %0d", tag, bytes.size(), header + 2 * w));
+      frame_bytes = imax(header + 2 * w, FRAME_BYTES_MIN);
+      if (bytes.size() != frame_bytes) begin
+        fail($sformatf("%s: packet of %0d bytes, expected %0d", tag, bytes.size(), frame_bytes));
         return;
+      end
+      for (int i = header + 2 * w; i < frame_bytes; i++) begin
+        if (bytes[i] !== 8'h00) begin
+          fail($sformatf("%s: pad byte %0d is %02h", tag, i, bytes[i]));
+          break;
+        end
       end
       dst = {bytes[0], bytes[1], bytes[2], bytes[3], bytes[4], bytes[5]};
       src = {bytes[6], bytes[7], bytes[8], bytes[9], bytes[10], bytes[11]};
@@ -584,6 +597,10 @@ package fhg_bench_pkg;
 
     // PHY outputs that must stay 0 while the lane is in reset or disabled
     static function void tx_check_quiet(input int lane, input logic [15:0] data, input logic k);
+      if (tx_record_on[lane]) begin
+        tx_record_word[lane].push_back({k, data});
+        tx_record_cycle[lane].push_back(core_cycle);
+      end
       if (!tx_quiet[lane] || (data === 16'h0000 && k === 1'b0)) return;
       if (tx_quiet_prints[lane] < 4) fail($sformatf("lane %0d transmits %h k %b while it should be in reset", lane, data, k));
       else errors++;
@@ -741,6 +758,7 @@ package fhg_bench_pkg;
         void'(packet.bytes.pop_back());
         void'(packet.bytes.pop_back());
       end
+      model.pad_frame(packet.bytes);
       return packet;
     endfunction
 

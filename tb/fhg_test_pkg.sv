@@ -616,7 +616,7 @@ package fhg_test_pkg;
       starts = '{128, 58, 306, 80, 246, 420, 2, 182};
     endfunction
 
-    // map 0: eight containers of 60 bits, 1: mixed map, 2: spread map
+    // map 0: eight containers of 60 bits, 1: mixed map, 2: spread map, 3: short map
     task configure_lane(input int lane, input int map);
       int widths[NUM_AXC];
       int starts[NUM_AXC];
@@ -624,6 +624,8 @@ package fhg_test_pkg;
         mixed_map(widths, starts);
       end else if (map == 2) begin
         spread_map(widths, starts);
+      end else if (map == 3) begin
+        short_map(widths, starts);
       end else begin
         for (int c = 0; c < NUM_AXC; c++) begin
           widths[c] = 60;
@@ -2789,6 +2791,12 @@ package fhg_test_pkg;
           "gaps": test_gaps();
           "trim": test_trim();
           "giveup": test_giveup();
+          "realign": test_realign();
+          "txstop": test_txstop();
+          "ltstep": test_ltstep();
+          "trimstop": test_trimstop(sequence_lanes[i]);
+          "drain": test_drain();
+          "frames": test_frames();
           default: fail($sformatf("unknown test %s", test_now));
         endcase
       end
@@ -2840,6 +2848,11 @@ package fhg_test_pkg;
         dl_axc_mask[lane] = '1;
         overruns_allowed[lane] = 0;
         ul_skips_allowed[lane] = 0;
+
+        // Restart every PHY stream at BF 0, as at the start of a run. The stream's own marker
+        // could otherwise reach a lane between its enable and the relock in bring_up, and the
+        // lane would lock to a hyperframe that the relock then breaks.
+        phy_restart[lane] = 1;
       end
     endfunction
   endclass

@@ -18,6 +18,7 @@ rtl/lane/lane_regs.sv
 rtl/lane/lane_rx_framer.sv
 rtl/lane/lane_sequencer.sv
 rtl/lane/lane_slot_valid.sv
+rtl/lane/lane_tx_watch.sv
 rtl/lane/lane_ul_reader.sv
 rtl/lane/lane_uplink.sv
 rtl/top/fhg_top.sv

@@ -235,8 +235,10 @@ module fhg_lane #(
     dl_time_q <= dl_time;
   end
 
-  always_ff @(posedge clk_core_gated or negedge link_rst_n) begin
-    if (!link_rst_n) begin
+  // Keep the link state out of the link reset, so that the register file never reads a flop
+  // that loss of lock clears in mid-cycle
+  always_ff @(posedge clk_core_gated or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       lane_link_up <= 1'b0;
     end else begin
       lane_link_up <= link_up_core;
@@ -332,7 +334,7 @@ module fhg_lane #(
     .ev_drop_axc   (ev_drop_axc),
     .ev_len_err    (ev_len_err && core_rst_n),
     .ev_trim       (ev_trim && core_rst_n),
-    .ev_ul_overrun (ev_ul_overrun && link_rst_n)
+    .ev_ul_overrun (ev_ul_overrun && core_rst_n)
   );
 
   // uplink
@@ -372,6 +374,7 @@ module fhg_lane #(
     .clk_tx        (clk_tx_root),
     .tx_rst_n      (tx_rst_n),
     .scan_en       (scan_en),
+    .test_mode     (test_mode),
     .lt_time       (lt_time_q),
     .lt_slot       (lt_slot_q),
     .lt_hf_tick    (lt_hf_tick_q),

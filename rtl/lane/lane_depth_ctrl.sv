@@ -10,6 +10,7 @@ module lane_depth_ctrl #(
   input  logic [3:0]           done_axc,
   input  logic [6:0]           done_first,
   input  logic [6:0]           tx_slot,
+  input  logic                 tx_tracking,
   input  logic [NUM_AXC*7-1:0] cfg_target,
   input  logic [NUM_AXC-1:0]   cfg_loop_en,
   output logic [NUM_AXC*7-1:0] depth,
@@ -86,13 +87,15 @@ module lane_depth_ctrl #(
   assign ev_trim = trim_valid;
 
   // record the depth at each packet write, a measurement serves one scan
+  // A transmit slot that is not aligned to the slot count gives no depth, so nothing is recorded
+  // until playout has realigned after a reset, a clk_tx stop or a step of local time.
   for (genvar c = 0; c < NUM_AXC; c++) begin : g_container
     always_ff @(posedge clk_core or negedge core_rst_n) begin
       if (!core_rst_n) begin
         depth[c*7 +: 7] <= 7'd0;
         recorded[c] <= 1'b0;
       end else begin
-        if (done_valid && (done_axc == 4'(c))) begin
+        if (done_valid && tx_tracking && (done_axc == 4'(c))) begin
           depth[c*7 +: 7] <= depth_now;
           recorded[c] <= 1'b1;
         end else if (scan_active && !lt_hf_tick && (scan_axc == 4'(c))) begin

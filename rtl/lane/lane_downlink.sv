@@ -8,6 +8,7 @@ module lane_downlink #(
   input  logic                  clk_tx,
   input  logic                  tx_rst_n,
   input  logic                  scan_en,
+  input  logic                  test_mode,
   input  logic [23:0]           lt_time,
   input  logic [6:0]            lt_slot,
   input  logic                  lt_hf_tick,
@@ -146,18 +147,20 @@ module lane_downlink #(
 
   // slot validity
   logic [NUM_AXC*68-1:0] slot_valid;
+  logic                  tx_tracking;
 
   lane_slot_valid #(
     .NUM_AXC (NUM_AXC)
   ) u_slot_valid (
-    .clk_core   (clk_core),
-    .core_rst_n (core_rst_n),
-    .set_valid  (done_valid),
-    .set_axc    (done_axc),
-    .set_first  (done_first),
-    .lt_slot    (lt_slot),
-    .tx_slot    (tx_slot),
-    .slot_valid (slot_valid)
+    .clk_core    (clk_core),
+    .core_rst_n  (core_rst_n),
+    .set_valid   (done_valid),
+    .set_axc     (done_axc),
+    .set_first   (done_first),
+    .lt_slot     (lt_slot),
+    .tx_slot     (tx_slot),
+    .tx_tracking (tx_tracking),
+    .slot_valid  (slot_valid)
   );
 
   // depth loop
@@ -171,6 +174,7 @@ module lane_downlink #(
     .done_axc    (done_axc),
     .done_first  (done_first),
     .tx_slot     (tx_slot),
+    .tx_tracking (tx_tracking),
     .cfg_target  (cfg_target),
     .cfg_loop_en (cfg_loop_en),
     .depth       (depth),
@@ -201,6 +205,34 @@ module lane_downlink #(
     .tx_slot    (tx_slot)
   );
 
+  // transmit alignment, dropped at a clk_tx stop or a step of local time
+  logic play_aligned;
+  logic word_beat;
+  logic drop_toggle;
+  logic unalign;
+  logic align_source_n;
+  logic align_rst_n;
+
+  lane_tx_watch u_tx_watch (
+    .clk_core     (clk_core),
+    .core_rst_n   (core_rst_n),
+    .lt_time      (lt_time),
+    .word_beat    (word_beat),
+    .play_aligned (play_aligned),
+    .drop_toggle  (drop_toggle),
+    .unalign      (unalign),
+    .tracking     (tx_tracking)
+  );
+
+  assign align_source_n = tx_rst_n & ~unalign;
+
+  fhg_reset_sync u_align_reset (
+    .clk       (clk_tx),
+    .rst_in_n  (align_source_n),
+    .test_mode (test_mode),
+    .rst_out_n (align_rst_n)
+  );
+
   // playout
   logic [8:0]  read_addr;
   logic [1:0]  read_enable;
@@ -212,17 +244,21 @@ module lane_downlink #(
   ) u_playout (
     .clk_tx      (clk_tx),
     .tx_rst_n    (tx_rst_n),
+    .align_rst_n (align_rst_n),
     .cfg_width   (cfg_width),
     .cfg_start   (cfg_start),
     .cfg_jb_base (cfg_jb_base),
     .slot_valid  (slot_valid),
     .hf_toggle   (hf_toggle),
     .hf_slot     (hf_slot),
+    .drop_toggle (drop_toggle),
     .mem_addr    (read_addr),
     .mem_read    (read_enable),
     .mem_data0   (read_data0),
     .mem_data1   (read_data1),
     .slot_gray   (slot_gray),
+    .aligned     (play_aligned),
+    .word_beat   (word_beat),
     .phy_tx_data (phy_tx_data),
     .phy_tx_k    (phy_tx_k)
   );

@@ -5,17 +5,21 @@ module lane_playout #(
 ) (
   input  logic                  clk_tx,
   input  logic                  tx_rst_n,
+  input  logic                  align_rst_n,
   input  logic [NUM_AXC*6-1:0]  cfg_width,
   input  logic [NUM_AXC*9-1:0]  cfg_start,
   input  logic [NUM_AXC*15-1:0] cfg_jb_base,
   input  logic [NUM_AXC*68-1:0] slot_valid,
   input  logic                  hf_toggle,
   input  logic [6:0]            hf_slot,
+  input  logic                  drop_toggle,
   output logic [8:0]            mem_addr,
   output logic [1:0]            mem_read,
   input  logic [31:0]           mem_data0,
   input  logic [31:0]           mem_data1,
   output logic [6:0]            slot_gray,
+  output logic                  aligned,
+  output logic                  word_beat,
   output logic [15:0]           phy_tx_data,
   output logic                  phy_tx_k
 );
@@ -26,6 +30,10 @@ module lane_playout #(
   // cycles from the strobe to the control word at the output register
   localparam logic [4:0] OUTPUT_DELAY = 5'd3;
   localparam logic [4:0] LOAD_WORD = 5'd4;
+  // last word count at which a tick still finds playout aligned, four words after ALIGN_WORD - 1
+  localparam logic [4:0] NEAR_LAST = 5'd8;
+  // containers re-read for BF 1 after a realignment, in the read windows of containers 12 to 15
+  localparam logic [3:0] REFILL_WINDOW = 4'd12;
   localparam logic [6:0] CODE_BIAS = 7'd30;
 
   // configuration tables and slot flags, padded to 16 entries
@@ -65,37 +73,54 @@ module lane_playout #(
 
   assign tick = tick_sync != tick_seen;
 
+  // request from clk_core to drop the alignment
+  logic drop_sync;
+  logic drop_seen;
+  logic drop;
+
+  fhg_sync u_drop_sync (
+    .clk   (clk_tx),
+    .rst_n (tx_rst_n),
+    .d     (drop_toggle),
+    .q     (drop_sync)
+  );
+
+  assign drop = drop_sync != drop_seen;
+
   // word, basic frame and slot counters
   logic [4:0] word_count;
   logic [7:0] frame_count;
   logic [6:0] play_slot;
   logic [6:0] read_slot;
-  logic       aligned;
-  logic [6:0] slot_gap;
-  logic       slot_near;
+  logic [6:0] first_read_slot;
+  logic       position_near;
   logic       realign;
+  logic       flush;
 
-  // hf_slot is held for a hyperframe and read only after the toggle has settled
-  assign slot_gap = (play_slot >= hf_slot) ? play_slot - hf_slot : play_slot + 7'(SLOTS) - hf_slot;
-  assign slot_near = (slot_gap <= 7'd1) || (slot_gap == 7'(SLOTS - 1));
-  assign realign = tick && (!aligned || !slot_near);
+  // Judge the whole position at the tick, so that a stop of a multiple of 68 frames is seen too.
+  // The four words either side of ALIGN_WORD - 1 cover the tick's synchronizer and a small clock
+  // offset. hf_slot is held for a hyperframe and read only after the toggle has settled.
+  assign position_near = (frame_count == 8'd0) && (word_count <= NEAR_LAST) && (play_slot == hf_slot);
+  assign realign = tick && !drop && (!aligned || !position_near);
+  assign flush = realign || drop;
+  assign first_read_slot = (hf_slot == 7'(SLOTS - 1)) ? 7'd0 : hf_slot + 7'd1;
 
   always_ff @(posedge clk_tx or negedge tx_rst_n) begin
     if (!tx_rst_n) begin
       tick_seen <= 1'b0;
+      drop_seen <= 1'b0;
       word_count <= 5'd0;
       frame_count <= 8'd0;
       play_slot <= 7'd0;
       read_slot <= 7'd1;
-      aligned <= 1'b0;
       slot_gray <= 7'b0010001;
     end else begin
       tick_seen <= tick_sync;
+      drop_seen <= drop_sync;
       if (realign) begin
         word_count <= ALIGN_WORD;
         frame_count <= 8'd0;
         play_slot <= hf_slot;
-        aligned <= 1'b1;
       end else begin
         word_count <= word_count + 5'd1;
         if (word_count == 5'd31) begin
@@ -111,16 +136,53 @@ module lane_playout #(
           read_slot <= play_slot + 7'd2;
         end
       end
+      if (realign) begin
+        read_slot <= first_read_slot;
+      end
       slot_gray <= (play_slot + CODE_BIAS) ^ ((play_slot + CODE_BIAS) >> 1);
+    end
+  end
+
+  // clk_tx activity for the watch on clk_core
+  assign word_beat = word_count[1];
+
+  // alignment state
+  // A step of local time drops the alignment through drop. A clk_tx stop drops it through
+  // align_rst_n, which clears this state, the read pipeline and the IQ blocks asynchronously while
+  // the clock is stopped. Playout then reads nothing until the next realignment.
+  logic refill;
+
+  always_ff @(posedge clk_tx or negedge align_rst_n) begin
+    if (!align_rst_n) begin
+      aligned <= 1'b0;
+      refill <= 1'b0;
+    end else begin
+      if (drop) begin
+        aligned <= 1'b0;
+      end else if (realign) begin
+        aligned <= 1'b1;
+      end
+
+      // The jump to ALIGN_WORD cuts BF 1's reads of containers 0 to 3, so the realigned frame reads
+      // them again in the windows of containers 12 to 15, which hold no container.
+      if (drop) begin
+        refill <= 1'b0;
+      end else if (realign) begin
+        refill <= 1'b1;
+      end else if (word_count == 5'd29) begin
+        refill <= 1'b0;
+      end
     end
   end
 
   // read schedule: container i starts at word 2i-3 and is placed at word 2i+5
   logic       odd_word;
+  logic [3:0] window_axc;
   logic [3:0] select_axc;
 
   assign odd_word = word_count[0];
-  assign select_axc = 4'((word_count + 5'd3) >> 1);
+  assign window_axc = 4'((word_count + 5'd3) >> 1);
+  assign select_axc = (refill && (window_axc >= REFILL_WINDOW)) ? window_axc - REFILL_WINDOW : window_axc;
 
   // stage A: container lookup
   logic [3:0]  a_axc;
@@ -174,8 +236,8 @@ module lane_playout #(
     end
   end
 
-  always_ff @(posedge clk_tx or negedge tx_rst_n) begin
-    if (!tx_rst_n) begin
+  always_ff @(posedge clk_tx or negedge align_rst_n) begin
+    if (!align_rst_n) begin
       a_axc <= 4'd0;
       a_width <= 6'd0;
       a_start <= 9'd0;
@@ -235,6 +297,19 @@ module lane_playout #(
         f_part <= 90'(e_field) << e_start[4:0];
         f_word <= e_start[8:5];
       end
+
+      // flush what was read before a realignment or a drop, so that no old slot is played
+      if (flush) begin
+        b_width <= 6'd0;
+        b_valid <= 1'b0;
+        mem_read <= 2'b00;
+        c_width <= 6'd0;
+        c_valid <= 1'b0;
+        d_width <= 6'd0;
+        d_valid <= 1'b0;
+        e_field <= 60'd0;
+        f_part <= 90'd0;
+      end
     end
   end
 
@@ -272,20 +347,35 @@ module lane_playout #(
 
   assign out_word = word_count - OUTPUT_DELAY;
 
-  always_ff @(posedge clk_tx or negedge tx_rst_n) begin
-    if (!tx_rst_n) begin
+  // IQ blocks, cleared at a realignment and with the alignment
+  always_ff @(posedge clk_tx or negedge align_rst_n) begin
+    if (!align_rst_n) begin
       iq_next <= '0;
       iq_out <= '0;
-      phy_tx_data <= 16'd0;
-      phy_tx_k <= 1'b0;
-      first_word <= 1'b0;
     end else begin
-      if (word_count == LOAD_WORD) begin
+      if (flush || (word_count == LOAD_WORD)) begin
         iq_next <= '0;
       end else if (odd_word) begin
         iq_next <= iq_next | placed;
       end
 
+      if (flush) begin
+        iq_out <= '0;
+      end else if (word_count == LOAD_WORD) begin
+        iq_out <= iq_next;
+      end else if (out_word != 5'd0) begin
+        iq_out <= iq_out >> 16;
+      end
+    end
+  end
+
+  // PHY words
+  always_ff @(posedge clk_tx or negedge tx_rst_n) begin
+    if (!tx_rst_n) begin
+      phy_tx_data <= 16'd0;
+      phy_tx_k <= 1'b0;
+      first_word <= 1'b0;
+    end else begin
       first_word <= out_word == 5'd0;
       if (out_word == 5'd0) begin
         phy_tx_data <= (frame_count == 8'd0) ? 16'h50BC : {8'h00, frame_count};
@@ -296,12 +386,6 @@ module lane_playout #(
       end else begin
         phy_tx_data <= iq_out[15:0];
         phy_tx_k <= 1'b0;
-      end
-
-      if (word_count == LOAD_WORD) begin
-        iq_out <= iq_next;
-      end else if (out_word != 5'd0) begin
-        iq_out <= iq_out >> 16;
       end
     end
   end

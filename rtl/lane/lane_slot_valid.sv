@@ -10,6 +10,7 @@ module lane_slot_valid #(
   input  logic [6:0]             set_first,
   input  logic [6:0]             lt_slot,
   input  logic [6:0]             tx_slot,
+  input  logic                   tx_tracking,
   output logic [NUM_AXC*68-1:0]  slot_valid
 );
 
@@ -26,38 +27,34 @@ module lane_slot_valid #(
     end
   end
 
-  // clear the slot that the transmit side has just left
-  // Until playout has realigned after a reset its slot runs at an offset of its own and would
-  // clear the slots of packets still to be played, so the slot count clears them then. A jump of
-  // the transmit slot at the realignment clears nothing.
-  logic [6:0]       tx_slot_last;
-  logic [6:0]       lt_slot_last;
-  logic [6:0]       tx_slot_next;
-  logic [7:0]       slot_gap;
-  logic             tx_near;
-  logic             clear_valid;
-  logic [6:0]       clear_slot;
+  // clear each slot once playout has left it
+  // The pointer trails the transmit slot while the transmit side tracks local time, and the slot
+  // count otherwise, so a stopped clk_tx leaves no slot set. It clears up to two slots behind its
+  // leader, one a cycle, and jumps over a larger gap without clearing, because the writer may
+  // already have set those slots again for their next round.
+  logic [6:0]       leader_slot;
+  logic [6:0]       clear_next;
+  logic [6:0]       clear_after;
+  logic [6:0]       clear_gap;
   logic [SLOTS-1:0] clear_slots;
 
-  assign tx_slot_next = (tx_slot_last == 7'(SLOTS - 1)) ? 7'd0 : tx_slot_last + 7'd1;
-  assign slot_gap = (tx_slot >= lt_slot) ? 8'(tx_slot - lt_slot) : 8'(tx_slot) + 8'(SLOTS) - 8'(lt_slot);
-  assign tx_near = (slot_gap <= 8'd1) || (slot_gap == 8'(SLOTS - 1));
-  assign clear_valid = tx_near ? (tx_slot == tx_slot_next) : (lt_slot != lt_slot_last);
-  assign clear_slot = tx_near ? tx_slot_last : lt_slot_last;
-
-  always_comb begin
-    for (int s = 0; s < SLOTS; s++) begin
-      clear_slots[s] = clear_valid && (clear_slot == 7'(s));
-    end
-  end
+  assign leader_slot = tx_tracking ? tx_slot : lt_slot;
+  assign clear_gap = (leader_slot >= clear_next) ? leader_slot - clear_next : leader_slot + 7'(SLOTS) - clear_next;
+  assign clear_after = (clear_next == 7'(SLOTS - 1)) ? 7'd0 : clear_next + 7'd1;
 
   always_ff @(posedge clk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      tx_slot_last <= 7'd0;
-      lt_slot_last <= 7'd0;
+      clear_next <= 7'd0;
+      clear_slots <= '0;
     end else begin
-      tx_slot_last <= tx_slot;
-      lt_slot_last <= lt_slot;
+      for (int s = 0; s < SLOTS; s++) begin
+        clear_slots[s] <= ((clear_gap == 7'd1) || (clear_gap == 7'd2)) && (clear_next == 7'(s));
+      end
+      if ((clear_gap == 7'd1) || (clear_gap == 7'd2)) begin
+        clear_next <= clear_after;
+      end else if ((clear_gap >= 7'd3) && (clear_gap <= 7'(SLOTS - 3))) begin
+        clear_next <= leader_slot;
+      end
     end
   end
 

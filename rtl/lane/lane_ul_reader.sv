@@ -109,6 +109,7 @@ module lane_ul_reader #(
   logic          advance;
   logic          fill_done;
   logic          fill_failed;
+  logic          overrun_found;
 
   // read pipeline tags, aligned with the buffer address, the read and the data flop
   logic        tag_a_valid;
@@ -124,8 +125,7 @@ module lane_ul_reader #(
 
   assign issue_beat_free = !ul_valid || (issue_count[4:2] <= out_index) || (issue_count[4:2] > out_last_index);
   assign issue           = (state == FILL) && !packet_lost && (issue_count != fill_words) && issue_beat_free;
-  assign fill_done       = (state == DRAIN) && tag_c_valid && tag_c_last && !packet_lost;
-  assign fill_failed     = ((state == FILL) || (state == DRAIN)) && packet_lost;
+  assign fill_failed     = ((state == FILL) || (state == DRAIN)) && packet_lost && !fill_done;
 
   always_comb begin
     advance = 1'b0;
@@ -142,19 +142,14 @@ module lane_ul_reader #(
       read_packet   <= 2'd0;
       read_axc      <= '0;
       issue_count   <= 5'd0;
-      ev_ul_overrun <= 1'b0;
+      fill_done     <= 1'b0;
+      overrun_found <= 1'b0;
     end else begin
-      ev_ul_overrun <= 1'b0;
-
       // pick the next container of a complete packet
       if (state == SELECT) begin
-        if (packet_complete && (select_words != 5'd0)) begin
-          if (packet_lost) begin
-            ev_ul_overrun <= 1'b1;
-          end else if (!offer_pending) begin
-            state       <= FILL;
-            issue_count <= 5'd0;
-          end
+        if (packet_complete && (select_words != 5'd0) && !packet_lost && !offer_pending) begin
+          state       <= FILL;
+          issue_count <= 5'd0;
         end
       end
 
@@ -166,15 +161,19 @@ module lane_ul_reader #(
         end
       end
 
-      // abandon a packet that the writer has reached
-      if (fill_failed) begin
-        state         <= SELECT;
-        ev_ul_overrun <= 1'b1;
-      end
-
-      if (fill_done) begin
+      // move on once the packet is staged or the writer has reached it
+      if (fill_failed || fill_done) begin
         state <= SELECT;
       end
+
+      // Hand a packet over from a flop, a cycle after its last word is written. A link reset at
+      // the write's edge then clears the handover as well, and one at the handover's edge finds
+      // the write done.
+      fill_done <= (state == DRAIN) && tag_c_valid && tag_c_last && !packet_lost;
+
+      // note a packet given up
+      overrun_found <= ((state == SELECT) && packet_complete && (select_words != 5'd0) && packet_lost) ||
+                       fill_failed;
 
       if (advance) begin
         read_axc <= read_axc + 1'b1;
@@ -249,8 +248,10 @@ module lane_ul_reader #(
   axc_index_t  pending_axc;
   logic [23:0] pending_time;
 
+  // Follow the fill while nothing is pending, so that these load from flops outside the link
+  // reset and hold once offer_pending is set
   always_ff @(posedge clk_core) begin
-    if (fill_done) begin
+    if (!offer_pending) begin
       pending_last_index <= fill_last_index;
       pending_keep_last  <= fill_keep_last;
       pending_axc        <= fill_axc;
@@ -270,6 +271,17 @@ module lane_ul_reader #(
   assign beat_load   = !ul_valid || ul_ready;
   assign beat_next   = ul_valid && !ul_last;
   assign beat_select = beat_next ? out_index + 3'd1 : 3'd0;
+
+  // Only offer_pending and ev_ul_overrun load from the fill, each from one flop of it. The link
+  // reset can clear that flop in mid-cycle, and the single flop that loads from it then settles
+  // to one value, whichever.
+  always_ff @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      ev_ul_overrun <= 1'b0;
+    end else begin
+      ev_ul_overrun <= overrun_found;
+    end
+  end
 
   always_ff @(posedge clk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -340,7 +352,7 @@ module lane_ul_reader #(
   // synchronizer that powered up high before its reset has cleared it ($past(1'b1) is 0 there)
   property handoff_needs_whole_packet;
     @(posedge clk_core) disable iff (!link_rst_n) $past(1'b1) |->
-      fill_done |-> (words_staged + 5'd1 == fill_words);
+      fill_done |-> (words_staged == fill_words);
   endproperty
   assert property (handoff_needs_whole_packet);
 

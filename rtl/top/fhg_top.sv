@@ -569,6 +569,7 @@ module fhg_top (
   logic [3:0] slice_in_ready;
   logic [3:0] running_q;
   logic [3:0] entering;
+  logic [11:0] held_count;
   logic [3:0] held;
   logic [3:0] ul_open;
 
@@ -585,24 +586,31 @@ module fhg_top (
     // Let a new packet into the slice only while the lane runs; once its first beat is in, the rest follows
     assign lane_ul_ready[lane] = slice_in_ready[lane] && (running_q[lane] || entering[lane]);
 
-    // track a packet from its first beat into the slice to its last beat out of it
+    // Count the packets inside the two slices, from a first beat in to a last beat out. They can
+    // hold the tail of one packet and the head of the next, so a single flag is not enough.
+    logic       packet_in;
+    logic       packet_out;
+    logic [2:0] count_next;
+
+    assign packet_in  = lane_ul_valid[lane] && lane_ul_ready[lane] && lane_ul_first[lane];
+    assign packet_out = ul_valid[lane] && ul_ready[lane] && ul_last[lane];
+    assign count_next = held_count[3*lane +: 3] + 3'(packet_in) - 3'(packet_out);
+
     always_ff @(posedge core_clock or negedge core_rst_n) begin
       if (!core_rst_n) begin
-        entering[lane] <= 1'b0;
-        held[lane]     <= 1'b0;
+        entering[lane]          <= 1'b0;
+        held_count[3*lane +: 3] <= 3'd0;
+        held[lane]              <= 1'b0;
       end else begin
         if (lane_ul_valid[lane] && lane_ul_ready[lane]) begin
           entering[lane] <= !lane_ul_last[lane];
         end
-        if (lane_ul_valid[lane] && lane_ul_ready[lane] && lane_ul_first[lane]) begin
-          held[lane] <= 1'b1;
-        end else if (ul_valid[lane] && ul_ready[lane] && ul_last[lane]) begin
-          held[lane] <= 1'b0;
-        end
+        held_count[3*lane +: 3] <= count_next;
+        held[lane]              <= (count_next != 3'd0);
       end
     end
 
-    // A packet already in the slice is sent even if the lane stops meanwhile
+    // Packets already in the slices are sent even if the lane stops meanwhile
     assign ul_open[lane] = running_q[lane] || held[lane];
 
     top_axis_slice #(

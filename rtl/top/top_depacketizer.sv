@@ -260,6 +260,14 @@ module top_depacketizer (
   logic         head_extra;
   logic [127:0] emit_data;
   logic [15:0]  emit_keep;
+  logic         head_tagged;
+  logic [15:0]  length_field;
+  logic [7:0]   payload_left;
+  logic [15:0]  payload_mask;
+  logic         payload_more;
+  logic         payload_end;
+  logic         frame_end;
+  logic         frame_short;
 
   // Take the decision before the first payload beat, at the third beat or
   // the last one, so that the header beats can leave while the lookup runs
@@ -286,11 +294,34 @@ module top_depacketizer (
   assign packet_done = beat_pop && head_last;
   assign head_extra  = vlan_now ? head_keep[10] : head_keep[6];
 
+  // read the length field from the second beat, tagged or not by the first
+  assign head_tagged  = (tail_data[103:96] == 8'h81) && (tail_data[111:104] == 8'h00);
+  assign length_field = head_tagged ? {head_data[39:32], head_data[47:40]} :
+                                      {head_data[7:0], head_data[15:8]};
+
+  // mask the bytes still due to the lane
+  always_comb begin
+    for (int byte_index = 0; byte_index < 16; byte_index++) begin
+      payload_mask[byte_index] = (payload_left > 8'(byte_index));
+    end
+  end
+
+  assign payload_end  = (payload_left <= 8'd16);
+  assign payload_more = (forward_index != 2'd2) || !payload_end;
+
   // Emit a payload beat from each beat after the second, and a tail beat
-  // after a last beat with bytes past the header remainder. The shared data
-  // flops load every cycle, since a lane reads them only with its dl_valid.
-  assign emit      = flush_pending || (beat_pop && forward_now && (forward_index == 2'd2));
-  assign emit_last = flush_pending || (head_last && !head_extra);
+  // after a last beat with bytes past the header remainder, until the bytes
+  // that the length field gives have gone. The shared data flops load every
+  // cycle, since a lane reads them only with its dl_valid.
+  assign emit      = (payload_left != 8'd0) &&
+                     (flush_pending || (beat_pop && forward_now && (forward_index == 2'd2)));
+  assign frame_end = flush_pending || (head_last && !head_extra);
+  assign emit_last = frame_end || payload_end;
+
+  // A frame that ends before its length field's last byte goes to the lane
+  // with one byte in its last beat. The lane's byte count is then odd and
+  // never 2 W, so the lane counts a length error.
+  assign frame_short = frame_end && (!payload_end || ((emit_keep & payload_mask) != payload_mask));
 
   always_comb begin
     if (flush_pending) begin
@@ -328,6 +359,7 @@ module top_depacketizer (
       decision_held <= 1'b0;
       held_forward  <= 1'b0;
       flush_pending <= 1'b0;
+      payload_left  <= '0;
       dl_valid      <= '0;
       dl_last       <= 1'b0;
       for (int lane = 0; lane < 4; lane++) begin
@@ -343,7 +375,7 @@ module top_depacketizer (
         if (head_last) begin
           forward_index <= 2'd0;
           decision_held <= 1'b0;
-          flush_pending <= forward_now && head_extra;
+          flush_pending <= forward_now && head_extra && payload_more;
         end else begin
           if (forward_index != 2'd2) begin
             forward_index <= forward_index + 2'd1;
@@ -352,6 +384,20 @@ module top_depacketizer (
             decision_held <= 1'b1;
           end
         end
+      end
+      // Load the bytes due from the length field. A field above 255 counts as
+      // 255, more than any payload, and a field of 0 as 1, so that the lane
+      // still counts a length error.
+      if (beat_pop && (forward_index == 2'd1)) begin
+        if (length_field[15:8] != 8'd0) begin
+          payload_left <= 8'hFF;
+        end else if (length_field[7:0] == 8'd0) begin
+          payload_left <= 8'd1;
+        end else begin
+          payload_left <= length_field[7:0];
+        end
+      end else if (emit) begin
+        payload_left <= payload_end ? 8'd0 : payload_left - 8'd16;
       end
       dl_valid <= emit ? (4'b0001 << lane_now) : 4'b0000;
       dl_last  <= emit && emit_last;
@@ -377,7 +423,7 @@ module top_depacketizer (
       tail_keep <= head_keep[15:6];
     end
     dl_data <= emit_data;
-    dl_keep <= emit_keep;
+    dl_keep <= frame_short ? 16'h0001 : (emit_keep & payload_mask);
     dl_axc  <= axc_now;
     dl_time <= time_now;
   end

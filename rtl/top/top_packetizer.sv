@@ -418,8 +418,10 @@ module top_packetizer (
   logic [127:0] beat_plain;
   logic [127:0] beat_vlan;
   logic [7:0]   packet_bytes;
+  logic         packet_short;
   logic [3:0]   final_index;
   logic [3:0]   final_bytes;
+  logic [15:0]  frame_keep;
   logic [15:0]  final_keep;
   logic [79:0]  head_part;
 
@@ -455,14 +457,19 @@ module top_packetizer (
 
   // size the packet and its last beat
   assign packet_bytes = meta_length + (vlan_en ? 8'd26 : 8'd22);
-  assign final_index  = 4'((packet_bytes - 8'd1) >> 4);
   assign final_bytes  = packet_bytes[3:0];
 
   always_comb begin
     for (int byte_index = 0; byte_index < 16; byte_index++) begin
-      final_keep[byte_index] = (final_bytes == 4'd0) || (4'(byte_index) < final_bytes);
+      frame_keep[byte_index] = (final_bytes == 4'd0) || (4'(byte_index) < final_bytes);
     end
   end
+
+  // Pad a packet below the Ethernet minimum to 60 bytes, 12 in the last of 4 beats. The shifter
+  // sends zeros after the lane's last beat, and 54 to 59 bytes also take 4 beats.
+  assign packet_short = meta_length < (vlan_en ? 8'd34 : 8'd38);
+  assign final_index  = packet_short ? 4'd3 : 4'((packet_bytes - 8'd1) >> 4);
+  assign final_keep   = packet_short ? 16'h0FFF : frame_keep;
 
   assign produce      = shift_load && (out_active || meta_valid);
   assign produce_last = shift_load && out_active && (out_index == out_final);
