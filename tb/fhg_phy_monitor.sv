@@ -7,7 +7,8 @@ module fhg_phy_monitor #(
 ) (
   input logic        clk,
   input logic [15:0] data,
-  input logic        k
+  input logic        k,
+  input logic        test_mode
 );
   import fhg_model_pkg::*;
   import fhg_bench_pkg::*;
@@ -52,6 +53,24 @@ module fhg_phy_monitor #(
     if (past(63) !== 17'h0 || past(31) !== 17'h0) return -1;
     return x + 2;
   endfunction
+
+  // Check that the outputs change only after a rising edge of clk_tx
+  // A lane reset clears them to 0 at any time, so a change to 0 is let pass. In test mode the
+  // transmit logic runs on clk_scan, so nothing is checked there.
+  logic [16:0] settled = '0;
+  bit          settled_valid = 0;
+
+  always @(negedge clk) begin
+    settled = {k, data};
+    settled_valid = test_mode === 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (settled_valid && (test_mode === 1'b0) && ({k, data} !== settled) && ({k, data} !== 17'h0)) begin
+      Bench::fail($sformatf("lane %0d transmit: word %h k %b changed between the falling and the rising edge of clk_tx (%h k %b at the falling edge)",
+                            LANE, data, k, settled[15:0], settled[16]));
+    end
+  end
 
   always @(posedge clk) begin
     int found;

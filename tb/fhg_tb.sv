@@ -201,10 +201,14 @@ module fhg_tb;
   fhg_phy_source #(.LANE(2)) u_phy_source2 (.clk(bif.clk_rx[2]), .data(phy_rx_data[2]), .k(phy_rx_k[2]));
   fhg_phy_source #(.LANE(3)) u_phy_source3 (.clk(bif.clk_rx[3]), .data(phy_rx_data[3]), .k(phy_rx_k[3]));
 
-  fhg_phy_monitor #(.LANE(0)) u_phy_monitor0 (.clk(bif.clk_tx[0]), .data(phy_tx_data[0]), .k(phy_tx_k[0]));
-  fhg_phy_monitor #(.LANE(1)) u_phy_monitor1 (.clk(bif.clk_tx[1]), .data(phy_tx_data[1]), .k(phy_tx_k[1]));
-  fhg_phy_monitor #(.LANE(2)) u_phy_monitor2 (.clk(bif.clk_tx[2]), .data(phy_tx_data[2]), .k(phy_tx_k[2]));
-  fhg_phy_monitor #(.LANE(3)) u_phy_monitor3 (.clk(bif.clk_tx[3]), .data(phy_tx_data[3]), .k(phy_tx_k[3]));
+  fhg_phy_monitor #(.LANE(0)) u_phy_monitor0 (.clk(bif.clk_tx[0]), .data(phy_tx_data[0]), .k(phy_tx_k[0]),
+    .test_mode(bif.test_mode));
+  fhg_phy_monitor #(.LANE(1)) u_phy_monitor1 (.clk(bif.clk_tx[1]), .data(phy_tx_data[1]), .k(phy_tx_k[1]),
+    .test_mode(bif.test_mode));
+  fhg_phy_monitor #(.LANE(2)) u_phy_monitor2 (.clk(bif.clk_tx[2]), .data(phy_tx_data[2]), .k(phy_tx_k[2]),
+    .test_mode(bif.test_mode));
+  fhg_phy_monitor #(.LANE(3)) u_phy_monitor3 (.clk(bif.clk_tx[3]), .data(phy_tx_data[3]), .k(phy_tx_k[3]),
+    .test_mode(bif.test_mode));
 
   // clk_core and clk_cfg from one generator, rising edges together, stopped on request
   initial begin
