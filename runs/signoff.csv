@@ -2,19 +2,19 @@ name,figure,value
 fhg_lane,bench_fabric_in_load_pct,56.2
 fhg_lane,bench_fabric_out_load_pct,56.2
 fhg_lane,bench_lane_iq_mbps,1843.2
-fhg_lane,cell_area_um2,1.01369e+06
-fhg_lane,core_area_um2,2.75152e+06
-fhg_lane,die_area_um2,2.79386e+06
-fhg_lane,excepted_endpoints,266
+fhg_lane,cell_area_um2,1.04162e+06
+fhg_lane,core_area_um2,2.79488e+06
+fhg_lane,die_area_um2,2.83755e+06
+fhg_lane,excepted_endpoints,2556
 fhg_lane,exceptions,22
-fhg_lane,hold_slack_ns,0.090973
+fhg_lane,hold_slack_ns,0.013238
 fhg_lane,max_delays_ns,8.138
 fhg_lane,period_ns,8.138
-fhg_lane,power_mw,63.6098
-fhg_lane,setup_slack_ns,0.271974
-fhg_lane,synth_cells,47066
-fhg_lane,timed_endpoints,43860
-fhg_lane,wire_length_um,3.30088e+06
+fhg_lane,power_mw,67.0199
+fhg_lane,setup_slack_ns,0.347521
+fhg_lane,synth_cells,47839
+fhg_lane,timed_endpoints,45103
+fhg_lane,wire_length_um,3.35041e+06
 fhg_lane_eco1,bench_fabric_in_load_pct,56.2
 fhg_lane_eco1,bench_fabric_out_load_pct,56.2
 fhg_lane_eco1,bench_lane_iq_mbps,1843.2
