@@ -182,6 +182,14 @@ set PORT_HOLD_ROUTED_FLOOR 0.01
 set PORT_HOLD_SETUP_GUARD 0.1
 set PORT_HOLD_SLOW_FACTOR 3.0
 set PORT_HOLD_CELLS {sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+# An output that routing leaves short of the guard in functional setup, as flat timing reads it,
+# gets stronger cells along its path: scan_out[79], the last flop of a top chain, reached it through
+# 0.19 pF wires on a scan flop and two buffers of the smallest kinds (runs/release_1.4.rst)
+set PORT_SETUP_SIZES {
+  sg13g2_buf_1 sg13g2_buf_4
+  sg13g2_buf_2 sg13g2_buf_4
+  sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2
+}
 
 # Routing
 # Tracks on the cells' pin grid below TopMetal1. Little capacity is held back: the lanes' abstracts

@@ -1,4 +1,4 @@
-# Shift hold at the top's outputs
+# Shift hold and functional setup at the top's outputs
 set session [expr {[info exists ::env(PORT_HOLD_SESSION)] ? $::env(PORT_HOLD_SESSION) : "pad"}]
 set ::env(FLOW_MODE) [expr {$session eq "func" ? "func" : "shift"}]
 set ::env(FLOW_CORNER) [expr {$session eq "pad" ? "fast" : "slow"}]
@@ -52,14 +52,49 @@ proc hold_against_lanes {} {
   puts [format "flow: clk_scan reaches the lanes' registers %.3f ns on average at the %s corner" $lanes $::corner]
 }
 
-# The functional session: each output's setup slack at the slow corner, as flat timing reads it
+# Cells of the worst path to a port that have a stronger kind, with that kind
+proc path_upsizes {port} {
+  with_output_to_variable text {report_checks -to [get_ports $port] -path_delay max -digits 4}
+  set changes {}
+  foreach {line name kind} [regexp -all -inline -line {^\s*-?[0-9.]+\s+-?[0-9.]+ [\^v] (\S+)/\S+ \((\S+)\)$} $text] {
+    if {[dict exists $::PORT_SETUP_SIZES $kind]} {
+      dict set changes $name [dict get $::PORT_SETUP_SIZES $kind]
+    }
+  }
+  return $changes
+}
+
+# The functional session: each output's setup slack at the slow corner, as flat timing reads it,
+# and for each output short of the guard the cells of its path to size up
+# The stronger cells are tried on the same wires, and kept only where they bring the output to
+# the guard.
 if {$session eq "func"} {
   open_corner $::env(PORT_HOLD_ODB) $::env(PORT_HOLD_SPEF) [file join $root constraints $level.func.sdc]
   set mean [design_core_arrival $corner]
   set channel [open $::env(PORT_HOLD_OUT) w]
+  set resized [open $::env(PORT_HOLD_OUT).resize w]
   foreach port [output_ports] {
-    puts $channel [list $port [functional_output_slack $port $mean]]
+    set slack [functional_output_slack $port $mean]
+    puts $channel [list $port $slack]
+    if {$slack eq "" || $slack >= $PORT_HOLD_SETUP_GUARD} continue
+    set changes [path_upsizes $port]
+    set kept {}
+    dict for {name kind} $changes {
+      set inst [[block] findInst $name]
+      dict set kept $name [[$inst getMaster] getName]
+      replace_cell $name $kind
+    }
+    set after [functional_output_slack $port $mean]
+    if {$after < $PORT_HOLD_SETUP_GUARD} {
+      dict for {name kind} $kept {
+        replace_cell $name $kind
+      }
+      puts $resized [list $port $slack $after {}]
+    } else {
+      puts $resized [list $port $slack $after $changes]
+    }
   }
+  close $resized
   close $channel
   exit 0
 }
@@ -79,7 +114,7 @@ if {$session eq "slow"} {
 # Run a session of its own, and read its table of one line a port
 proc run_session {name odb spef} {
   set out [file join $::build port_hold_$name.txt]
-  file delete -force $out
+  file delete -force $out $out.resize
   set session [lindex [split $name _] 0]
   exec env FLOW_LEVEL=$::level FLOW_BUILD=$::build PORT_HOLD_SESSION=$session PORT_HOLD_ODB=$odb \
     PORT_HOLD_SPEF=$spef PORT_HOLD_OUT=$out [info nameofexecutable] -exit -no_init -threads $::ROUTE_THREADS \
@@ -140,10 +175,28 @@ proc port_driver {port} {
 global_route -start_incremental
 remove_fillers
 
-# Hold every placed cell where it is while the new cells are legalized
+# Size up the paths of the outputs short of the functional setup guard, as the slow session chose
+set resized {}
+set channel [open [file join $build port_hold_func.txt.resize]]
+foreach line [split [string trim [read $channel]] \n] {
+  if {$line eq ""} continue
+  lassign $line port before after changes
+  if {![dict size $changes]} {
+    error [format "flow: %s keeps %.3f ns of functional setup, and stronger cells on its path give %.3f ns" $port $before $after]
+  }
+  dict for {name kind} $changes {
+    replace_cell $name $kind
+    lappend resized $name
+  }
+  puts [format "flow: %s functional setup %.3f ns, %.3f ns with %s" $port $before $after \
+    [join [lmap {name kind} $changes {string cat $name " " $kind}] ", "]]
+}
+close $channel
+
+# Hold every other placed cell where it is while the new and the resized cells are legalized
 set placed {}
 foreach inst [[block] getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
+  if {[$inst getPlacementStatus] eq "PLACED" && [$inst getName] ni $resized} {
     lappend placed $inst
     dict set origins [$inst getName] [$inst getLocation]
   }
@@ -259,7 +312,14 @@ set spef [file join $build port_hold_after_fast.spef]
 read_spef $spef
 hold_against_lanes
 set slow_after [run_session slow_after [file join $build final.odb] [file join $build port_hold_after_slow.spef]]
+set func_after [run_session func_after [file join $build final.odb] [file join $build port_hold_after_slow.spef]]
 set failures {}
+dict for {port figures} $func_after {
+  lassign $figures slack
+  if {$slack ne "" && $slack < $PORT_HOLD_SETUP_GUARD} {
+    lappend failures "$port keeps [format %.3f $slack] ns of functional setup as flat timing reads it"
+  }
+}
 set channel [open [file join $build port_hold.csv] w]
 puts $channel "# Outputs padded for shift hold against the lanes' registers, written by flow/port_hold.tcl"
 puts $channel "port,cells,names,where,aim_x_um,aim_y_um,placed_x_um,placed_y_um,hold_fast_before_ns,hold_fast_placed_ns,hold_fast_routed_ns,hold_slow_before_ns,hold_slow_routed_ns,func_setup_slow_before_ns,pad_slow_ns,func_setup_slow_after_ns"
