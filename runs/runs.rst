@@ -48,6 +48,11 @@ top_route_2         2026-12-23  top    detailed route  0.09    0.000     −0.02
 `eco1_lane_2`_      2026-12-24  lane   ECO, routed     −1.33   not kept  0.06      not kept  0      not taken
 `eco1_lane_3`_      2026-12-24  lane   ECO, routed     0.27    0.000     0.07      2         0      1,029,700
 `eco1_lane_4`_      2026-12-24  lane   ECO, routed     0.27    0.000     0.06      3         0      1,028,000
+lane_route_9        2026-12-25  lane   detailed route  0.45    0.000     0.09      not kept  0      not taken
+top_route_17        2026-12-25  top    detailed route  0.06    0.000     0.13      not kept  0      not taken
+`lane_route_10`_    2026-12-25  lane   detailed route  0.33    0.000     0.02      1         0      1,041,620
+`top_route_18`_     2026-12-25  top    detailed route  0.06    0.000     0.03      1         0      not taken
+`top_route_19`_     2026-12-25  top    detailed route  0.06    0.000     0.03      1         0      1,005,170 
 ==================  ==========  =====  ==============  ======  ========  ========  ========  =====  ===========
 
 lane_route_3 is the run after the fix of lane_route_2, and lane_route_5 the run after the fix of
@@ -104,6 +109,9 @@ global route stage padded for functional hold; sign-off read top_route_11 at −
 .. _eco1_lane_2: eco1_layout_1.rst
 .. _eco1_lane_3: eco1_layout_1.rst
 .. _eco1_lane_4: eco1_layout_1.rst
+.. _lane_route_10: release_1.4.rst
+.. _top_route_18: release_1.4.rst
+.. _top_route_19: release_1.4.rst
 
 lane_route_8 is the lane at its outline as placed, with the Metal1 strip at the SRAM pin edges;
 its overflow counts gcell edges over the adjusted capacity. top_route_3 is the last of the top's
@@ -126,9 +134,15 @@ ECO stage's own routed report; their overflow counts the gcell edges over the ad
 after the ECO's incremental global route, and eco1_lane_4 is the ECO's layout. eco1_lane_2 missed
 setup at 427 endpoints, and the top on eco1_lane_3's views missed setup by 0.0003 ns.
 
+lane_route_9 and top_route_17 are the flow's first run on the RTL with functional ECO 1's changes
+folded in, before the mends of bench_3; their hold is the flow's own worst over both modes at the
+fast corner. lane_route_10 and top_route_18 are the mended RTL's layouts, and top_route_19 is
+top_route_18 with the port hold stage sizing up scan_out[79]'s path, release 1.4's top; their
+overflow is the flow's own gcell count over the adjusted capacity.
+
 Besides the layout runs, runs/ records the whole sign-off runs (signoff_lane_1, signoff_top_1,
 signoff_lane_2, signoff_top_2, signoff_lane_3, signoff_lane_4, signoff_top_3), the release's
-whole and release runs of both levels (release_1.0, release_1.1, release_1.2), the first try at release 1.3 (release_1.3_try_1) and release 1.3 itself (release_1.3), the hand-off views (handoff_1), functional ECO 1's bench runs (eco1_bench_1, eco1_bench_2) and layout (eco1_layout_1), the bench's first
-full pass (bench_1), the bench's collision, assertion and mutant work of closure (bench_2) and the
+whole and release runs of both levels (release_1.0, release_1.1, release_1.2), the first try at release 1.3 (release_1.3_try_1), release 1.3 itself (release_1.3) and release 1.4 (release_1.4), the hand-off views (handoff_1), functional ECO 1's bench runs (eco1_bench_1, eco1_bench_2) and layout (eco1_layout_1), the bench's first
+full pass (bench_1), the bench's collision, assertion and mutant work of closure (bench_2), the tests of release 1.3's faults (bench_3) and the
 lane's container count at its first synthesis (lane_synth_num_axc). ``runs/signoff.csv`` holds the figures that
 the sign-off command wrote in its recorded runs.

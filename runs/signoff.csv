@@ -34,19 +34,19 @@ fhg_lane_eco1,wire_length_um,3.38553e+06
 fhg_top,bench_fabric_in_load_pct,56.2
 fhg_top,bench_fabric_out_load_pct,56.2
 fhg_top,bench_lane_iq_mbps,1843.2
-fhg_top,cell_area_um2,979669
-fhg_top,core_area_um2,1.4821e+07
-fhg_top,die_area_um2,1.49545e+07
+fhg_top,cell_area_um2,1.00517e+06
+fhg_top,core_area_um2,1.50221e+07
+fhg_top,die_area_um2,1.51565e+07
 fhg_top,excepted_endpoints,64
 fhg_top,exceptions,12
-fhg_top,hold_slack_ns,0.174096
+fhg_top,hold_slack_ns,0.17252
 fhg_top,max_delays_ns,8.138
 fhg_top,period_ns,8.138
 fhg_top,power_mw,324.343
-fhg_top,setup_slack_ns,0.107313
-fhg_top,synth_cells,33644
-fhg_top,timed_endpoints,39348
-fhg_top,wire_length_um,7.47505e+06
+fhg_top,setup_slack_ns,0.048513
+fhg_top,synth_cells,33824
+fhg_top,timed_endpoints,39448
+fhg_top,wire_length_um,7.14459e+06
 fhg_top_eco1,bench_fabric_in_load_pct,56.2
 fhg_top_eco1,bench_fabric_out_load_pct,56.2
 fhg_top_eco1,bench_lane_iq_mbps,1843.2
