@@ -98,7 +98,7 @@
    "+test=los",
    "+test=reenable,gaps,trim,giveup",
    "+test=realign,txstop,ltstep,trimstop:1",
-   "+test=drain,frames"
+   "+test=drain,frames,txtick"
   ]
  },
  "spec": "doc/plan.rst",

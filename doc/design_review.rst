@@ -462,8 +462,13 @@ release 1.2's routed lane (``eco/``), which runs at commit ``c1c0667``.
        four words, play slot). A watch on ``clk_core`` drops the alignment at
        a step of local time and at a ``clk_tx`` stop, the latter through an
        asynchronous clear that acts with the clock stopped. From then to the
-       next tick playout sends zero IQ and reads no word.
-     - ``test=txstop``, ``test=ltstep``, the SRAM wrapper's port check
+       next tick playout sends zero IQ and reads no word. A tick that fell
+       during the stop and comes out of the tick's synchronizer as the clock
+       returns is not taken, since it would realign playout to a snapshot a
+       whole stop old (N frames behind local time, reading slots filled for
+       68 − N frames later).
+     - ``test=txstop``, ``test=txtick``, ``test=ltstep``, the SRAM wrapper's
+       port check
    * - C29
      - With ``clk_txN`` stopped in slot *s*, the frozen crossed transmit slot
        came within one of the slot count, so only a transmit step could clear

@@ -347,7 +347,11 @@ the same state asynchronously through a reset synchronizer on ``clk_tx``
 (``u_align_reset``). The clear acts with ``clk_tx`` stopped, so playout reads
 nothing at its first edges when the clock returns, and it releases on
 ``clk_tx``. The request ends when the cleared flag has crossed back, which needs
-no ``clk_tx`` edge. Playout's counters keep running, so the hyperframes go on
+no ``clk_tx`` edge. A tick that local time gives while ``clk_tx`` is stopped
+waits in the tick's synchronizer and comes out at the clock's second edge, with
+a snapshot a whole stop out of date, so playout takes no tick in the first
+three ``clk_tx`` edges after the clear releases and realigns at the first tick
+after the clock's return. Playout's counters keep running, so the hyperframes go on
 while ``clk_tx`` runs. A stop of less than about 6 cycles is not seen and leaves
 playout late by as much, which the next tick corrects when that is more than
 four words. A stop that ends while the watch is seeing it, 6 to 10 cycles
@@ -1070,17 +1074,17 @@ just after.
    * - ``test=burst``
      - Longest wait from queueing a packet to its last beat, 499 cycles
      - 512 cycles
-   * - ``test=restart +lane=0``
+   * - ``test=restart:0`` of the run ``test=restart:0,restart:1,restart:2,restart:3``
      - Uplink resumed 37.27 us and playout 35.84 us after word lock
      - 133 us
-   * - ``test=restart +lane=1``
-     - Uplink 24.52 us, playout 21.77 us
+   * - ``restart:1``, same run
+     - Uplink 24.56 us, playout 21.87 us
      - 133 us
-   * - ``test=restart +lane=2``
-     - Uplink 11.51 us, playout 7.48 us
+   * - ``restart:2``, same run
+     - Uplink 11.52 us, playout 7.42 us
      - 133 us
-   * - ``test=restart +lane=3``
-     - Uplink 71.55 us, playout 66.20 us
+   * - ``restart:3``, same run
+     - Uplink 71.55 us, playout 66.23 us
      - 133 us
 
 The other tests cover lane re-enables, gaps and offset changes on the
@@ -1149,6 +1153,12 @@ short frames.
        offsets from the stop to its realignment, the other lanes trim as
        their depths predict, and the stopped lane's loop trims again after
        the realignment.
+   * - ``test=txtick``
+     - All lanes at full load with leads of 5 to 48 frames, then in three
+       rounds three lanes stop ``clk_txN`` across exactly one hyperframe tick
+       and return 2, 30 and 60 frames after it. Zero IQ from the first edge
+       after the return to the next tick, realignment at that tick, BF 1 of
+       the realigned hyperframe checked, no two-port collision.
    * - ``test=frames``
      - Containers of 16, 18 and 20 bits with and without the VLAN tag. Every
        uplink frame must be at least 60 bytes with a zero pad, padded

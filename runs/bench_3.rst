@@ -28,9 +28,21 @@ Test            Before       First failing line before, or what failed
 ``drain``       BENCH FAIL   ``lane 1: disable sequence not ended 128 cycles after the disable and
                              the return of tready (LANE_STATUS 00000d0f)``, 24 of 91 cases
 ``frames``      BENCH FAIL   ``uplink flow 0 (lane 0 axc 0): packet of 54 bytes, expected 60``
+``txtick``      BENCH FAIL   ``lane 0 playout: basic frame 3 sent before the realignment carries IQ
+                             data``, 2,049 errors, two-port collisions on lanes 1 and 3 (closest
+                             2.25 ns); "before" is commit ``b69333e``, which has the other mends
 ==============  ===========  =====================================================================
 
-All six pass on the mended tree. Their wall times in the simulator are 0.6 s (``frames``) to
+``txtick`` came after the others. Reading the restart run's log for the results document showed
+lane 3, whose clocks return 0.50 us after a hyperframe tick that fell during the stop, running
+about two frames behind local time until the next tick: the tick's toggle had waited in playout's
+synchronizer and came out at the clock's second edge, after the alignment's clear had released,
+so playout realigned to a snapshot a whole stop old. With the return N frames after the tick,
+playout read slot count − N, a slot that the writer had filled for 68 − N frames later when
+3 ≤ N ≤ 63. Playout now takes no tick in the first three ``clk_tx`` edges after the clear
+releases.
+
+All seven pass on the mended tree. Their wall times in the simulator are 0.6 s (``frames``) to
 5.4 s (``drain``); simulated times 68 us to 713 us. ``make link-reset-check`` stands for the
 link reset's loads, which a zero-delay simulation cannot show: on commit ``10e1f07`` (the RTL
 before the mend) it lists 61 endpoints with 25 failing and exits 2, on ``22d530f`` 48 endpoints
@@ -51,7 +63,7 @@ Sequences
 ---------
 
 The sign-off command allows at most 12 bench runs, so the new tests share runs:
-``reenable,gaps,trim,giveup``, ``realign,txstop,ltstep,trimstop:1`` and ``drain,frames``.
+``reenable,gaps,trim,giveup``, ``realign,txstop,ltstep,trimstop:1`` and ``drain,frames,txtick``.
 ``+test=drain,los`` failed in ``los`` (``uplink flow 32 (lane 2 axc 0): payload matches no
 recent group of 16 frames``). Prints of lane 2's framer and PHY source showed the PHY stream's
 own marker reaching the lane 0.53 us after its reset released, before the relock that

@@ -2795,6 +2795,7 @@ package fhg_test_pkg;
           "txstop": test_txstop();
           "ltstep": test_ltstep();
           "trimstop": test_trimstop(sequence_lanes[i]);
+          "txtick": test_txtick();
           "drain": test_drain();
           "frames": test_frames();
           default: fail($sformatf("unknown test %s", test_now));

@@ -505,3 +505,94 @@
       check_counters(1);
       check_uplink_complete();
     endtask
+
+    // clk_tx stops across a hyperframe tick
+
+    // Stop a lane's clk_tx from before_frames ahead of a tick to after_frames past it. From the
+    // return to the next tick every frame must carry zero IQ, and at that tick playout must
+    // realign. The stop starts right after word 0 of a frame has reached the pins, so the frame
+    // that straddles the stop holds no IQ word from before it and the zero check holds from the
+    // clock's first edge after the return.
+    task stop_across_tick(input int lane, input longint tick, input int before_frames, input int after_frames, input real extra_ns);
+      longint next_tick;
+      longint restart_cycle;
+      longint last_frame;
+      int edges;
+      next_tick = tick + HYPERFRAME_CYCLES;
+
+      // wait for word 0 at the pins of the frame before_frames ahead of the tick
+      wait_cycle(tick - 32 * before_frames - 16);
+      last_frame = tx_last_bf_cycle[lane];
+      edges = 0;
+      while (tx_last_bf_cycle[lane] == last_frame && edges < 64) begin
+        @(posedge vif.clk_tx[lane]);
+        #(1.0);
+        edges++;
+      end
+      if (edges == 64) fail($sformatf("lane %0d: no basic frame decoded before the clk_tx stop", lane));
+      @(posedge vif.clk_tx[lane]);
+      #(1.0);
+
+      // stop, and expect zero IQ from the return on
+      stop_tx_clock(lane, before_frames + after_frames, extra_ns, restart_cycle);
+      tx_zero_before[lane] = next_tick;
+      if (restart_cycle <= tick || restart_cycle >= next_tick) begin
+        fail($sformatf("lane %0d: clk_tx stop to cycle %0d does not contain exactly the tick in cycle %0d", lane, restart_cycle, tick));
+      end
+      progress($sformatf("lane %0d: clk_tx back %0d frames after the tick, zero IQ expected up to the tick in cycle %0d",
+                         lane, (restart_cycle - tick) / 32, next_tick));
+
+      // check the realignment at the next tick and basic frame 1 after it
+      wait_cycle(next_tick - 64);
+      tx_record_word[lane].delete();
+      tx_record_cycle[lane].delete();
+      tx_record_on[lane] = 1;
+      fork
+        expect_realign(4'b0001 << lane, next_tick);
+        begin
+          wait_cycle(next_tick + 5 * 32);
+          tx_record_on[lane] = 0;
+          check_first_frame(lane, next_tick);
+        end
+      join
+    endtask
+
+    // clk_tx stops that contain one hyperframe tick, with every lane at full load: three rounds
+    // with the downlink groups queued 48, 15 and 30 frames ahead, in each of which three lanes
+    // stop 3 to 9 frames before a tick and run again 2, 30 and 60 frames after it, while the
+    // fourth lane runs on.
+    task test_txtick();
+      int round_lead[3] = '{48, 15, 30};
+      int before_frames[3] = '{3, 9, 5};
+      int after_frames[3] = '{2, 30, 60};
+      int lane0;
+      int lane1;
+      int lane2;
+      longint tick;
+      watchdog_ns = 900000.0;
+      bring_up(4'hF, 0, 5 * HYPERFRAME_CYCLES - 300);
+      dl_run = 1;
+      wait_playout_aligned(4'hF, 20.0);
+      wait_uplink_running(4'hF, 15.0);
+
+      // stop three lanes across one tick in each round
+      for (int round = 0; round < 3; round++) begin
+        dl_lead = round_lead[round];
+        lane0 = round % NUM_LANES;
+        lane1 = (round + 1) % NUM_LANES;
+        lane2 = (round + 2) % NUM_LANES;
+        tick = tick_after(100);
+        progress($sformatf("round %0d: groups queued %0d frames ahead, lanes %0d, %0d and %0d stop across the tick in cycle %0d",
+                           round, dl_lead, lane0, lane1, lane2, tick));
+        fork
+          stop_across_tick(lane0, tick, before_frames[0], after_frames[0], 1.7);
+          stop_across_tick(lane1, tick, before_frames[1], after_frames[1], 4.1);
+          stop_across_tick(lane2, tick, before_frames[2], after_frames[2], 0.6);
+        join
+      end
+      dl_lead = 30;
+      wait_us(3.0);
+      check_lane_status(4'hF, 4'h0, 4'hF);
+      check_counters(1);
+      check_uplink_complete();
+    endtask

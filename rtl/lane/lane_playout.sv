@@ -35,6 +35,8 @@ module lane_playout #(
   // containers re-read for BF 1 after a realignment, in the read windows of containers 12 to 15
   localparam logic [3:0] REFILL_WINDOW = 4'd12;
   localparam logic [6:0] CODE_BIAS = 7'd30;
+  // clk_tx edges after the alignment's reset ends during which a tick is not taken
+  localparam logic [1:0] TICK_GUARD = 2'd3;
 
   // configuration tables and slot flags, padded to 16 entries
   // Configuration is written only while the lane is disabled and clk_tx logic is in reset.
@@ -96,12 +98,13 @@ module lane_playout #(
   logic       position_near;
   logic       realign;
   logic       flush;
+  logic [1:0] tick_guard;
 
   // Judge the whole position at the tick, so that a stop of a multiple of 68 frames is seen too.
   // The four words either side of ALIGN_WORD - 1 cover the tick's synchronizer and a small clock
   // offset. hf_slot is held for a hyperframe and read only after the toggle has settled.
   assign position_near = (frame_count == 8'd0) && (word_count <= NEAR_LAST) && (play_slot == hf_slot);
-  assign realign = tick && !drop && (!aligned || !position_near);
+  assign realign = tick && (tick_guard == 2'd0) && !drop && (!aligned || !position_near);
   assign flush = realign || drop;
   assign first_read_slot = (hf_slot == 7'(SLOTS - 1)) ? 7'd0 : hf_slot + 7'd1;
 
@@ -151,6 +154,17 @@ module lane_playout #(
   // align_rst_n, which clears this state, the read pipeline and the IQ blocks asynchronously while
   // the clock is stopped. Playout then reads nothing until the next realignment.
   logic refill;
+
+  // Drop the tick that comes out right after a stop
+  // A tick that local time gave while clk_tx was stopped waits in u_tick_sync and comes out at the
+  // clock's second edge, with a snapshot of the slot count that is a whole stop out of date.
+  always_ff @(posedge clk_tx or negedge align_rst_n) begin
+    if (!align_rst_n) begin
+      tick_guard <= TICK_GUARD;
+    end else if (tick_guard != 2'd0) begin
+      tick_guard <= tick_guard - 2'd1;
+    end
+  end
 
   always_ff @(posedge clk_tx or negedge align_rst_n) begin
     if (!align_rst_n) begin
