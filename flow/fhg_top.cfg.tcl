@@ -185,11 +185,19 @@ set PORT_HOLD_CELLS {sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13
 # An output that routing leaves short of the guard in functional setup, as flat timing reads it,
 # gets stronger cells along its path: scan_out[79], the last flop of a top chain, reached it through
 # 0.19 pF wires on a scan flop and two buffers of the smallest kinds (runs/release_1.4.rst)
+# A fabric input below PORT_INPUT_SETUP_GUARD is treated the same way: the port buffers and hold
+# cells that the clock trim stage adds after its setup repair left s_axis_tdata[109] 0.009 ns short,
+# through an inverter of the smallest kind on 0.13 pF. Hold cells are never sized.
 set PORT_SETUP_SIZES {
   sg13g2_buf_1 sg13g2_buf_4
   sg13g2_buf_2 sg13g2_buf_4
+  sg13g2_buf_4 sg13g2_buf_8
+  sg13g2_inv_1 sg13g2_inv_4
+  sg13g2_inv_2 sg13g2_inv_4
   sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2
 }
+set PORT_SETUP_INPUTS {s_axis_* m_axis_tready tu_*}
+set PORT_INPUT_SETUP_GUARD 0.05
 
 # Routing
 # Tracks on the cells' pin grid below TopMetal1. Little capacity is held back: the lanes' abstracts

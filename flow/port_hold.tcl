@@ -52,9 +52,10 @@ proc hold_against_lanes {} {
   puts [format "flow: clk_scan reaches the lanes' registers %.3f ns on average at the %s corner" $lanes $::corner]
 }
 
-# Cells of the worst path to a port that have a stronger kind, with that kind
+# Cells of the worst path to or from a port that have a stronger kind, with that kind
 proc path_upsizes {port} {
-  with_output_to_variable text {report_checks -to [get_ports $port] -path_delay max -digits 4}
+  set side [expr {[get_property [get_ports $port] direction] eq "input" ? "-from" : "-to"}]
+  with_output_to_variable text {report_checks $side [get_ports $port] -path_delay max -digits 4}
   set changes {}
   foreach {line name kind} [regexp -all -inline -line {^\s*-?[0-9.]+\s+-?[0-9.]+ [\^v] (\S+)/\S+ \((\S+)\)$} $text] {
     if {[dict exists $::PORT_SETUP_SIZES $kind]} {
@@ -64,19 +65,33 @@ proc path_upsizes {port} {
   return $changes
 }
 
+# Functional setup slack of an input at the slow corner
+# The input budgets take the same reference in flat timing as here, so the timer's slack stands.
+proc input_slack {port} {
+  set slack [get_property [get_ports $port] slack_max]
+  return [expr {$slack eq "INF" ? "" : $slack}]
+}
+
 # The functional session: each output's setup slack at the slow corner, as flat timing reads it,
-# and for each output short of the guard the cells of its path to size up
-# The stronger cells are tried on the same wires, and kept only where they bring the output to
-# the guard.
+# and each fabric input's, and for each port short of its guard the cells of its path to size up
+# The stronger cells are tried on the same wires, and kept only where they bring the port to its
+# guard.
 if {$session eq "func"} {
   open_corner $::env(PORT_HOLD_ODB) $::env(PORT_HOLD_SPEF) [file join $root constraints $level.func.sdc]
   set mean [design_core_arrival $corner]
   set channel [open $::env(PORT_HOLD_OUT) w]
   set resized [open $::env(PORT_HOLD_OUT).resize w]
-  foreach port [output_ports] {
-    set slack [functional_output_slack $port $mean]
-    puts $channel [list $port $slack]
-    if {$slack eq "" || $slack >= $PORT_HOLD_SETUP_GUARD} continue
+  set inputs [lsort [lmap port [get_ports -filter "direction == input" $PORT_SETUP_INPUTS] {get_full_name $port}]]
+  foreach port [concat [output_ports] $inputs] {
+    if {$port in $inputs} {
+      set slack [input_slack $port]
+      set guard $PORT_INPUT_SETUP_GUARD
+    } else {
+      set slack [functional_output_slack $port $mean]
+      set guard $PORT_HOLD_SETUP_GUARD
+    }
+    puts $channel [list $port $slack $guard]
+    if {$slack eq "" || $slack >= $guard} continue
     set changes [path_upsizes $port]
     set kept {}
     dict for {name kind} $changes {
@@ -84,8 +99,8 @@ if {$session eq "func"} {
       dict set kept $name [[$inst getMaster] getName]
       replace_cell $name $kind
     }
-    set after [functional_output_slack $port $mean]
-    if {$after < $PORT_HOLD_SETUP_GUARD} {
+    set after [expr {$port in $inputs ? [input_slack $port] : [functional_output_slack $port $mean]}]
+    if {$after < $guard} {
       dict for {name kind} $kept {
         replace_cell $name $kind
       }
@@ -315,8 +330,8 @@ set slow_after [run_session slow_after [file join $build final.odb] [file join $
 set func_after [run_session func_after [file join $build final.odb] [file join $build port_hold_after_slow.spef]]
 set failures {}
 dict for {port figures} $func_after {
-  lassign $figures slack
-  if {$slack ne "" && $slack < $PORT_HOLD_SETUP_GUARD} {
+  lassign $figures slack guard
+  if {$slack ne "" && $slack < $guard} {
     lappend failures "$port keeps [format %.3f $slack] ns of functional setup as flat timing reads it"
   }
 }
