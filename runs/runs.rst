@@ -52,7 +52,10 @@ lane_route_9        2026-12-25  lane   detailed route  0.45    0.000     0.09   
 top_route_17        2026-12-25  top    detailed route  0.06    0.000     0.13      not kept  0      not taken
 `lane_route_10`_    2026-12-25  lane   detailed route  0.33    0.000     0.02      1         0      1,041,620
 `top_route_18`_     2026-12-25  top    detailed route  0.06    0.000     0.03      1         0      not taken
-`top_route_19`_     2026-12-25  top    detailed route  0.06    0.000     0.03      1         0      1,005,170 
+`top_route_19`_     2026-12-25  top    detailed route  0.06    0.000     0.03      1         0      1,005,170
+`lane_route_11`_    2026-12-25  lane   detailed route  0.42    0.000     0.09      1         0      1,039,500
+`top_route_20`_     2026-12-25  top    detailed route  −0.01   0.000     0.17      1         0      not taken
+`top_route_21`_     2026-12-25  top    detailed route  0.06    0.000     0.17      1         0      990,094
 ==================  ==========  =====  ==============  ======  ========  ========  ========  =====  ===========
 
 lane_route_3 is the run after the fix of lane_route_2, and lane_route_5 the run after the fix of
@@ -112,6 +115,9 @@ global route stage padded for functional hold; sign-off read top_route_11 at −
 .. _lane_route_10: release_1.4.rst
 .. _top_route_18: release_1.4.rst
 .. _top_route_19: release_1.4.rst
+.. _lane_route_11: release_1.4.rst
+.. _top_route_20: release_1.4.rst
+.. _top_route_21: release_1.4.rst
 
 lane_route_8 is the lane at its outline as placed, with the Metal1 strip at the SRAM pin edges;
 its overflow counts gcell edges over the adjusted capacity. top_route_3 is the last of the top's
@@ -137,8 +143,10 @@ setup at 427 endpoints, and the top on eco1_lane_3's views missed setup by 0.000
 lane_route_9 and top_route_17 are the flow's first run on the RTL with functional ECO 1's changes
 folded in, before the mends of bench_3; their hold is the flow's own worst over both modes at the
 fast corner. lane_route_10 and top_route_18 are the mended RTL's layouts, and top_route_19 is
-top_route_18 with the port hold stage sizing up scan_out[79]'s path, release 1.4's top; their
-overflow is the flow's own gcell count over the adjusted capacity.
+top_route_18 with the port hold stage sizing up scan_out[79]'s path. lane_route_11 and
+top_route_20 carry the tick guard of commit 6fa808a, and top_route_21 is top_route_20 with the
+port hold stage sizing up s_axis_tdata[109]'s path; lane_route_11 and top_route_21 are release
+1.4's layouts. Their overflow is the flow's own gcell count over the adjusted capacity.
 
 Besides the layout runs, runs/ records the whole sign-off runs (signoff_lane_1, signoff_top_1,
 signoff_lane_2, signoff_top_2, signoff_lane_3, signoff_lane_4, signoff_top_3), the release's

@@ -2,19 +2,19 @@ name,figure,value
 fhg_lane,bench_fabric_in_load_pct,56.2
 fhg_lane,bench_fabric_out_load_pct,56.2
 fhg_lane,bench_lane_iq_mbps,1843.2
-fhg_lane,cell_area_um2,1.04162e+06
-fhg_lane,core_area_um2,2.79488e+06
-fhg_lane,die_area_um2,2.83755e+06
+fhg_lane,cell_area_um2,1.03955e+06
+fhg_lane,core_area_um2,2.79684e+06
+fhg_lane,die_area_um2,2.83953e+06
 fhg_lane,excepted_endpoints,2556
 fhg_lane,exceptions,22
-fhg_lane,hold_slack_ns,0.013238
+fhg_lane,hold_slack_ns,0.096338
 fhg_lane,max_delays_ns,8.138
 fhg_lane,period_ns,8.138
-fhg_lane,power_mw,67.0199
-fhg_lane,setup_slack_ns,0.347521
-fhg_lane,synth_cells,47839
-fhg_lane,timed_endpoints,45103
-fhg_lane,wire_length_um,3.35041e+06
+fhg_lane,power_mw,65.3791
+fhg_lane,setup_slack_ns,0.423011
+fhg_lane,synth_cells,47877
+fhg_lane,timed_endpoints,45113
+fhg_lane,wire_length_um,3.3637e+06
 fhg_lane_eco1,bench_fabric_in_load_pct,56.2
 fhg_lane_eco1,bench_fabric_out_load_pct,56.2
 fhg_lane_eco1,bench_lane_iq_mbps,1843.2
@@ -34,19 +34,19 @@ fhg_lane_eco1,wire_length_um,3.38553e+06
 fhg_top,bench_fabric_in_load_pct,56.2
 fhg_top,bench_fabric_out_load_pct,56.2
 fhg_top,bench_lane_iq_mbps,1843.2
-fhg_top,cell_area_um2,1.00517e+06
-fhg_top,core_area_um2,1.50221e+07
-fhg_top,die_area_um2,1.51565e+07
+fhg_top,cell_area_um2,990094
+fhg_top,core_area_um2,1.50324e+07
+fhg_top,die_area_um2,1.51669e+07
 fhg_top,excepted_endpoints,64
 fhg_top,exceptions,12
-fhg_top,hold_slack_ns,0.17252
+fhg_top,hold_slack_ns,0.172163
 fhg_top,max_delays_ns,8.138
 fhg_top,period_ns,8.138
 fhg_top,power_mw,324.343
-fhg_top,setup_slack_ns,0.048513
-fhg_top,synth_cells,33824
+fhg_top,setup_slack_ns,0.077178
+fhg_top,synth_cells,33937
 fhg_top,timed_endpoints,39448
-fhg_top,wire_length_um,7.14459e+06
+fhg_top,wire_length_um,7.48519e+06
 fhg_top_eco1,bench_fabric_in_load_pct,56.2
 fhg_top_eco1,bench_fabric_out_load_pct,56.2
 fhg_top_eco1,bench_lane_iq_mbps,1843.2
