@@ -42,7 +42,7 @@ fhg_top,exceptions,12
 fhg_top,hold_slack_ns,0.172163
 fhg_top,max_delays_ns,8.138
 fhg_top,period_ns,8.138
-fhg_top,power_mw,324.343
+fhg_top,power_mw,331.413
 fhg_top,setup_slack_ns,0.077178
 fhg_top,synth_cells,33937
 fhg_top,timed_endpoints,39448
