@@ -549,8 +549,13 @@ release 1.2's routed lane (``eco/``), which runs at commit ``c1c0667``.
        run sets it aside. Its countdown from 5 to 0 in one step is still not
        caught. It breaks the lane port rule, which a top-level bench cannot
        see, and the lane's ready covers the shorter quiet time at the top's
-       ports.
-     - C9, ``test=giveup``, ``eco1_bench_2``
+       ports. On the lane's control draw, ``lt_hf_tick`` inverted in the logic
+       of the tick launch's slot snapshot survives: the snapshot then follows
+       ``lt_slot`` between ticks, and the transmit side reads it three cycles
+       after a tick, while it still holds that tick's slot. A mutant that
+       inverts ``clk_tx`` at a lane's transmit clock mux is caught by the PHY
+       monitor's edge check (``bench_3``).
+     - C9, ``test=giveup``, ``eco1_bench_2``, ``bench_3``
    * - O5
      - The top's routed report on the lanes' shift models read scan-shift hold
        at −0.02 ns where flat timing read +0.042 ns.
@@ -602,7 +607,7 @@ release 1.2's routed lane (``eco/``), which runs at commit ``c1c0667``.
        ``clk_tx`` at the read enables and the IQ blocks.
      - low
      - Open. The plan states the window. No test stops ``clk_txN`` for under
-       38 frames.
+       5 frames.
      - ``test=txstop``
    * - O11
      - In the testbench a lane can lock to its PHY stream's own marker when
