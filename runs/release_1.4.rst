@@ -173,7 +173,8 @@ CI
 ``.ci/run`` on a clean clone of ``2dd0dbf`` with an empty ``HOME``, while the release runs shared
 the machine: exit 0, ``6 passed, 0 failed``, 1,145 s. ``ci-function`` took 1,145 s of it (lane
 mutants 28 of 30 and 19 of 20, top 29 of 30 and 19 of 20); ``ci-early`` 322 s, ``ci-equiv`` 20 s,
-``link-reset-check`` 18 s.
+``link-reset-check`` 18 s. Again on a clean clone of ``f1bd037`` (the release record and README
+alone added), with the machine otherwise idle: exit 0, ``6 passed, 0 failed``, 898 s.
 
 Not run or not checked
 ----------------------
