@@ -269,9 +269,11 @@ are dropped and counted in ``DROPS_LATE`` or ``DROPS_EARLY`` and in
 (slot count + *d* + ``offset[c]``) mod 68, with the offset that its window was
 formed with. A slot with no accepted packet plays zero IQ.
 
-The lane looks at the lead again when a packet's last payload beat arrives. The
-lead is the number of frames by which the packet's first slot is still ahead of
-the slot count. A packet whose last beat comes with a lead below 4, or with a
+The lane looks at the lead again when a packet's last payload beat (the beat
+that holds the last byte of the payload's last 16-byte block, counted from its
+first byte, or the packet's last beat if that comes first) arrives. The lead is
+the number of frames by which the packet's first slot is still ahead of the
+slot count. A packet whose last payload beat comes with a lead below 4, or with a
 lead of 4 after cycle 6 of the frame (local time bits [4:0] above 6), is dropped
 as late, because gaps on ``s_axis`` have used up its lead. It is counted once in
 ``DROPS_LATE`` and ``DROPS[c]`` and not in ``DL_LENGTH_ERRORS``. A packet
@@ -500,7 +502,7 @@ then too.
      - ``DROPS_LATE``
      - counter
      - Late downlink packets, all containers, at the check or at the last
-       beat
+       payload beat
    * - 0x008
      - ``DROPS_EARLY``
      - counter
@@ -510,7 +512,7 @@ then too.
      - counter
      - Downlink packets dropped because the length field is not 2 *W* or is
        longer than the frame, not counting packets dropped as late at their
-       last beat
+       last payload beat
    * - 0x010
      - ``UL_OVERRUNS``
      - counter
@@ -543,7 +545,7 @@ then too.
      - ``DROPS[c]``
      - counter
      - Late and early downlink packets of container *c*, late ones at the
-       check or at the last beat
+       check or at the last payload beat
 
 The enabled fields of a lane's ``MAP`` must have even start and width, lie
 inside the 480 IQ bits and not overlap.
@@ -615,7 +617,7 @@ Requests that meet
    * - Downlink writer and playout on one jitter-buffer word
      - They never meet within a clock period, because the effective window
        keeps a packet's slots 5 to 65 frames ahead of the slot count, a
-       packet that ends too late is dropped at its last beat, and playout
+       packet that ends too late is dropped at its last payload beat, and playout
        reads only the words that hold its field. This holds while ``clk_tx``
        runs at the ``clk_core`` frequency, with gaps on ``s_axis`` and packets
        checked in the cycle after an ``OFFSET[c]`` write or a trim included.

@@ -287,13 +287,15 @@ words at each tick. With the lower bound of 3 that
 was first planned, the first word of a packet at the bound was written one
 ``clk_tx`` edge before playout read the slot before it.
 
-Gaps between the beats of a packet on ``s_axis`` delay its last beat, and the
-writer starts on a packet only after its last beat. The ingress therefore looks
-at the lead again when the last payload beat arrives, as the number of frames
-by which the packet's first slot is still ahead of the slot count. A packet
+Gaps between the beats of a packet on ``s_axis`` delay its last payload beat
+(the beat that holds the last byte of the payload's last 16-byte block, counted
+from its first byte, or the packet's last beat if that comes first), and the
+writer starts on a packet only after that beat. The ingress therefore looks at
+the lead again when the last payload beat arrives, as the number of frames by
+which the packet's first slot is still ahead of the slot count. A packet
 without gaps at the lower bound ends no later than cycle 6 of frame first − 4,
-with a lead of 4. A packet whose last beat comes with a lead below 4, or with a
-lead of 4 after cycle 6 of the frame, is dropped as late. It is counted once in
+with a lead of 4. A packet whose last payload beat comes with a lead below 4,
+or with a lead of 4 after cycle 6 of the frame, is dropped as late. It is counted once in
 ``DROPS_LATE`` and in ``DROPS[c]``, not as a length error, and its beats never
 reach the jitter buffer. Every packet that the writer stores has then ended by
 cycle 38 counted from the start of frame first − 5, and its first beat, which
