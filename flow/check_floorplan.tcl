@@ -289,6 +289,50 @@ foreach macro $macros {
 }
 verdict halos $problems
 
+# Rows: at each height the rows meet, or a macro or its halo stands between them
+# Filler cells go into rows only, so a site left between two rows stays empty, and the implant
+# of the cells on either side of it then stands closer than the kit's pSD spacing (pSD.b).
+set problems {}
+set halo_boxes {}
+foreach macro $macros {
+  lassign $MACRO_PLACE_HALO halo_x halo_y
+  if {$FLOORPLAN_KIND eq "top" && [[$macro getMaster] getName] eq $LANE} {
+    set halo_x $LANE_HALO
+    set halo_y $LANE_HALO
+  }
+  set box [$macro getBBox]
+  lappend halo_boxes [list [expr {[$box xMin] - [dbu $halo_x]}] [expr {[$box yMin] - [dbu $halo_y]}] \
+    [expr {[$box xMax] + [dbu $halo_x]}] [expr {[$box yMax] + [dbu $halo_y]}]]
+}
+set heights {}
+foreach row [[block] getRows] {
+  set box [$row getBBox]
+  dict lappend heights [$box yMin] [list [$box xMin] [$box xMax] [$row getName] [$box yMax]]
+}
+dict for {y segments} $heights {
+  set segments [lsort -integer -index 0 $segments]
+  foreach left [lrange $segments 0 end-1] right [lrange $segments 1 end] {
+    lassign $left -> left_x left_name row_top
+    lassign $right right_x -> right_name
+    if {$right_x == $left_x} continue
+    set between 0
+    foreach box $halo_boxes {
+      lassign $box lx ly ux uy
+      if {$ux > $left_x && $lx < $right_x && $uy > $y && $ly < $row_top} {
+        set between 1
+      }
+    }
+    if {$right_x < $left_x} {
+      lappend problems [format "rows %s and %s overlap by %.2f um at y %.2f" $left_name $right_name [microns [expr {$left_x - $right_x}]] [microns $y]]
+    } elseif {!$between} {
+      lappend problems [format "%.2f um between rows %s and %s at x %.2f, y %.2f, with no macro or halo there" \
+        [microns [expr {$right_x - $left_x}]] $left_name $right_name [microns $left_x] [microns $y]]
+    }
+  }
+}
+puts "check: [llength [[block] getRows]] rows at [dict size $heights] heights"
+verdict rows $problems
+
 # Pin layers within the level's routing layers
 set problems {}
 foreach bterm [[block] getBTerms] {

@@ -164,7 +164,8 @@ if {$FLOORPLAN_KIND eq "partition"} {
   # Make the south strip's rows again under each lane
   # cut_rows drops the two rows between the core edge and the lanes' halos, where the PHY port
   # buffers belong, so they are rebuilt under each lane with the site and orientation of the rows
-  # that stay in the channels beside it.
+  # that stay in the channels beside it. Each strip row runs from the end of the row west of it to
+  # the start of the row east of it: a site left between them would get no filler cell.
   set site_width [[[lindex [[block] getRows] 0] getSite] getWidth]
   set strip_rows {}
   foreach row [[block] getRows] {
@@ -176,12 +177,24 @@ if {$FLOORPLAN_KIND eq "partition"} {
   set rebuilt 0
   foreach inst $lanes {
     set box [$inst getBBox]
-    set low [expr {[$core xMin] + $site_width * int(ceil(double([$box xMin] - [dbu $LANE_HALO] - [$core xMin]) / $site_width))}]
-    set high [expr {[$box xMax] + [dbu $LANE_HALO]}]
-    set sites [expr {($high - $low) / $site_width}]
     dict for {y row} $strip_rows {
       lassign $row site orient
-      odb::dbRow_create [block] STRIP_[incr rebuilt] $site $low $y $orient HORIZONTAL $sites $site_width
+      set low [$core xMin]
+      set high [$core xMax]
+      foreach other [[block] getRows] {
+        set other_box [$other getBBox]
+        if {[$other_box yMin] != $y} continue
+        if {[$other_box xMax] <= [$box xMin] && [$other_box xMax] > $low} {
+          set low [$other_box xMax]
+        }
+        if {[$other_box xMin] >= [$box xMax] && [$other_box xMin] < $high} {
+          set high [$other_box xMin]
+        }
+      }
+      if {($high - $low) % $site_width} {
+        error "flow: the strip under [$inst getName] at y [microns $y] is no whole number of sites"
+      }
+      odb::dbRow_create [block] STRIP_[incr rebuilt] $site $low $y $orient HORIZONTAL [expr {($high - $low) / $site_width}] $site_width
     }
   }
   puts "flow: $rebuilt south strip rows made again under the lanes"
