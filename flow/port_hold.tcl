@@ -201,21 +201,41 @@ foreach line [split [string trim [read $channel]] \n] {
   }
   dict for {name kind} $changes {
     replace_cell $name $kind
-    lappend resized $name
+    # The database's own name, with its brackets escaped, as the hold below compares it
+    lappend resized [[[block] findInst $name] getName]
   }
   puts [format "flow: %s functional setup %.3f ns, %.3f ns with %s" $port $before $after \
     [join [lmap {name kind} $changes {string cat $name " " $kind}] ", "]]
 }
 close $channel
 
-# Hold every other placed cell where it is while the new and the resized cells are legalized
+# Hold every other placed cell where it is while the new and the resized cells are legalized,
+# but for the cells that a resized cell now overlaps, which may give way to it
+set grown {}
+foreach name $resized {
+  set box [[[block] findInst $name] getBBox]
+  lappend grown [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
 set placed {}
+set freed {}
 foreach inst [[block] getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && [$inst getName] ni $resized} {
+  if {[$inst getPlacementStatus] ne "PLACED" || [$inst getName] in $resized} continue
+  set box [$inst getBBox]
+  set overlaps 0
+  foreach area $grown {
+    lassign $area lx ly ux uy
+    if {[$box xMax] > $lx && [$box xMin] < $ux && [$box yMax] > $ly && [$box yMin] < $uy} {
+      set overlaps 1
+    }
+  }
+  if {$overlaps} {
+    lappend freed [$inst getName]
+  } else {
     lappend placed $inst
     dict set origins [$inst getName] [$inst getLocation]
   }
 }
+puts "flow: [llength $resized] cells resized, [llength $freed] cells that they overlap free to move: [join $freed {, }]"
 
 # Pad each output short of the margin at either corner
 set pads {}
