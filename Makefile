@@ -263,6 +263,16 @@ xcheck:
 	@$(call simulate_rtl,xcheck_tb,$(XCHECK_SOURCES) tests/xcheck/xcheck_tb.sv,$(XCHECK_BUILD)/sim.log) | grep --line-buffered -E "^(xcheck|ERROR|error)" || true
 	@$(call sim_verdict,xcheck $(TOP),$(XCHECK_BUILD)/sim.log)
 
+# The kit's DRC decks, its extra rule sets among them, on windows of the top's own area: the band,
+# the strip below the lanes and the channels, each 20 um into the lanes (flow/drc_windows.py). The
+# top's sign-off configuration leaves the extra rule sets out.
+DRC_WINDOW_JOBS ?= 4
+.PHONY: drc-windows-top
+drc-windows-top: gds-top
+	@rm -rf build/drc_windows
+	@python3 flow/drc_windows.py $(TOP_BUILD)/final.gds $(TOP) build/drc_windows $(DRC_WINDOW_JOBS) > build/drc_windows.log 2>&1; \
+	  status=$$?; grep -E "marker|FAIL|pass:" build/drc_windows.log | tail -20; exit $$status
+
 # Flops outside a lane's link reset that load from flops it clears, in the flattened RTL of the top
 .PHONY: link-reset-check
 LINK_RESET_BUILD ?= build/link_reset
@@ -283,7 +293,7 @@ link-reset-check:
 # stand in build/signoff/<configuration>/report.json.
 .PHONY: signoff signoff-checks handoff
 SIGNOFF_CORES ?= 8
-SIGNOFF_CHECKS := flat-timing scan-sim-lane scan-sim-top xcheck link-reset-check
+SIGNOFF_CHECKS := flat-timing scan-sim-lane scan-sim-top xcheck link-reset-check check-top drc-windows-top
 signoff_whole = $(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_CORES) > build/signoff_$(1).log 2>&1
 signoff_verdict = echo "signoff $(1): $$(tail -1 build/signoff_$(1).log)"
 signoff:
