@@ -34,19 +34,19 @@ fhg_lane_eco1,wire_length_um,3.38553e+06
 fhg_top,bench_fabric_in_load_pct,56.2
 fhg_top,bench_fabric_out_load_pct,56.2
 fhg_top,bench_lane_iq_mbps,1843.2
-fhg_top,cell_area_um2,990094
+fhg_top,cell_area_um2,986549
 fhg_top,core_area_um2,1.50324e+07
 fhg_top,die_area_um2,1.51669e+07
 fhg_top,excepted_endpoints,64
 fhg_top,exceptions,12
-fhg_top,hold_slack_ns,0.172163
+fhg_top,hold_slack_ns,0.173844
 fhg_top,max_delays_ns,8.138
 fhg_top,period_ns,8.138
-fhg_top,power_mw,331.413
-fhg_top,setup_slack_ns,0.077178
+fhg_top,power_mw,331.943
+fhg_top,setup_slack_ns,0.059307
 fhg_top,synth_cells,33937
 fhg_top,timed_endpoints,39448
-fhg_top,wire_length_um,7.48519e+06
+fhg_top,wire_length_um,7.55582e+06
 fhg_top_eco1,bench_fabric_in_load_pct,56.2
 fhg_top_eco1,bench_fabric_out_load_pct,56.2
 fhg_top_eco1,bench_lane_iq_mbps,1843.2
