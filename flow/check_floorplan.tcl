@@ -261,7 +261,8 @@ if {$FLOORPLAN_KIND eq "partition"} {
 }
 
 # Halos: no cell within the halo of a macro
-set problems {}
+# Each macro's box grown by its halo, which the rows check below also reads
+set halo_boxes {}
 foreach macro $macros {
   lassign $MACRO_PLACE_HALO halo_x halo_y
   if {$FLOORPLAN_KIND eq "top" && [[$macro getMaster] getName] eq $LANE} {
@@ -269,10 +270,13 @@ foreach macro $macros {
     set halo_y $LANE_HALO
   }
   set box [$macro getBBox]
-  set lx [expr {[$box xMin] - [dbu $halo_x]}]
-  set ly [expr {[$box yMin] - [dbu $halo_y]}]
-  set ux [expr {[$box xMax] + [dbu $halo_x]}]
-  set uy [expr {[$box yMax] + [dbu $halo_y]}]
+  lappend halo_boxes [list [expr {[$box xMin] - [dbu $halo_x]}] [expr {[$box yMin] - [dbu $halo_y]}] \
+    [expr {[$box xMax] + [dbu $halo_x]}] [expr {[$box yMax] + [dbu $halo_y]}]]
+}
+set problems {}
+foreach macro $macros halo_box $halo_boxes {
+  set box [$macro getBBox]
+  lassign $halo_box lx ly ux uy
   foreach inst $cells {
     set cell [$inst getBBox]
     if {[$cell xMax] > $lx && [$cell xMin] < $ux && [$cell yMax] > $ly && [$cell yMin] < $uy} {
@@ -293,17 +297,6 @@ verdict halos $problems
 # Filler cells go into rows only, so a site left between two rows stays empty, and the implant
 # of the cells on either side of it then stands closer than the kit's pSD spacing (pSD.b).
 set problems {}
-set halo_boxes {}
-foreach macro $macros {
-  lassign $MACRO_PLACE_HALO halo_x halo_y
-  if {$FLOORPLAN_KIND eq "top" && [[$macro getMaster] getName] eq $LANE} {
-    set halo_x $LANE_HALO
-    set halo_y $LANE_HALO
-  }
-  set box [$macro getBBox]
-  lappend halo_boxes [list [expr {[$box xMin] - [dbu $halo_x]}] [expr {[$box yMin] - [dbu $halo_y]}] \
-    [expr {[$box xMax] + [dbu $halo_x]}] [expr {[$box yMax] + [dbu $halo_y]}]]
-}
 set heights {}
 foreach row [[block] getRows] {
   set box [$row getBBox]
