@@ -5,7 +5,7 @@ Chinook-FHG design review
 The plan was reviewed against the requirements before design work began, by
 working concrete cases through it and recomputing its budgets. D1 to D10 are the
 findings of that review. S1 to S6 come from a second review of the changed
-architecture. C1 to C33 are faults found once the RTL and the layouts existed.
+architecture. C1 to C35 are faults found once the RTL and the layouts existed.
 Every fix is part of the Chinook-FHG specification. O1 to O3, O5, O6, O8 and O9 are
 closed by the rows they name, O7 by a setting of the sign-off configurations, and O4
 and O10 to O13 are open. C25 and C26 concern the stage of functional ECO 1 on
@@ -517,6 +517,30 @@ release 1.2's routed lane (``eco/``), which runs at commit ``c1c0667``.
        a single flop of the link logic. The staged packet's fields follow the
        fill's registers while nothing is pending.
      - ``make link-reset-check`` (25 failing loads before, 0 after)
+   * - C34
+     - The top's two rows below each lane were rebuilt from the first whole
+       site past the lane's halo edge, while the rows left beside the lanes
+       ended at the last whole site before it. At six places, two rows each,
+       a site had no row and so no filler cell, and at the seam west of lane 2 a fill
+       cell's pSD stood 0.25 um from a clock buffer's, under the kit's pSD.b
+       spacing of 0.31 um. The kit's extra rule sets find it; the top's
+       sign-off configuration leaves them out.
+     - high
+     - Each rebuilt row runs from the end of the row west of it to the start
+       of the row east of it. The floorplan check fails where two rows at one
+       height neither meet nor hold a macro or its halo between them, and
+       ``make drc-windows-top`` runs both kit decks on the top's own area.
+     - ``make check-top`` (12 seams before, 0 after), ``make
+       drc-windows-top`` (``runs/release_1.5.rst``)
+   * - C35
+     - The port hold stage held every placed cell but those it resized, and
+       compared plain names with the database's escaped ones, so a resized
+       register was held too. Once a register grown by one site met a held
+       neighbour, legalization left them overlapping and the stage stopped.
+     - low
+     - The resized cells are named as the database names them and left
+       free, and so are the placed cells they overlap.
+     - the port hold stage's own placement check (``runs/release_1.5.rst``)
    * - O1
      - Jitter-buffer word collisions between the writer and playout.
      - —

@@ -492,7 +492,18 @@ Not checked
 * The inside of the kit's SRAMs. DRC and LVS take them as black boxes, the
   bench simulates the kit's behavioural models, and timing comes from the
   kit's Liberty. The result of a write and a read of one word in the same
-  cycle is not known, as the interface document states.
+  cycle is not known, as the interface document states. Run alone through
+  the kit's DRC decks, the flow context SRAM (RM_IHPSG13_1P_256x64_c2_bm_bist)
+  gives 1,024 ``metal1_pin_Offgrid`` markers: its Metal1 pin shapes lie off
+  the 5 nm grid in the kit's own GDS. The lanes' SRAM gives none.
+* The kit's extra DRC rule sets on the whole top. The top's sign-off run
+  leaves them out, since on the whole die they run longer than a working
+  session. ``make drc-windows-top`` runs the kit's main deck and extra rule
+  sets on the top's own area in windows (the band, the strip below the
+  lanes and the channels, 20 um into each lane); the lanes' insides are
+  checked with the extra rule sets by the lane's own sign-off run, and the
+  top's TopMetal2 straps and TopVia2 over them by the top's run with the
+  main deck alone.
 * Scan-shift timing of the top through the lanes rests on the flat timing,
   because sign-off takes only the lane's functional timing model.
 

@@ -4,7 +4,8 @@ Runs
 Each row is one run of the layout flow. Slack is in ns at the slow corner, setup from extracted
 wires where the stage reached routing. Hold is the worst over both modes and corners. Overflow is
 global routing's at the end, and the DRC count is the router's own check: the kit's KLayout
-decks were not run on any of these layouts. Area is the standard-cell area from sign-off's
+decks are run on the layouts that the sign-off runs read (the release records), not on each run
+here. Area is the standard-cell area from sign-off's
 placement check, SRAMs and fill left out.
 
 ==================  ==========  =====  ==============  ======  ========  ========  ========  =====  ===========
@@ -56,6 +57,8 @@ top_route_17        2026-12-25  top    detailed route  0.06    0.000     0.13   
 `lane_route_11`_    2026-12-25  lane   detailed route  0.42    0.000     0.09      1         0      1,039,500
 `top_route_20`_     2026-12-25  top    detailed route  −0.01   0.000     0.17      1         0      not taken
 `top_route_21`_     2026-12-25  top    detailed route  0.06    0.000     0.17      1         0      990,094
+`top_route_22`_     2026-12-26  top    port hold       −0.01   −0.018    0.17      18        0      not taken
+`top_route_23`_     2026-12-26  top    detailed route  0.03    0.000     0.17      18        0      986,549
 ==================  ==========  =====  ==============  ======  ========  ========  ========  =====  ===========
 
 lane_route_3 is the run after the fix of lane_route_2, and lane_route_5 the run after the fix of
@@ -118,6 +121,8 @@ global route stage padded for functional hold; sign-off read top_route_11 at −
 .. _lane_route_11: release_1.4.rst
 .. _top_route_20: release_1.4.rst
 .. _top_route_21: release_1.4.rst
+.. _top_route_22: release_1.5.rst
+.. _top_route_23: release_1.5.rst
 
 lane_route_8 is the lane at its outline as placed, with the Metal1 strip at the SRAM pin edges;
 its overflow counts gcell edges over the adjusted capacity. top_route_3 is the last of the top's
@@ -147,10 +152,14 @@ top_route_18 with the port hold stage sizing up scan_out[79]'s path. lane_route_
 top_route_20 carry the tick guard of commit 6fa808a, and top_route_21 is top_route_20 with the
 port hold stage sizing up s_axis_tdata[109]'s path; lane_route_11 and top_route_21 are release
 1.4's layouts. Their overflow is the flow's own gcell count over the adjusted capacity.
+top_route_22 and top_route_23 are the top with its rows below the lanes mended, on release 1.4's
+lane. top_route_22 stopped in the port hold stage on its placement check, and its WNS is the clock
+trim stage's routed report; top_route_23 is release 1.5's top, with the port hold stage's
+legalization mended.
 
 Besides the layout runs, runs/ records the whole sign-off runs (signoff_lane_1, signoff_top_1,
 signoff_lane_2, signoff_top_2, signoff_lane_3, signoff_lane_4, signoff_top_3), the release's
-whole and release runs of both levels (release_1.0, release_1.1, release_1.2), the first try at release 1.3 (release_1.3_try_1), release 1.3 itself (release_1.3) and release 1.4 (release_1.4), the hand-off views (handoff_1), functional ECO 1's bench runs (eco1_bench_1, eco1_bench_2) and layout (eco1_layout_1), the bench's first
+whole and release runs of both levels (release_1.0, release_1.1, release_1.2), the first try at release 1.3 (release_1.3_try_1), release 1.3 itself (release_1.3), release 1.4 (release_1.4) and release 1.5 (release_1.5), the hand-off views (handoff_1), functional ECO 1's bench runs (eco1_bench_1, eco1_bench_2) and layout (eco1_layout_1), the bench's first
 full pass (bench_1), the bench's collision, assertion and mutant work of closure (bench_2), the tests of release 1.3's faults (bench_3) and the
 lane's container count at its first synthesis (lane_synth_num_axc). ``runs/signoff.csv`` holds the figures that
 the sign-off command wrote in its recorded runs.
