@@ -59,14 +59,9 @@ below the stage's functional setup guard of 0.1 ns (at 0.016 to 0.081 ns), so th
 26 cells on their paths. The stage holds every placed cell while it legalizes the cells it
 resized, and it told those apart by name, the slow session's plain names against the database's
 escaped ones, so the resized registers were held too; four registers grown from ``sdfrbpq_1`` to
-``sdfrbpq_2`` overlapped a held neighbour, and the placement check stopped the stage:
-
-.. code-block:: text
-
-   [WARNING DPL-0005] Overlap check failed (4).
-    rebuffer2441 (sg13g2_buf_1) overlaps u_depacketizer.u_input_slice.out_data\[100\]$_DFFE_PP_ (sg13g2_sdfrbpq_2)
-    ...
-   [ERROR DPL-0033] detailed placement checks failed during check placement.
+``sdfrbpq_2`` overlapped a held neighbour (``u_depacketizer.u_input_slice.out_data[100]`` and
+``rebuffer2441`` among them), and the placement check stopped the stage; the router's lines are
+in ``tools/logs/top_route_22_port_hold.txt``.
 
 Release 1.4's top had resized one path, whose register had room. The stage now names the resized
 cells as the database does and also frees the placed cells that a resized one overlaps (commit
