@@ -531,7 +531,8 @@ release 1.2's routed lane (``eco/``), which runs at commit ``c1c0667``.
        height neither meet nor hold a macro or its halo between them, and
        ``make drc-windows-top`` runs both kit decks on the top's own area.
      - ``make check-top`` (12 seams before, 0 after), ``make
-       drc-windows-top`` (``runs/release_1.5.rst``)
+       drc-windows-top`` (run record "Release 1.5: the top's strip rows
+       mended")
    * - C35
      - The port hold stage held every placed cell but those it resized, and
        compared plain names with the database's escaped ones, so a resized
@@ -540,7 +541,8 @@ release 1.2's routed lane (``eco/``), which runs at commit ``c1c0667``.
      - low
      - The resized cells are named as the database names them and left
        free, and so are the placed cells they overlap.
-     - the port hold stage's own placement check (``runs/release_1.5.rst``)
+     - the port hold stage's own placement check (run record "Release 1.5:
+       the top's strip rows mended")
    * - O1
      - Jitter-buffer word collisions between the writer and playout.
      - —
